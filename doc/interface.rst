@@ -1,0 +1,538 @@
+Riverton-MCR interface
+======================
+
+Riverton-MCR replicates multicast cells for eight links. A cell of 64 bytes
+enters on one ingress link as four 128-bit beats, is looked up in the group
+table of its link's replication partition, and leaves once on every egress
+port that its 8-bit output bitmap names. This document specifies what is seen
+at the ports of ``mcr_top`` and of the hardened partition ``mcr_partition``,
+and the registers reached over AHB-Lite and the TAP. It is written to verify
+from: every number that a test needs is given here once.
+
+Clock edges are counted as follows. Edge 0 after a fabric reset is the first
+rising edge of ``clk`` at which ``rst_n`` is sampled high. "At edge n" means
+the value sampled at that edge.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - fabric clock, 850 MHz in function and BIST, 100 MHz in scan
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low, asynchronous at the port
+   * - ``ingress<i>_valid``, ``ingress<i>_first``
+     - in
+     - 1
+     - clk
+     - beat valid, and first beat of a cell (link i, 0 to 7)
+   * - ``ingress<i>_data``
+     - in
+     - 128
+     - clk
+     - beat data
+   * - ``ingress<i>_credit``
+     - out
+     - 1
+     - clk
+     - one cell credit for every edge at which it is high
+   * - ``egress<e>_valid``, ``egress<e>_first``
+     - out
+     - 1
+     - clk
+     - beat valid, and first beat of a cell (port e, 0 to 7)
+   * - ``egress<e>_data``
+     - out
+     - 128
+     - clk
+     - beat data
+   * - ``egress<e>_ready``
+     - in
+     - 1
+     - clk
+     - the port takes the beat at this edge
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[15:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - clk
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - clk
+     - AHB-Lite slave outputs
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 20 MHz, asynchronous to ``clk``
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - tck
+     - sampled on the rising edge of ``tck``
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1
+     - tck
+     - change on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in both scan modes; bypasses the reset synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     - 36
+     - clk
+     - chain ``c`` of partition ``p`` on bit ``4p+c``; the top's chains on bits 32 to 35
+
+In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
+``scan_out`` is then a don't-care.
+
+Ingress links
+-------------
+
+A cell is four beats on consecutive edges, with ``ingress<i>_valid`` high on
+all four and ``ingress<i>_first`` high on beat 0 only. Beat 0 carries the
+10-bit multicast group in bits 9:0. The other bits of all four beats are
+payload and leave unchanged.
+
+The link may start a cell only while it holds a credit, and spends one credit
+on each cell. It holds no credit after a fabric reset. Each partition owns
+128 cell slots. After a fabric reset it returns 128 credits on consecutive
+edges: ``ingress<i>_credit`` is low at every edge up to 279 and high at edges
+280 to 407. Before edge 280 the partition clears its group table (see Group
+table). From then on one credit is returned for every slot that is freed,
+one credit an edge while credits are owed, in no fixed delay after the slot
+is freed. A slot is freed when the cell's last beat has left on every output,
+or when the cell is dropped.
+
+A cell is dropped and counted in the partition's drop counter when its bitmap
+is zero, or when it arrives in drop mode (see BIST). Its credit is returned.
+
+The following are protocol errors. Each is counted once in the partition's
+protocol error counter and the cell it belongs to is dropped without reaching
+an output:
+
+- ``ingress<i>_valid`` low on beat 1, 2 or 3 of a cell;
+- ``ingress<i>_first`` high on beat 1, 2 or 3 (the beat starts a new cell);
+- ``ingress<i>_valid`` high with ``ingress<i>_first`` low outside a cell;
+- beat 0 of a cell while the link holds no credit (every slot is taken).
+
+Egress ports
+------------
+
+Each port carries whole cells, four beats with ``egress<e>_first`` on beat 0.
+A beat transfers at an edge at which ``egress<e>_valid`` and
+``egress<e>_ready`` are both high. ``egress<e>_valid``, ``egress<e>_first``
+and ``egress<e>_data`` come straight from flip-flops and never depend on
+``egress<e>_ready`` in the same cycle. Once valid is high, valid, first and
+data hold until the beat transfers. ``egress<e>_ready`` may change in every
+cycle. The beats of one cell may be separated by idle cycles.
+
+A cell whose bitmap has bit e set leaves on port e exactly once. Cells of one
+class leave each port in the order in which they entered the partition. A
+class is the cells of one link with one bitmap value (the hash of the bitmap
+picks the class list, and several bitmaps may share a list). Order between
+classes, and between links, is free.
+
+Latency. An isolated cell, with every egress port ready and no other traffic,
+is at its first egress port with ``egress<e>_valid`` and ``egress<e>_first``
+high at most 16 edges after the edge that sampled its beat 0 at the ingress
+pins. All of its outputs start on the same edge.
+
+Throughput. With every link sending back-to-back cells, each to its own
+output only, and every port ready, each port transfers one beat at every
+edge after warm-up.
+
+Reservation and progress. When two partitions want one output, the output
+arbiter serves them in rotating order over the partitions. The first
+partition in rotating order that is waiting keeps its place until it is
+granted, and the outputs it waits for are withheld from the others, so a
+multicast cell is never overtaken for ever by unicast traffic. A cell that
+has waited 64 cycles at the head of its class claims its outputs in the same
+way. A claim on an output whose egress port is stalled (not ready with a beat
+waiting) withholds nothing, so one stalled port never stops traffic to the
+other ports.
+
+Fabric reset
+------------
+
+``rst_n`` may fall at any time, with traffic in flight. Within two ``clk``
+edges of ``rst_n`` falling, ``ingress<i>_credit`` and ``egress<e>_valid`` are
+low and ``ahb_hreadyout`` is low. They stay low while ``rst_n`` is low. A
+fabric reset discards every cell held, the partial beats of cells in transfer
+on both sides, every credit owed, the counters and the BIST state, and clears
+every group table to zero (the clear ends before edge 280). The links are
+reset by the same ``rst_n`` and start with no credit. The TAP keeps its state
+and its selected instruction.
+
+``ahb_hreadyout`` is low at edges 0, 1 and 2 and high at edge 3 with the slave
+idle. A transfer whose address phase is presented in the first cycle after
+``rst_n`` rises is therefore extended, not lost. The master must feed
+``ahb_hreadyout`` back as ``ahb_hready``. Group table accesses are further
+held with ``ahb_hreadyout`` low until the table clear has ended.
+
+An egress port takes no cell before edge 280, because no cell can enter
+earlier.
+
+TAP reset
+---------
+
+``trst_n`` low puts the TAP into Test-Logic-Reset at once, selects IDCODE and
+drops a BIST start request that has not been acknowledged. It leaves the
+fabric side as it is: cells, counters, the group tables and a running BIST
+run go on. A TAP reset never starts a BIST run. A fabric reset never starts
+one either, even if the TAP holds a request high through it: the request is
+then answered as refused.
+
+AHB-Lite slave
+--------------
+
+The slave follows AHB-Lite with 32-bit data and 16-bit addresses. A transfer
+is taken at an edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` of
+NONSEQ (2) or SEQ (3). BUSY and IDLE are ignored with an OKAY response.
+Transfers must be naturally aligned. ``ahb_hsize`` of 0 (byte), 1 (halfword)
+and 2 (word) are taken; larger sizes get ERROR. An ERROR response is the usual
+two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A
+write that gets ERROR changes nothing. Registers that are read-only ignore
+writes and respond OKAY. Unmapped addresses read 0, ignore writes and respond
+OKAY.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - ``0x0000 + 0x400*p + 4*w``
+     - ``GROUP_TABLE[p][w]``
+     - RW, word only
+     - partition p (0 to 7), word w (0 to 255): bitmap of group ``4w+j`` in bits ``8j+7:8j``
+   * - ``0x2000``
+     - ``UNIT_STATUS``
+     - RO
+     - bit 0 table clear done in every partition, bit 1 BIST busy, bit 2 BIST done, bit 3 drop mode
+   * - ``0x2004``
+     - ``BIST_CTRL``
+     - WO
+     - writing bit 0 as 1 starts a BIST run; reads 0
+   * - ``0x2008``
+     - ``BIST_STATUS``
+     - RO
+     - see BIST status bits
+   * - ``0x2010``
+     - ``BIST_FAIL_LO``
+     - RO
+     - fail flags of macros 0 to 31
+   * - ``0x2014``
+     - ``BIST_FAIL_HI``
+     - RO
+     - fail flags of macros 32 to 47 in bits 15:0
+   * - ``0x2100 + 4*m``
+     - ``BIST_RESULT[m]``
+     - RO
+     - macro m (0 to 47): bit 8 fail, bits 7:0 first failing address
+   * - ``0x2200 + 4*p``
+     - ``DROP_COUNT[p]``
+     - RO
+     - cells dropped in partition p (zero bitmap, drop mode, protocol error), 32 bits, wraps
+   * - ``0x2240 + 4*p``
+     - ``PROTOCOL_ERRORS[p]``
+     - RO
+     - protocol errors on link p, 32 bits, wraps
+
+Every register resets to 0 on a fabric reset. The counters keep counting
+during a BIST run.
+
+Group table access
+~~~~~~~~~~~~~~~~~~
+
+The group table macro has no write mask, so the table takes word accesses
+only. A byte or halfword access to ``GROUP_TABLE`` (read or write) gets ERROR
+and changes nothing. A table access is held with wait states until the
+partition's table has been read or written, at most 24 cycles after the
+address phase (longer only during the table clear after a reset, and refused
+with ERROR while a BIST run is busy).
+
+A write and a cell lookup can meet on one table word. A cell whose beat 0 is
+sampled at an edge after the edge that completes the write's data phase
+(``ahb_hreadyout`` high) uses the new bitmap. A cell whose beat 0 is sampled
+before the edge that takes the write's address phase uses the old one.
+Between the two, the order is free. A cell already held keeps the bitmap it
+was looked up with.
+
+BIST status bits
+~~~~~~~~~~~~~~~~
+
+``BIST_STATUS`` over AHB-Lite and the capture of the TAP's ``BIST_STATUS``
+data register share these bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - busy
+     - a run is in progress (from the accepted start to done)
+   * - 1
+     - done
+     - the last run ended and its results stand
+   * - 2
+     - pass
+     - done, and no macro failed
+   * - 3
+     - refused
+     - the last start was refused (a run was busy, or a cell was still held)
+   * - 4
+     - held
+     - the last start was refused because a cell was still held
+   * - 5
+     - source
+     - the last accepted run was started from the TAP (1) or AHB-Lite (0)
+
+Over the TAP, bits 6 and 7 of the ``BIST_STATUS`` register give the TAP's own
+handshake: bit 6 a start request is waiting for its answer, bit 7 the last
+answer from the fabric side was accepted.
+
+BIST
+----
+
+A run tests all 48 macros at once with March C-:
+{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}, where 0 and 1 are
+all-zero and all-one words. A run starts from ``BIST_CTRL`` or from the TAP's
+``BIST_CTRL`` instruction. A start while a run is busy is refused. If starts
+come from both in one ``clk`` cycle, the AHB-Lite start is taken and the TAP
+start is refused.
+
+An accepted start sets busy, clears done and pass, and puts every partition
+into drop mode at once: from the next beat 0 on, every cell arriving is
+dropped and counted, and its credit is returned. Cells already held keep
+going out. 64 cycles later the run checks that no partition holds a cell. If
+one does, the run ends at once as refused with held set, drop mode ends, the
+results of the previous run stand and done is set again if it was set before.
+Otherwise the macros are taken from the logic, the results are cleared, and
+March C- runs. The fail flag and first failing address of every macro are then
+set, done and pass are set and busy and drop mode end. A run takes at most
+3,000 cycles from the start to done. After a run every group table holds zero,
+so every cell is dropped until the tables are written again.
+
+The results of a run never change within 64 ``clk`` cycles after done falls.
+
+Macro numbering is ``m = 6p + k``, where p is the partition and k is
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Macro
+     - Instance in the partition
+   * - 0
+     - bank A, bits 63:0
+     - ``u_buffer.u_bank_a.u_ram_lo.u_macro``
+   * - 1
+     - bank A, bits 127:64
+     - ``u_buffer.u_bank_a.u_ram_hi.u_macro``
+   * - 2
+     - bank B, bits 63:0
+     - ``u_buffer.u_bank_b.u_ram_lo.u_macro``
+   * - 3
+     - bank B, bits 127:64
+     - ``u_buffer.u_bank_b.u_ram_hi.u_macro``
+   * - 4
+     - descriptor RAM
+     - ``u_lists.u_descriptor_ram.u_macro``
+   * - 5
+     - group table
+     - ``u_header.u_group_table.u_macro``
+
+The first failing address is that of the first read, in March order, that
+returned a wrong word. The descriptor RAM has 128 words and is tested over
+them alone, so its addresses are 7 bits, zero-extended.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0001``. There is no boundary-scan register at this level, so
+EXTEST and SAMPLE/PRELOAD are not implemented and select BYPASS, as does
+every code not listed. Data registers shift from ``tdi`` toward ``tdo``, so
+bit 0 leaves first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0001``
+     - IDCODE (after Test-Logic-Reset)
+     - 32 bits, ``0x14D43001`` (version 1, part ``0x4D43``, manufacturer field 0)
+   * - ``1000``
+     - BIST_CTRL
+     - 1 bit; Update-DR with 1 requests a BIST start
+   * - ``1001``
+     - BIST_STATUS
+     - 8 bits, captured as in BIST status bits
+   * - ``1010``
+     - BIST_RESULT
+     - 16 bits; Update-DR stores bits 5:0 as the macro index; Capture-DR loads bits 5:0 the index, 13:6 the first failing address, 14 the fail flag, 15 done
+   * - ``1111``
+     - BYPASS
+     - 1 bit, captures 0
+
+``tdo_en`` is high while the TAP is in Shift-IR or Shift-DR. ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``.
+
+A BIST start from the TAP is a four-phase handshake with the fabric side. The
+request rises at Update-DR of ``BIST_CTRL`` with bit 0 set, unless a request
+is already waiting. The fabric side answers accepted or refused, the TAP
+drops the request, and the answer drops. Bit 6 of the TAP's ``BIST_STATUS``
+is high while a request waits; a run that is refused is seen in bits 3 and
+7. BIST_RESULT fields 14:6 read 0 while done is low. A test program reads
+``BIST_STATUS`` until bit 6 is low and then until done is set.
+
+Partition boundary
+------------------
+
+``mcr_partition`` has the following ports. Every input is registered at the
+partition's edge before use, except ``readout_ready`` and ``free_mask`` (used
+in the cycle they arrive, against the budgets written in its constraints), and
+every output comes from a flip-flop, except ``readout_ready``'s effect, which
+is none on any output in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - fabric clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset synchronizer
+   * - ``ingress_valid``, ``ingress_first``, ``ingress_data``
+     - in
+     - 1, 1, 128
+     - the link, as at the top
+   * - ``ingress_credit``
+     - out
+     - 1
+     - the link's credit, as at the top
+   * - ``request_valid``, ``request_mask``
+     - out
+     - 1, 8
+     - a picked cell wants these outputs; held until ``grant``
+   * - ``claim_valid``, ``claim_mask``
+     - out
+     - 1, 8
+     - a head cell has waited 64 cycles for these outputs; held until its class is picked
+   * - ``grant``
+     - in
+     - 1
+     - one-cycle pulse: the request is granted and the request register is free in the next cycle
+   * - ``free_mask``
+     - in
+     - 8
+     - outputs that a new pick of this partition may use
+   * - ``readout_valid``, ``readout_first``, ``readout_data``
+     - out
+     - 1, 1, 128
+     - beats of granted cells, in grant order
+   * - ``readout_ready``
+     - in
+     - 1
+     - the beat transfers at this edge when valid is high
+   * - ``config_valid``
+     - in
+     - 1
+     - one-cycle pulse: an access of this partition's config space
+   * - ``config_write``, ``config_addr``, ``config_wdata``
+     - in
+     - 1, 9, 32
+     - the access; held from ``config_valid`` to ``config_done``
+   * - ``config_done``, ``config_rdata``
+     - out
+     - 1, 32
+     - one-cycle pulse ending the access, with the read data
+   * - ``bist_drop``
+     - in
+     - 1
+     - drop mode (level)
+   * - ``bist_empty``
+     - out
+     - 1
+     - no cell is held, and no beat or lookup is in flight
+   * - ``bist_mode``
+     - in
+     - 1
+     - the collars own the six macros (level)
+   * - ``bist_clear``
+     - in
+     - 1
+     - one-cycle pulse: clear fail flags and failing addresses
+   * - ``bist_valid``, ``bist_write``, ``bist_addr``, ``bist_data``
+     - in
+     - 1, 1, 8, 1
+     - one March operation on all six macros: write ``bist_data`` to every bit, or read and compare with it
+   * - ``bist_fail``, ``bist_fail_addr``
+     - out
+     - 6, 48
+     - fail flag of macro k in bit k; first failing address of macro k in bits ``8k+7:8k``
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 1, 1, 4
+     - test
+   * - ``scan_out``
+     - out
+     - 4
+     - test
+
+The config space of a partition is ``config_addr`` 0 to 255, the group table
+words, and 256 the drop counter, 257 the protocol error counter (read-only).
+A table access is done when the macro has been read or written, after the
+header's lookup of that cycle if there is one, so within four cycles of
+``config_valid`` once the clear after reset has ended.
+
+A ``bist_valid`` operation with address 128 or more does nothing in the
+descriptor RAM. Read data is compared in the collar a fixed number of cycles
+after the read, and a failing read sets the fail flag and, if it was clear,
+the address.
+
+Exactly one outstanding config access is allowed per partition. ``grant``
+comes only while ``request_valid`` is high.
