@@ -1,0 +1,224 @@
+module mcr_tap (
+  input  logic             tck,
+  input  logic             trst_n,
+  input  logic             test_mode,
+  input  logic             tms,
+  input  logic             tdi,
+  output logic             tdo,
+  output logic             tdo_en,
+
+  output logic             bist_request,
+  input  logic             bist_acknowledge,
+  input  logic             bist_accepted,
+  input  logic             bist_busy,
+  input  logic             bist_done,
+  input  logic             bist_pass,
+  input  logic             bist_refused,
+  input  logic             bist_held,
+  input  logic             bist_source,
+  input  logic [47:0]      result_fail,
+  input  logic [47:0][7:0] result_addr
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  localparam logic [3:0]  IR_IDCODE = 4'b0001;
+  localparam logic [3:0]  IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0]  IR_BIST_RESULT = 4'b1010;
+  localparam logic [31:0] IDCODE = 32'h14D4_3001;
+
+  logic        rst_n;
+  tap_state_t  state;
+  tap_state_t  state_next;
+  logic [3:0]  instruction;
+  logic [3:0]  ir_shift;
+  logic [31:0] dr_shift;
+  logic [31:0] dr_shifted;
+  logic [31:0] dr_capture;
+  logic [5:0]  dr_length;
+  logic [5:0]  macro_index;
+  logic        last_accepted;
+
+  logic        acknowledge_seen;
+  logic        accepted_seen;
+  logic        busy_seen;
+  logic        done_seen;
+  logic        refused_seen;
+  logic        held_seen;
+  logic        source_seen;
+  logic [7:0]  status_word;
+  logic [8:0]  result_word;
+
+  mcr_reset_sync u_reset_sync (
+    .clk       (tck),
+    .rst_n_in  (trst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
+
+  // fabric side, one synchronizer each
+  mcr_sync #(
+    .WIDTH (7)
+  ) u_status_sync (
+    .clk (tck),
+    .d   ({bist_acknowledge, bist_accepted, bist_busy, bist_done, bist_refused, bist_held, bist_source}),
+    .q   ({acknowledge_seen, accepted_seen, busy_seen, done_seen, refused_seen, held_seen, source_seen})
+  );
+
+  // controller
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // instruction register
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      ir_shift <= '0;
+      instruction <= IR_IDCODE;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
+        CAPTURE_IR:       ir_shift <= 4'b0001;
+        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR:        instruction <= ir_shift;
+        default:          ;
+      endcase
+    end
+  end
+
+  // fail and address read as zero until done is seen
+  assign status_word = {last_accepted, bist_request, source_seen, held_seen, refused_seen, bist_pass && done_seen, done_seen, busy_seen};
+  always_comb begin
+    result_word = '0;
+    for (int m = 0; m < 48; m++) begin
+      if (done_seen && int'(macro_index) == m) begin
+        result_word = {result_fail[m], result_addr[m]};
+      end
+    end
+  end
+
+  always_comb begin
+    dr_capture = '0;
+    dr_length = 6'd1;
+    case (instruction)
+      IR_IDCODE: begin
+        dr_capture = IDCODE;
+        dr_length = 6'd32;
+      end
+      IR_BIST_CTRL: begin
+        dr_capture[0] = bist_request;
+      end
+      IR_BIST_STATUS: begin
+        dr_capture[7:0] = status_word;
+        dr_length = 6'd8;
+      end
+      IR_BIST_RESULT: begin
+        dr_capture[15:0] = {done_seen, result_word, macro_index};
+        dr_length = 6'd16;
+      end
+      default: ;
+    endcase
+  end
+
+  // tdi enters at the top of the selected length, bit 0 leaves first
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (i == int'(dr_length) - 1) begin
+        dr_shifted[i] = tdi;
+      end else if (i < 31) begin
+        dr_shifted[i] = dr_shift[i + 1];
+      end else begin
+        dr_shifted[i] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      dr_shift <= '0;
+    end else begin
+      case (state)
+        CAPTURE_DR: dr_shift <= dr_capture;
+        SHIFT_DR:   dr_shift <= dr_shifted;
+        default:    ;
+      endcase
+    end
+  end
+
+  // start handshake and result index
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request <= 1'b0;
+      last_accepted <= 1'b0;
+      macro_index <= '0;
+    end else begin
+      if (state == TEST_LOGIC_RESET) begin
+        bist_request <= 1'b0;
+      end else if (bist_request && acknowledge_seen) begin
+        bist_request <= 1'b0;
+        last_accepted <= accepted_seen;
+      end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL && dr_shift[0] && !bist_request && !acknowledge_seen) begin
+        bist_request <= 1'b1;
+      end
+      if (state == UPDATE_DR && instruction == IR_BIST_RESULT) begin
+        macro_index <= dr_shift[5:0];
+      end
+    end
+  end
+
+  // output on the falling edge
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      tdo <= 1'b0;
+      tdo_en <= 1'b0;
+    end else begin
+      tdo <= state == SHIFT_IR ? ir_shift[0] : dr_shift[0];
+      tdo_en <= state == SHIFT_IR || state == SHIFT_DR;
+    end
+  end
+
+endmodule
