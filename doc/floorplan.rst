@@ -1,0 +1,285 @@
+Floorplan and power grid
+========================
+
+Riverton-MCR is laid out in two levels. The replication partition
+``mcr_partition`` is hardened once and placed eight times in the top
+``mcr_top``. Both outlines, all pins and the macro positions are derived
+from the synthesized netlists by ``flow/floorplan.py`` and placed by the
+scripts under ``flow/``. Sizes below are in micrometres.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition is square. Its core is sized for 53% utilization, counting
+standard cells and macros over the core, from the cell area of the
+synthesized netlist. The core sits 1.08 inside the die on the west and east
+and 2.16 on the south and north, so that a macro flush with the south core
+edge lands on both the row grid (0.27) and the M4 track grid (0.048), and
+the side is rounded up to a whole row.
+
+With a cell area ``A`` and the macro area ``M``, the side ``s`` solves
+``(s - 2.16)(s - 4.32) = (A + M) / 0.53``. The six macros take
+``M = 4 x 16.72 x 42.0 + 8.36 x 42.0 + 8.36 x 33.6 = 3,441 um2``. A netlist
+with about 2,050 um2 of cells (near 20,000 cells) gives a side of 105.
+
+Macros
+~~~~~~
+
+Every macro has its pins on one edge (M4), the west edge of the LEF view.
+Macros are found by master name and placed by ``flow/mcr_partition/macros.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Place
+     - Orientation
+     - Pins face
+   * - bank A, ``u_ram_lo`` and ``u_ram_hi``
+     - ``fakeram_256x64``
+     - column against the west core edge, low half at the bottom
+     - MY
+     - east
+   * - bank B, ``u_ram_lo`` and ``u_ram_hi``
+     - ``fakeram_256x64``
+     - column against the east core edge, low half at the bottom
+     - R0
+     - west
+   * - group table
+     - ``fakeram7_256x32``
+     - south core edge, east side ending at the middle
+     - R0
+     - west
+   * - descriptor RAM
+     - ``fakeregfile_128x64``
+     - south core edge, west side starting at the middle
+     - MY
+     - east
+
+The bank columns are 84.0 tall and 16.72 wide. The group table and the
+descriptor RAM stand back to back, 16.72 wide together. For a side of 105
+this leaves two logic regions of 26.3 between the columns and the middle
+pair, which hold the header (west) and the class lists and scheduler (east).
+All logic north of the macros is one region.
+
+Rows keep 1.08 from every macro on each side. Any row piece shorter than
+14 after that cut is removed and covered by a hard placement blockage,
+because a row that short gets no tap within reach of its cells. Taps and end
+caps use ``TAPCELL_ASAP7_75t_R`` at 25 spacing.
+
+Pins
+~~~~
+
+All 446 signal pins are on the north edge, which faces the spine, on M5.
+``clk`` is at the middle of the edge. The others follow the data flow from
+west to east, in these groups, bus bits in ascending order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Ports, west to east
+   * - west (222)
+     - ``ingress_valid``, ``ingress_first``, ``ingress_data``, ``ingress_credit``,
+       ``config_valid``, ``config_write``, ``config_addr``, ``config_wdata``,
+       ``config_done``, ``config_rdata``, ``rst_n``, the ``bist_*`` inputs
+   * - middle
+     - ``clk``
+   * - east (223)
+     - ``bist_empty``, ``bist_fail``, ``bist_fail_addr``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``, ``claim_*``, ``request_*``,
+       ``grant``, ``free_mask``, ``readout_ready``, ``readout_valid``,
+       ``readout_first``, ``readout_data``
+
+Each half spreads its pins evenly on M5 tracks over about 49, at least four
+tracks (0.192) apart. The ingress pins stand above the west logic that holds
+the ingress and header stages, and the read-out pins above the east logic.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Spacing
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - VDD and VSS straps, the partition's supply pins
+     - 0.12
+     - 0.072
+     - 2.88
+
+The macros' VDD and VSS pins are M4 stripes across the whole macro (0.768
+apart), joined to every M5 strap that crosses them. The straps end at the
+core edge, so they never meet the signal pins on the north edge. Signals use
+M2 to M5 (``MAX_ROUTING_LAYER = M5``), the clock M4 and M5.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The partitions stand in two rows of four. Column ``c`` holds
+``u_partition<2c>`` in the south row, upright (R0), and ``u_partition<2c+1>``
+in the north row, mirrored about the x axis (MX), so that the pin edges of
+both rows face the spine between them. With a partition side ``s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Note
+   * - west strip
+     - 45
+     - AHB-Lite slave, TAP, BIST sequencer, reset synchronizer
+   * - columns
+     - ``4 s + 3 x 10``
+     - channels of at most 10
+   * - east strip
+     - about 45
+     - scan port buffers
+   * - south margin
+     - 4.32
+     - ingress wiring only
+   * - spine
+     - 45
+     - crossbar, arbiter, configuration and BIST buses
+   * - north strip
+     - about 10
+     - egress registers
+
+The height is ``2 s + 45 + 10 + 4.32``, rounded up to a whole row, and the
+width is twice the height, so the east strip takes what is left. For
+``s = 105`` the outline is about 540 x 270. Partition origins are snapped
+to 0.432 in x (the least common step of sites and M5 tracks) and 2.16 in y,
+and the column pitch is rounded down, so that channels never exceed 10.
+
+The channels and the south margin carry hard placement blockages, so their
+rows hold no cells and need no taps. Clock branches to the north strip cross
+the channels as bare wire.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - south
+     - M5
+     - ``ingress<i>_*`` over the column of ``u_partition<i>``, link ``2c`` in
+       the west half of column ``c`` and link ``2c+1`` in the east half, in
+       port order
+   * - north
+     - M5
+     - ``egress<e>_*``, eight equal spans over the columns, in port order
+   * - west
+     - M4
+     - ``clk`` at the middle of the spine, the ``ahb_*`` ports below it,
+       ``rst_n`` and the TAP ports above it
+   * - east
+     - M4
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` at spine height
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Spacing
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - straps between the partitions, joining the rails
+     - 0.12
+     - 0.072
+     - 2.88
+   * - M6
+     - straps across the partitions
+     - 0.288
+     - 0.096
+     - 4.32
+   * - M7
+     - straps, the top's supply pins and bump feed points
+     - 0.544
+     - 0.352
+     - 12.48
+
+The M6 straps join each partition's M5 straps wherever they cross. The M6 to
+M7 vias are spread to a cut pitch of 0.078, because the default array breaks
+the V6 spacing rule. M7 straps repeat every 12.48, so every bump site of the
+50 grid has straps of both nets under its pad. Signals use M2 to M7
+(``MAX_ROUTING_LAYER = M7``). Static IR drop has not been analyzed on this
+grid yet.
+
+Flow
+----
+
+Each level runs the stock flow's stages from its synthesized netlist through
+global placement. The database of every stage is kept in
+``build/LEVEL/results/asap7/LEVEL/base``, with ``3_3_place_gp.def`` for the
+tools that read DEF, and the placed timing in
+``build/LEVEL/reports/asap7/LEVEL/base/3_3_place_gp_timing.rpt``. Timing is
+read at the slow corner (``CORNER = WC``), with the fast corner loaded
+alongside, four threads a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make place-mcr_partition``
+     - partition placed
+   * - ``make abstract-mcr_partition``
+     - partition LEF and one timing view a corner, each corner in its own session
+   * - ``make place-mcr_top``
+     - top placed on the partition abstract
+   * - ``make stage-LEVEL STAGE=2_4_floorplan_pdn``
+     - the named stage and those after it run again
+   * - ``make check-LEVEL``
+     - constraints, macros and supply checked on the placed database, then the
+       floorplan checked by ``scripts/check_floorplan.py``
+   * - ``make check-floorplan-case``
+     - the floorplan check refuses ``tests/cases/partition_bank_flipped.def``
+   * - ``make images``
+     - ``doc/images/LEVEL_placed.png`` from each placed DEF
+
+The check on the placed database fails on an SDC name that matches nothing,
+an unconstrained endpoint, a macro that is not fixed, outside the die, off
+the manufacturing grid, turned or overlapping another, and a supply pin or
+grid that is not connected. ``scripts/check_floorplan.py`` fails unless the
+partition's utilization lies within 51% to 55%, every pin is on its edge and
+layer in the planned order, macros and partitions stand as planned, the
+halos, channel and margin blockages are in place, and the routing layers
+stay within M5 (partition) and M7 (top).
+
+Scan is inserted in two places. Flops are swapped for scan flops in
+``POST_FLOORPLAN_TCL``, once the floorplan stands, and chains are stitched by
+location at the head of ``flow/global_place_post.tcl``, after global
+placement and ahead of the DEF and timing report. Once the placed DEF holds
+the chains, ``scripts/check_floorplan.py`` also requires four of them at each
+level.

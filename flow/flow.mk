@@ -1,0 +1,103 @@
+MCR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MCR_FLOW ?= $(MCR_ROOT)/flow
+MCR_BUILD ?= $(MCR_ROOT)/build
+PYTHON ?= python3
+KLAYOUT ?= klayout
+
+-include $(MCR_ROOT)/tools/pnr.mk
+
+ORFS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(wildcard $(ORFS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+MACRO_LEF_FILES = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(ORFS_PLATFORM)/lef/$(macro).lef)
+
+# stock flow, one level a call
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+	DESIGN_CONFIG=$(MCR_FLOW)/$(1)/config.mk WORK_HOME=$(MCR_BUILD)/$(1) \
+	MCR_ROOT=$(MCR_ROOT) MCR_FLOW=$(MCR_FLOW) MCR_BUILD=$(MCR_BUILD) \
+	$(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE))
+results = $(MCR_BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(MCR_BUILD)/$(1)/reports/asap7/$(1)/base
+
+PARTITION_RESULTS = $(call results,mcr_partition)
+TOP_RESULTS = $(call results,mcr_top)
+PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+
+# a level's netlist and SDC go in by copy, so the stock flow never runs its own synthesis
+define level_rules
+$(1)_NETLIST ?= $(MCR_BUILD)/$(1)/synth/$(1).v
+
+$(MCR_BUILD)/$(1)/floorplan/floorplan.mk: $$($(1)_NETLIST) $(MCR_FLOW)/floorplan.py $(3)
+	$(PYTHON) $(MCR_FLOW)/floorplan.py $(2) --top $(1) --netlist $$< \
+		--lef $(CELL_LEFS) $(MACRO_LEF_FILES) $(3) --out $(MCR_BUILD)/$(1)/floorplan
+
+.PHONY: floorplan-$(1) place-$(1) stage-$(1) check-$(1) clean-$(1)
+floorplan-$(1): $(MCR_BUILD)/$(1)/floorplan/floorplan.mk
+
+place-$(1): $(MCR_BUILD)/$(1)/floorplan/floorplan.mk
+	mkdir -p $(call results,$(1))
+	cp -p $$($(1)_NETLIST) $(call results,$(1))/1_2_yosys.v
+	cp -p $(MCR_ROOT)/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
+		$(call results,$(1))/3_3_place_gp.odb
+	test -s $(call results,$(1))/3_3_place_gp.def
+
+# rerun from one stage on, such as make stage-mcr_partition STAGE=2_4_floorplan_pdn
+stage-$(1): $(MCR_BUILD)/$(1)/floorplan/floorplan.mk
+	list=; for stage in $(PLACE_STAGES); do \
+		if [ "$$$$stage" = "$(STAGE)" ] || [ -n "$$$$list" ]; then list="$$$$list do-$$$$stage"; fi; \
+	done; \
+	test -n "$$$$list" || { echo "no stage $(STAGE) in $(PLACE_STAGES)"; exit 1; }; \
+	$(call orfs,$(1)) $$$$list
+
+check-$(1):
+	rm -f $(call reports,$(1))/3_3_check_placed.txt
+	$(call orfs,$(1)) run RUN_SCRIPT=$(MCR_FLOW)/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check_placed
+	grep -qx PASS $(call reports,$(1))/3_3_check_placed.txt
+	$(PYTHON) $(MCR_ROOT)/scripts/check_floorplan.py $(2) --def $(call results,$(1))/3_3_place_gp.def \
+		--config $(MCR_FLOW)/asap7.mk $(MCR_FLOW)/$(1)/config.mk $(MCR_BUILD)/$(1)/floorplan/floorplan.mk \
+		--lef $(CELL_LEFS) $(MACRO_LEF_FILES) $(3)
+
+clean-$(1):
+	rm -rf $(MCR_BUILD)/$(1)/results $(MCR_BUILD)/$(1)/logs $(MCR_BUILD)/$(1)/reports \
+		$(MCR_BUILD)/$(1)/objects $(MCR_BUILD)/$(1)/floorplan
+endef
+
+PARTITION_ABSTRACT = $(PARTITION_RESULTS)/mcr_partition.lef
+$(eval $(call level_rules,mcr_partition,partition,))
+$(eval $(call level_rules,mcr_top,top,$(PARTITION_ABSTRACT)))
+
+# partition abstract
+# Each corner's timing view is written in a session of its own, from the SDC without its
+# input drivers, so that the fast view does not take the slow clock-to-output.
+.PHONY: abstract-mcr_partition
+abstract-mcr_partition: $(PARTITION_ABSTRACT)
+$(PARTITION_ABSTRACT): $(PARTITION_RESULTS)/3_3_place_gp.odb $(MCR_FLOW)/abstract.tcl
+	rm -f $(PARTITION_RESULTS)/mcr_partition.lef $(PARTITION_RESULTS)/mcr_partition_*.lib
+	for corner in WC BC; do \
+		MCR_VIEW=1 $(call orfs,mcr_partition) run CORNERS=$$corner RUN_SCRIPT=$(MCR_FLOW)/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner; \
+		test -s $(PARTITION_RESULTS)/mcr_partition_$$corner.lib || exit 1; \
+	done
+	test -s $@
+
+# the floorplan check must refuse a partition whose bank A is not turned to face the logic
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	! $(PYTHON) $(MCR_ROOT)/scripts/check_floorplan.py partition \
+		--def $(MCR_ROOT)/tests/cases/partition_bank_flipped.def \
+		--config $(MCR_ROOT)/tests/cases/partition_bank_flipped.mk \
+		--lef $(CELL_LEFS) $(MACRO_LEF_FILES) > $(MCR_BUILD)/check_floorplan_case.log
+	grep -q "u_buffer_u_bank_a_u_ram_hi_u_macro orientation R0, planned MY" $(MCR_BUILD)/check_floorplan_case.log
+
+# pictures
+.PHONY: images
+images: $(MCR_ROOT)/doc/images/mcr_partition_placed.png $(MCR_ROOT)/doc/images/mcr_top_placed.png
+define image_rule
+$(MCR_ROOT)/doc/images/$(1)_placed.png: $(call results,$(1))/3_3_place_gp.def $(MCR_FLOW)/image.py
+	mkdir -p $$(dir $$@)
+	$(KLAYOUT) -zz -r $(MCR_FLOW)/image.py -rd layout_file=$$< -rd out=$$@ \
+		-rd lefs="$(ORFS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF_FILES) $(PARTITION_ABSTRACT)"
+	test -s $$@
+endef
+$(foreach level,mcr_partition mcr_top,$(eval $(call image_rule,$(level))))

@@ -1,0 +1,26 @@
+export DESIGN_NAME = mcr_top
+export DESIGN_NICKNAME = mcr_top
+
+include $(MCR_FLOW)/asap7.mk
+
+# inputs
+# The partition enters as the abstract of its placed layout, with a timing view for each corner.
+export SYNTH_NETLIST_FILES = $(MCR_BUILD)/mcr_top/synth/mcr_top.v
+export SDC_FILE = $(MCR_ROOT)/constraints/mcr_top.sdc
+PARTITION_VIEWS = $(MCR_BUILD)/mcr_partition/results/asap7/mcr_partition/base
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/mcr_partition.lef
+export WC_BLOCK_LIBS = $(PARTITION_VIEWS)/mcr_partition_WC.lib
+export BC_BLOCK_LIBS = $(PARTITION_VIEWS)/mcr_partition_BC.lib
+
+# floorplan
+include $(MCR_BUILD)/mcr_top/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(MCR_BUILD)/mcr_top/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MCR_FLOW)/mcr_top/macros.tcl
+export MACRO_NAMES = mcr_partition
+export PDN_TCL = $(MCR_FLOW)/mcr_top/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_post.tcl
