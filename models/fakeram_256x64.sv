@@ -1,0 +1,53 @@
+// A test may make one stored bit read as 1 with +sram_fault=PATH,ADDR,BIT, where
+// PATH is the end of this instance's hierarchical name and ADDR and BIT are decimal.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [63:0] wd_in,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic        ce_in,
+  input  logic        clk
+);
+
+  logic [63:0] memory [256];
+  logic [63:0] fault_mask;
+  int          fault_address;
+  string       argument;
+  string       instance_name;
+  int          first_comma;
+  int          second_comma;
+
+  initial begin
+    fault_mask = '0;
+    fault_address = -1;
+    if ($value$plusargs("sram_fault=%s", argument)) begin
+      first_comma = -1;
+      second_comma = -1;
+      for (int i = 0; i < argument.len(); i++) begin
+        if (argument.getc(i) == ",") begin
+          first_comma = second_comma;
+          second_comma = i;
+        end
+      end
+      instance_name = $sformatf("%m");
+      if (first_comma > 0 && instance_name.len() >= first_comma &&
+          instance_name.substr(instance_name.len() - first_comma, instance_name.len() - 1) == argument.substr(0, first_comma - 1)) begin
+        fault_address = argument.substr(first_comma + 1, second_comma - 1).atoi();
+        fault_mask[argument.substr(second_comma + 1, argument.len() - 1).atoi()] = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else if (int'(addr_in) == fault_address) begin
+        rd_out <= memory[addr_in] | fault_mask;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
