@@ -78,7 +78,7 @@ Top ports
      - in
      - 1
      -
-     - test clock, 20 MHz, asynchronous to ``clk``
+     - test clock, 50 MHz (20 ns), asynchronous to ``clk``
    * - ``trst_n``
      - in
      - 1

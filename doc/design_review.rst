@@ -1,0 +1,221 @@
+Riverton-MCR design review
+==========================
+
+The plan of Riverton-MCR was reviewed before design work by working concrete
+cases through it. Each row below is a case that failed in the plan as
+written, with the fix that the design follows. Findings R1 to R15 come from
+the first review of the plan and S1 to S5 from a second one. No requirement
+was eased by a fix.
+
+A serious finding breaks a stated requirement in normal use. A minor one
+breaks it only at a boundary or leaves a check unable to run. Testbench runs
+are named by their ``+test`` argument. The physical findings are covered by
+the placement and route records in runs/ and by the sign-off checks named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered egress ready is a cycle late. Ready high and then low
+       drops a beat, low and then high sends one twice, and waiting for the
+       registered value halves the rate.
+     - serious
+     - ``egress*_ready`` enables the egress output register in the cycle in
+       which it arrives. Only the ready toward the crossbar is registered, and
+       a second skid entry takes the beat in flight.
+     - ``+test=stall`` (egress ready drawn at random in every cycle, each
+       beat checked once and in order) and ``+test=linerate``
+   * - R2
+     - The starvation guard counted picks. Two unicast streams freeing
+       outputs 0 and 1 in alternate cycles do not free both in one cycle, so
+       a class with bitmap 0x03 is not picked, the count stays still and the
+       link fills and stops.
+     - serious
+     - The guard counts the cycles that a valid head waits. An aged head
+       claims its outputs as S1 describes, which replaces the forced pick of
+       the plan.
+     - ``+test=hotspot`` (that pattern, with a bound on the wait of the
+       0x03 cells)
+   * - R3
+     - A multicast pass started on the outputs it owned so far. With output 1
+       still held by a stalled pass, beat 0 went to output 0 alone and output
+       1 later received the cell without its first beat.
+     - serious
+     - ``readout_ready`` is the AND, over the pass's outputs, of owning the
+       output and the output being ready. A pass starts only once it owns all
+       its outputs.
+     - ``+test=stall`` (one output of a multicast pass stalled at the pass
+       boundary, whole cells checked at every output)
+   * - R4
+     - A class list lost its head's successor. A second cell enqueued while
+       a single head waits wrote a descriptor that was not read. Reading at
+       enqueue instead raced a third enqueue and lost a cell with its slot
+       and credit.
+     - serious
+     - Each class keeps its successor in flops. An enqueue into a class whose
+       head is its tail writes them directly, and that write wins over a
+       descriptor read in flight.
+     - ``+test=classlist`` (two and three cells arriving while the head
+       waits, and a cell arriving in the cycle of a pick)
+   * - R5
+     - Read slips became output bubbles. Two links sending only to output 0
+       kept both buffers full, each bank A write met the next pass's first
+       read, and the output idled one cycle in nine.
+     - serious
+     - The read wins at every beat and the write waits in a one-beat holding
+       register, which is enough because reads alternate banks. Reads do not
+       slip.
+     - ``+test=hotspot`` (two links to output 0, that output's beats per
+       cycle) and ``+test=linerate``
+   * - R6
+     - Either reset alone started a BIST run. A toggle request left at 1 on
+       one side and cleared by a reset on the other looked like a new
+       request, and the run dropped traffic and zeroed the group tables.
+     - serious
+     - Request and acknowledge form a four-phase handshake that rests at 0,
+       the acknowledge says accepted or refused, and busy returns to
+       ``tck``. A request held through a fabric reset is answered as refused.
+     - ``+test=reset`` (each reset alone in mid-BIST and after a finished
+       run, and a TAP request held through a fabric reset)
+   * - R7
+     - The TAP captured result words while they were cleared. An AHB-Lite
+       start drops done, the TAP's synchronized done stays high for up to two
+       ``tck`` periods, and a Capture-DR then takes words in mid-clear.
+     - serious
+     - Result words hold still after done falls for longer than the
+       synchronizer's delay, as the interface specification gives (BIST).
+     - ``+test=mbist`` (runs started over AHB-Lite while the TAP captures
+       the result register)
+   * - R8
+     - BIST lost credits and caught a cell in flight. A link spent its
+       credits on cells dropped during the run, which returned none, and a
+       beat 0 in the cycle of the start was written into a bank that the
+       collars then owned.
+     - serious
+     - A start puts all partitions into drop mode, which returns a credit
+       for each dropped cell. The start is refused if a cell is still held
+       once the header pipeline has drained, and only then do the collars
+       take the macros.
+     - ``+test=bist_traffic`` (a start under line-rate traffic, credits and
+       cells checked after it)
+   * - R9
+     - A byte write to one group rewrote the three other groups of its word,
+       because ``fakeram7_256x32`` has no write mask.
+     - serious
+     - The group table takes word accesses only. Byte and halfword accesses
+       get ERROR and change nothing.
+     - ``+test=table`` (sub-word accesses idle and in mid-traffic, ERROR and
+       unchanged neighbours checked)
+   * - R10
+     - The first credit came four edges after ``rst_n`` rose and could reach
+       a link whose reset path is slower.
+     - minor
+     - The first credit comes at a stated edge, never earlier. S4 moves that
+       edge past the table clear.
+     - ``+test=reset``, and the start-up check of the credit edges in every
+       run
+   * - R11
+     - The scan modes defined no ``tck``, so the TAP flops were unclocked
+       there.
+     - minor
+     - ``tck`` is defined in every mode, and the TAP is held in reset by case
+       analysis on ``trst_n`` in the scan modes.
+     - sign-off check ``constrained`` in both scan modes
+   * - R12
+     - A row of all six macros (83.6 um) in the 105 um square left pin
+       channels of about 7 um for the 278 nets of a bank, too few tracks on
+       M3 and M5.
+     - serious
+     - Banks stand as columns on the west and east edges with pins facing
+       inward, and the group table and descriptor RAM back to back in the
+       middle of the south edge. The square is sized from the first
+       synthesis.
+     - utilization and global route overflow in the partition's first
+       placement and route records in runs/, sign-off checks ``placement``
+       and ``routing``
+   * - R13
+     - A 25 um spine could not carry the crossbar. The cut at its middle
+       carries about 1,200 nets against about 680 usable tracks.
+     - serious
+     - The spine is 45 um, derived from the cut, and M6 over the partitions
+       is usable too. The 540 um by 270 um outline is kept.
+     - global route overflow and the crossbar paths in the top's first
+       placement record in runs/, sign-off check ``routing``
+   * - R14
+     - Cells placed in the 10 um channels would have no taps, because rows
+       under 14 um get none.
+     - minor
+     - The channels and narrow margins carry hard placement blockages. Clock
+       branches cross them as bare wire, and the scan ports sit at spine
+       height.
+     - sign-off check ``placement`` at the top
+   * - R15
+     - The top's grid was fed from M8 and M9, above the top's layer limit of
+       M7.
+     - minor
+     - The layer limits bind supply too. The top's grid ends on M7 and is fed
+       at the bump sites on its M7 straps. M8, M9 and the bumps are the
+       chip's.
+     - sign-off checks ``routing`` and ``ir`` at the top
+   * - S1
+     - The forced pick of an aged head let one stalled port stop the unit.
+       With ``egress0_ready`` low and one cell for output 0 in each
+       partition, every partition picked that cell, its request could not be
+       granted, and outputs 1 to 7 went idle with cells waiting. At fanout
+       four the rule also overrode the free mask in most picks.
+     - serious
+     - Only classes whose outputs are all free are picked. An aged head sends
+       a separate claim, which makes its partition the reserver unless one of
+       its outputs is stalled, and leaves the request register free.
+     - ``+test=hotspot`` (``egress0_ready`` held low with a cell for output
+       0 in each partition, outputs 1 to 7 measured) and ``+test=workload``
+   * - S2
+     - The crossbar could not tell a partition's current pass from its next.
+       A cell granted for idle output 1 while the previous cell streamed to
+       output 0 made output 1 take that cell's remaining beats, and
+       ``readout_ready``, now following the new mask, lost a beat when
+       output 0 stalled.
+     - serious
+     - The crossbar keeps an active and a next mask per partition. The next
+       mask is latched at grant and becomes active when the previous pass's
+       last beat transfers. Only the active mask feeds ``readout_ready`` and
+       the loading of outputs.
+     - ``+test=stall`` (passes of one partition back to back to different
+       outputs, the first output stalled at random)
+   * - S3
+     - A multicast request could lose its reservation for ever. Each grant
+       to another partition moved the rotating priority on, and others took
+       the reserved outputs. At two grants a cycle this can repeat without
+       end and stop the link.
+     - serious
+     - The rotating priority stays on the first partition with a waiting
+       request until that partition itself is granted.
+     - ``+test=hotspot`` (cells to outputs 0 and 1 against line-rate unicast
+       to both from the other links, with a bound on their wait)
+   * - S4
+     - Links got credit while the group tables held power-up contents, or
+       the old bitmaps after a later reset, and cells were copied to
+       arbitrary outputs.
+     - serious
+     - After each fabric reset every partition writes zero to all 256 table
+       words before its first credit, whose edge moves later (interface
+       specification, Ingress links). Table accesses wait meanwhile.
+     - ``+test=reset`` (a cell sent on the first credit before any table
+       write, checked as dropped), and the credit edges in every run
+   * - S5
+     - An AHB-Lite write in the first cycle after reset was acknowledged and
+       lost, because the slave in reset gave no defined
+       ``ahb_hreadyout``.
+     - serious
+     - ``ahb_hreadyout`` is low while the slave is in reset and until the
+       first edge at which a transfer is taken. The bus returns it as
+       ``ahb_hready``, so that address phase is extended.
+     - ``+test=reset`` (a table write presented in the first cycle after a
+       fabric reset), and the ``ahb_hreadyout`` check after reset in every
+       run

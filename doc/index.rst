@@ -1,0 +1,23 @@
+Riverton-MCR documents
+======================
+
+Riverton-MCR is the multicast cell replication unit of the fabric element
+chip. Its documents are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - Contents
+   * - `Riverton-MCR specification <spec.rst>`_
+     - the design, its units, pipeline, memories, clocking, resets, test and power, with the main sizes derived
+   * - `Riverton-MCR interface <interface.rst>`_
+     - ports, registers and the behaviour seen at them, written to verify from
+   * - `Floorplan and power grid <floorplan.rst>`_
+     - floorplan, pins and power grid of both levels
+   * - `Riverton-MCR verification <verification.rst>`_
+     - the reference model, the testbench runs and what each covers
+   * - `Riverton-MCR design review <design_review.rst>`_
+     - the findings of the plan's reviews, their fixes and the tests that cover them
+   * - `Riverton-MCR integration notes <integration.rst>`_
+     - what chip integration must supply and may assume at the block's boundary, and the hand-off views

@@ -1,0 +1,732 @@
+Riverton-MCR specification
+==========================
+
+Riverton-MCR is the multicast cell replication unit of the fabric element
+chip. The chip carries 24 of these units, and each one serves eight of its
+192 links. A cell of 64 bytes enters on one ingress link, is looked up in
+the group table of that link's replication partition, waits in a fanout
+class list, and leaves through an 8x8 crossbar once on every egress port
+that its bitmap names. The unit is built in ASAP7 for 850 MHz.
+
+The design has two levels. The replication partition ``mcr_partition`` is
+hardened once and placed eight times as ``u_partition0`` to
+``u_partition7``. The top ``mcr_top`` contains the crossbar, the output
+arbiter, the eight egress ports, the AHB-Lite slave, the TAP and the BIST
+sequencer. The ports, the registers and the behaviour seen at them are
+specified in the Riverton-MCR interface specification, which this document
+does not repeat. Where a value below comes from there, the section is named.
+
+Data flow
+---------
+
+Link ``i`` feeds partition ``i``. A cell arrives as four 128-bit beats and
+is written beat by beat into the partition's cell buffer while its header is
+looked up. The lookup gives an 8-bit output bitmap, which is hashed to one
+of ``NUM_CLASSES`` fanout classes, and the cell is appended to that class
+list. A scheduler picks the head of a class whose outputs are all free and
+offers it to the output arbiter as a request. Once granted, the cell streams
+its four beats out of the buffer to the crossbar, which copies each beat to
+all outputs of the cell in one pass. The egress ports pass the beats to the
+link logic through a valid and ready handshake.
+
+Control flows the other way. The arbiter broadcasts to each partition a
+registered free mask of the outputs that a new pick may use, and the
+crossbar returns to each partition the ready of its current pass. Credits
+return to the link as cell slots are freed.
+
+Partition
+---------
+
+Ingress and credits
+~~~~~~~~~~~~~~~~~~~
+
+Each partition has 128 cell slots and holds one credit per free slot. A
+128-bit free-slot map with a next slot selected one cycle ahead gives each
+arriving cell its slot on beat 0 without delay. A credit counter returns one
+credit a cycle while credits are owed. The protocol errors and their
+counting are those of the interface specification (Ingress links).
+
+Header
+~~~~~~
+
+Beat 0 carries the group in bits 9:0. The group table holds four 8-bit
+bitmaps a word. It is read with group bits 9:2, and group bits 1:0 select
+the bitmap. A zero bitmap drops the cell, frees its slot at once and counts
+the drop. A hash maps any other bitmap to one of ``NUM_CLASSES`` classes.
+The eight one-hot bitmaps map to eight different classes, so unicast streams
+to different outputs do not share a list.
+
+``NUM_CLASSES`` is the sizing parameter of the partition. It is planned at
+32, and any value from 16 to 48 is accepted. It is set after the first
+synthesis to bring the partition nearest 20,000 cells.
+
+The group table is written over the configuration bus, which waits for a
+cycle with no lookup. The table macro has no write mask, so the table takes
+whole words only. A cell already queued keeps the bitmap it was looked up
+with, and a table write therefore changes only later cells.
+
+After each fabric reset the partition writes zero to all 256 words of its
+table before it returns the first credit, and configuration accesses to the
+table wait until the clear has ended. The clear takes 256 cycles and ends
+before the first credit edge given in the interface specification (Ingress
+links). Until the table is written, cells are dropped as zero bitmaps.
+
+Cell buffer
+~~~~~~~~~~~
+
+Bank A holds beats 0 and 2 of each slot and bank B beats 1 and 3. Each bank
+is two 256x64 single-port macros side by side, 128 bits wide, addressed by
+the slot and bit 1 of the beat number. Reads of a streaming cell alternate
+between the banks every cycle, and so do the writes of an arriving cell.
+
+When a write and a read want the same bank in one cycle, the read wins and
+the write waits in a one-beat holding register. The held beat goes to its
+bank in the next cycle, because the read has then moved to the other bank.
+One holding entry is therefore enough, and a read never slips. A read that
+is stalled by the read-out stage does not access the banks.
+
+Class lists
+~~~~~~~~~~~
+
+Each class keeps in flops its head slot and bitmap, the slot and bitmap of
+its successor with a valid bit, its tail slot and a valid bit. The
+descriptor RAM, 128 words with one read and one write port, stores for each
+queued cell the slot and bitmap of the cell behind it.
+
+An enqueue writes the descriptor at the tail. An enqueue into a class whose
+head is its tail writes the successor flops directly instead, and so does an
+enqueue in the cycle of a pick that leaves one cell. A pick moves the
+successor to the head and reads the descriptor of the new head for the next
+successor. A successor written by an enqueue takes priority over that read
+if the read is still in flight. A read and a write of the same entry in one
+cycle are bypassed in logic, because the macro's read-during-write result is
+not relied on.
+
+Scheduler
+~~~~~~~~~
+
+The class-select loop is one cycle, so that every pick sees the current free
+mask. In that cycle it evaluates the eligibility of all classes, makes a
+rotating pick starting from the class after the last winner, and writes the
+winner's new head. A class is eligible when it is valid, its successor is
+known or it has none, and its head bitmap lies inside ``free_mask``. Only
+eligible classes are picked. Per-class flags that do not depend on
+``free_mask`` are computed in the cycle before, to keep the loop shallow.
+
+Each class counts the cycles that its valid head waits. A head that has
+waited for the time given in the interface specification (Egress ports,
+Reservation and progress) raises a claim on ``claim_valid`` and
+``claim_mask`` with its bitmap. One claim stands at a time, from the first
+aged class in rotating order, and it is held until that class is picked.
+When the claimed class becomes eligible, it is picked ahead of the rotation.
+The claim does not use the request register, which stays free for other
+eligible classes.
+
+Read-out
+~~~~~~~~
+
+A picked cell is held as a request (``request_valid``, ``request_mask``)
+until ``grant``. The request register is free in the cycle after the grant,
+so the next cell can be picked, requested and granted while the current one
+streams. Granted cells stream their four beats in grant order to
+``readout_data`` with ``readout_first`` on beat 0, and the slot is freed
+after the last beat transfers.
+
+``readout_ready`` and ``free_mask`` arrive late in the cycle, after their
+trip from the spine. ``readout_ready`` therefore only advances a short beat
+queue at the partition's output, and the bank reads depend on registered
+state alone. ``free_mask`` feeds only the class-select loop. Neither signal
+reaches a macro pin or a clock gate enable.
+
+Drop mode and BIST collars
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``bist_drop`` is high, cells from the next ``ingress_first`` on are
+dropped and counted, and their credits are returned. Cells already held keep
+going out. ``bist_empty`` is high when no cell is held and no beat or lookup
+is in flight.
+
+Each of the six macros sits behind a wrapper with a BIST collar. While
+``bist_mode`` is high the collars own the macro pins. Each ``bist_valid``
+operation writes or reads the same address in all six macros at once, and
+the collar compares read data a fixed number of cycles after the read,
+keeping a fail flag and the first failing address.
+
+Ordering
+~~~~~~~~
+
+Cells of one class leave in the order in which they entered, because a class
+list is served from its head. Order between classes and between links is
+free. The ordering rule as seen at the ports is that of the interface
+specification (Egress ports).
+
+Top
+---
+
+Crossbar
+~~~~~~~~
+
+Each output has an owner, the partition whose pass it carries, and may have
+a next owner granted ahead of time. Ownership moves to the next owner when
+the owner's last beat transfers, so passes to one output follow back to
+back.
+
+For each partition the crossbar keeps an active mask, the outputs of the
+pass now streaming, and a next mask, latched from ``request_mask`` at grant.
+The next mask becomes active when the previous pass's last beat transfers.
+Only the active mask is used. ``readout_ready`` of a partition is the AND,
+over its active mask, of that partition owning the output and the output
+being able to take a beat. An output register loads the ``readout_data`` of
+its owner (a one-hot AND-OR select) when that beat transfers. A pass
+therefore starts only once it owns all its outputs and advances only when
+all of them take the beat, and each beat reaches only the outputs of its
+cell. A partition is granted again only while its next slot is empty.
+
+Output arbiter
+~~~~~~~~~~~~~~
+
+The arbiter grants requests in rotating order over the partitions, several
+in one cycle when their masks are disjoint. Line rate needs two grants a
+cycle on average, because eight partitions each send one cell every four
+cycles. A grant needs all requested outputs to have no next owner. The grant
+logic has no serial chain over the partitions. A partition is granted when
+it is eligible and no eligible partition ahead of it in rotating order wants
+an overlapping output.
+
+The reserver is the first partition in rotating order that has a request
+waiting or a claim that is not void. Its outputs are withheld from the other
+partitions, both in grants and in the free mask sent to them. The rotating
+priority stays on the first partition with a waiting request until that
+partition itself is granted, and grants to other partitions do not move it.
+A claim is void while any of its outputs is stalled, which is when that
+output's egress port holds a beat it cannot pass on. A stalled port
+therefore withholds nothing from the other partitions.
+
+``free_mask`` is registered and kept per partition. Bit ``o`` is high when
+output ``o`` has no next owner and is not withheld from that partition.
+``grant`` is a registered one-cycle pulse.
+
+Egress ports
+~~~~~~~~~~~~
+
+Each port has a two-entry skid buffer beside its pins at the north edge.
+``egress*_ready`` enables the output register in the cycle in which it
+arrives, through one level of multiplexing. Only the ready returned toward
+the crossbar is registered, and the second entry takes the beat that is in
+flight when the port stops. ``egress*_valid``, ``egress*_first`` and
+``egress*_data`` come straight from flops.
+
+The input budget of ``egress*_ready`` and the output budget of the egress
+data each leave 35% of the period inside the block (Riverton-MCR integration
+notes, Port budgets). That is 411.6 ps, or 376.6 ps after the 35 ps setup
+uncertainty, for ready to reach about 130 register enables or for a register
+to drive its pin. The skid buffer exists to keep ready's path this short.
+
+AHB-Lite slave and configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``clk`` with 32-bit data. It reaches the eight
+group tables and the partitions' counters over a pipelined configuration bus
+along the spine, and holds the BIST and status registers itself. A table
+access is a single ``config_valid`` pulse to one partition, with the address
+and data held until ``config_done``. One access is outstanding per
+partition.
+
+Byte and halfword accesses to a group table get an ERROR response and change
+nothing, because the table macro has no write mask and a sub-word write
+would rewrite the other three groups of the word. Table accesses wait while
+the table clear after a reset runs, and are refused with ERROR while a BIST
+run is busy.
+
+``ahb_hreadyout`` is low while the slave is in reset and until the edge at
+which the interface specification first allows a transfer (Fabric reset).
+The bus returns it as ``ahb_hready``, so an address phase presented in the
+first cycle after reset is extended, not lost.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and
+the instructions of the interface specification (TAP). There is no
+boundary-scan register at this level, so EXTEST and SAMPLE/PRELOAD select
+BYPASS. ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``.
+
+A BIST start from the TAP crosses to ``clk`` as a four-phase handshake. The
+request and the acknowledge both rest at 0, and each crosses through a
+two-flop synchronizer. The acknowledge carries the answer, accepted or
+refused, which is held stable while the acknowledge is high. The command
+fields are held stable until they are acknowledged. Busy and done return to
+``tck`` through synchronizers.
+
+Result words read by the TAP are qualified by the synchronized done. They
+never change within the window after done falls that the interface
+specification gives (BIST), which is 75.3 ns at 850 MHz, more than three
+``tck`` periods. The synchronized done can stay high for up to two ``tck``
+periods after done falls, and a Capture-DR in that time still sees stable
+words.
+
+BIST sequencer
+~~~~~~~~~~~~~~
+
+The sequencer runs March C- on all 48 macros at once over the BIST command
+bus along the spine, which is pipelined to reach the far partitions within
+the period. A start is accepted from ``BIST_CTRL`` or from the TAP, and a
+start while a run is busy is refused. When starts come from both in one
+cycle, the AHB-Lite start is taken.
+
+An accepted start sets busy and raises ``bist_drop`` in all partitions.
+After the drain wait of the interface specification (BIST) the sequencer
+checks ``bist_empty`` of all partitions. If one is low, the run ends as
+refused with held set. Otherwise it pulses ``bist_clear``, raises
+``bist_mode`` and issues the March elements with solid backgrounds of all
+zeros and all ones. It then collects ``bist_fail`` and ``bist_fail_addr``
+from all partitions, sets done and pass, and lowers ``bist_mode`` and
+``bist_drop``.
+
+A start under line-rate traffic is normally refused, because a full buffer
+cannot drain within the wait. A test program stops the links first, or
+retries. A run leaves all group tables at zero, so cells are dropped until
+the tables are written again.
+
+Registers
+~~~~~~~~~
+
+The AHB-Lite register map, the BIST status bits, the macro numbering and the
+TAP data registers are those of the interface specification (Register map,
+BIST status bits, BIST, TAP). ``GROUP_TABLE`` and the two counters of each
+partition live in the partition and are reached over the configuration bus.
+``UNIT_STATUS``, ``BIST_CTRL``, ``BIST_STATUS``, ``BIST_FAIL_LO``,
+``BIST_FAIL_HI`` and ``BIST_RESULT`` live in the top.
+
+Pipeline and latency
+--------------------
+
+The table gives the planned stage of beat 0 of an isolated cell at each
+``clk`` edge, counted from the edge that samples beat 0 at the partition's
+input register. The ingress pins feed that register directly across the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - beat 0 captured at the partition input
+   * - 1
+     - group table address, beat 0 written to bank A
+   * - 2
+     - bitmap from the group table
+   * - 3
+     - hash to class
+   * - 4
+     - enqueue
+   * - 5
+     - pick
+   * - 6
+     - request at the arbiter, grant registered
+   * - 7
+     - bank A address
+   * - 8
+     - read-out register
+   * - 9
+     - crossbar output register
+   * - 10
+     - egress register
+   * - 11
+     - beat 0 valid at the egress pins
+
+The planned pipeline takes 11 edges against the limit of the interface
+specification (Egress ports, Latency), a margin of five cycles. Stages added
+for timing, such as the read-out queue or extra flops along the spine, come
+out of that margin. The figure is measured by the testbench's latency run.
+
+Throughput follows from the same pipeline. A partition takes one cell every
+four cycles and an egress port sends one beat a cycle, so a link sending
+back to back to one output fills that port. Grant-ahead ownership and the
+next mask let a pass start on the edge after the previous one ends.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Words x bits
+     - Bits used
+     - Per partition
+     - Total
+   * - Group table
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - all (1,024 groups x 8 bits)
+     - 1
+     - 8
+   * - Cell banks
+     - ``fakeram_256x64``
+     - 256 x 64
+     - all (128 cells x 4 beats x 128 bits over four macros)
+     - 4
+     - 32
+   * - Descriptor RAM
+     - ``fakeregfile_128x64``
+     - 128 x 64, 1R1W
+     - 15 of 64 (7-bit slot, 8-bit bitmap)
+     - 1
+     - 8
+
+Each partition holds 8 KiB of cell data (128 cells of 64 bytes), the 1 KiB
+group table and the descriptor RAM. The descriptor RAM is the kit's only
+register file of 128 words, and its unused bits are written as zero. All 48
+macros sit behind wrappers with BIST collars.
+
+The shipped simulation models of these macros write by OR and drive X while
+the chip enable is low, so the project keeps separate models. Read data is
+registered by the logic itself, and the design does not rely on the macro
+holding its output. The kit gives these macros typical timing views only, so
+they carry a 10% derate, and slacks that involve a macro are estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.176 ns (850 MHz) in ``func`` and ``mbist``, 10 ns in the scan modes
+     - all logic except the TAP, the AHB-Lite slave included
+   * - ``tck``
+     - 20 ns (50 MHz) in all modes, asynchronous to ``clk``
+     - TAP controller and its registers
+
+Both clocks carry 35 ps of setup and 8 ps of hold uncertainty. Timing is
+signed off at SS (0.63 V, 100 C) and FF with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Notes
+   * - ``func``
+     - 0
+     - 0
+     - functional traffic
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``, with the collars holding the macros by case analysis on their select registers
+   * - ``scan_shift``
+     - 1
+     - 1
+     - TAP held in reset by case analysis on ``trst_n``
+   * - ``scan_capture``
+     - 1
+     - 0
+     - TAP held in reset by case analysis on ``trst_n``
+
+``tck`` is defined in the scan modes too, so that the TAP flops are clocked
+and constrained in all modes.
+
+The clock enters the top at spine height on the west edge and runs along the
+spine to each partition's clock pin, which is in the middle of its spine
+edge. Branches to the egress registers run north through the channels as
+bare wire, because the channels hold no cells. The top's tree is balanced
+against the partition's insertion delay as its timing views give it.
+
+Wide enabled registers are clock gated with the kit's integrated clock gate,
+whose test enable is driven by ``scan_en``. No clock gate enable is derived
+from a late signal such as ``readout_ready`` or ``free_mask``.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ``tck``
+     - ``clk``
+     - BIST start request
+     - four-phase request and acknowledge, both resting at 0, two-flop synchronizer each way, command fields held until acknowledged
+   * - ``clk``
+     - ``tck``
+     - acknowledge with its answer, busy, done
+     - two-flop synchronizer, answer held while the acknowledge is high
+   * - ``clk``
+     - ``tck``
+     - BIST result words
+     - qualified by the synchronized done, held stable after done falls
+   * - port
+     - ``clk``
+     - ``rst_n``
+     - reset synchronizer
+   * - port
+     - ``tck``
+     - ``trst_n``
+     - reset synchronizer
+
+All other signals stay within ``clk``. The AHB-Lite slave runs on the fabric
+clock, so the bus needs no crossing.
+
+Resets
+------
+
+``rst_n`` is asynchronous at the port. The reset synchronizer in the top
+asserts its output at once and releases it after two ``clk`` edges. In
+``test_mode`` it is bypassed, so that the tester controls the reset from the
+port. The synchronized reset reaches each partition through one register
+stage in the top, and the partition registers it once more at its edge. All
+``clk`` flops other than the synchronizers reset synchronously, because no
+ASAP7 scan flop has an asynchronous reset. ``trst_n`` resets the TAP through
+a separate synchronizer in the ``tck`` domain.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset clears the partitions, the crossbar, the arbiter, the egress
+ports, the AHB-Lite slave and the BIST sequencer. In each partition the free
+map returns to all slots free, the class lists and the read-out queue are
+emptied, the counters and collar results are cleared and drop mode ends. The table clear
+then runs and the credits follow. Cells held and partial cells on either
+side are discarded. A BIST run in progress is abandoned, and its results are
+cleared. The outputs seen during and after the reset are those of the
+interface specification (Fabric reset).
+
+The TAP keeps its state and its instruction. If it holds a start request
+through the reset, the fabric side answers that request as refused once it
+leaves reset. A request does not start a run, because the fabric side acts
+only on a request that rises while it is out of reset.
+
+TAP reset alone
+~~~~~~~~~~~~~~~
+
+A TAP reset puts the controller into Test-Logic-Reset, selects IDCODE and
+drops a start request that has not been acknowledged. Since request and
+acknowledge both rest at 0, the drop raises no new request on the fabric
+side. If the fabric side had already taken the request, its run goes on and
+the acknowledge falls when the low request is seen. The fabric side is
+otherwise left as it is, a running BIST included.
+
+Floorplan
+---------
+
+The floorplan, pin placement and power grid are described in full in the
+document Floorplan and power grid. The main sizes are derived here.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is square and sized for 53% utilization, counted over the core
+with the macros included. Its six macros take 3,441 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4
+     - 2,809
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 351
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1
+     - 281
+
+The cells are taken at about 0.10 um2 on average (about 12% scan flops of
+0.36 um2, the rest gates near 0.07 um2), so 20,000 cells need about 2,050
+um2. The core area is then (2,050 + 3,441) / 0.53 = 10,360 um2, a core side
+of about 102 um. The core sits inside the die by the margins that put the
+macros on the row and track grids (Floorplan and power grid, Outline), which
+makes the die about 105 um on a side. This is an estimate until the first
+synthesis, whose cell area sets the side.
+
+Bank A stands as a column of two macros against the west edge and bank B
+against the east edge, 84 um tall, with their pin edges facing inward. The
+group table and the descriptor RAM stand back to back in the middle of the
+south edge. Between the columns 69.4 um remain, and beside the middle pair
+two logic regions of 26.3 um each, so each macro pin edge faces rows wide
+enough to get taps. A row of all six macros would have taken 83.6 um and
+left pin channels of about 7 um, too narrow for the 278 signal nets of one
+bank column.
+
+All 446 signal pins of the partition are on its north edge, the one that
+faces the spine, in the order of the data flow. Signals and supply use M1 to
+M5.
+
+Top outline
+~~~~~~~~~~~
+
+The partitions stand in two rows of four. The south row is upright and the
+north row is mirrored about the x axis, so both rows face the spine between
+them. Column ``c`` holds partition ``2c`` in the south row and ``2c+1`` in
+the north row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - um
+   * - Rows and spine
+     - 2 partitions of 105 and the spine of 45
+     - 255
+   * - North strip
+     - egress registers
+     - about 10
+   * - South margin
+     - ingress wiring only, one row grid step
+     - 4.3
+   * - Height
+     - rounded up to a whole row
+     - about 270
+   * - Width
+     - twice the height
+     - about 540
+   * - Columns
+     - 4 partitions of 105 and 3 channels of 10
+     - 450
+   * - End strips
+     - west (AHB-Lite, TAP, BIST sequencer, reset synchronizer) 45, east (scan port buffers) the rest
+     - about 90
+
+The outline is a 2:1 rectangle of about 540 um by 270 um. Rows shorter than
+14 um get no taps, so the channels and the narrow margins carry hard
+placement blockages and hold no cells. The scan ports sit on the east edge
+at spine height, beside their buffers, so that no scan wire needs a cell in
+a channel. Signals and supply use M1 to M7, and the top's wires cross the
+partitions on M6 and M7.
+
+The spine is sized by the cut at its middle. The four read-out buses of each
+half cross it toward the outputs of the other half, 8 x 130 = 1,040 nets.
+The arbiter handshake of the four partitions beyond the cut (request, claim,
+grant, free mask and ready, 28 wires each) adds 112, and the command halves
+of the configuration and BIST buses about 50, about 1,200 nets in all. M2 is
+left to the cells' own wiring, so the horizontal layers for the buses are M4
+(48 nm pitch) and M6 (64 nm pitch), 36.5 tracks per um together. Taking 75%
+of them as usable, after supply straps and vias, gives 27.3 tracks per um,
+so 1,200 nets need 44 um. The spine is 45 um. A spine of 25 um would have
+carried about 680. M6 over the partitions adds room for the return data of
+the configuration and BIST buses, which is not counted in the cut.
+
+Ingress reaches the partition pins on the spine edge over the partitions on
+M7, about 110 um for the south row and 155 um for the north row. The ingress
+budget leaves 55% of the period inside, 611.8 ps after uncertainty, for that
+wire and its repeaters. Egress data crosses the north row from the crossbar
+in the spine to the north strip in one cycle, about 130 um.
+
+Test
+----
+
+Scan
+~~~~
+
+The design has full scan with clock gating. There are 36 chains, four in
+each partition and four at the top. Top port ``scan_in[4p+c]`` feeds chain
+``c`` of partition ``p``, ``scan_in[32]`` to ``scan_in[35]`` feed the top's
+chains, and ``scan_out`` is numbered alike. At each level the chains are
+within 2% of one another in length and are ordered by placement. A chain
+crosses from one clock branch to another (a clock gate's output or the
+ungated tree) only through a lockup latch. ASAP7 scan flops have only an
+inverted output, so the data inverts at each flop of a chain. The reset
+synchronizers and the TAP are not scanned, and no chain ends on a
+synchronizer's first stage. The TAP is covered by a simulation of its own.
+The chain lengths are given in the Riverton-MCR integration notes (Scan).
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- has ten operations per word: {w0} up(r0,w1) up(r1,w0) down(r0,w1)
+down(r1,w0) {r0}. All 48 macros run in parallel over 256 addresses, one
+operation a cycle. The descriptor RAM ignores addresses from 128 up, so it
+is covered by the same sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Start accepted, drop mode raised
+     - 1
+   * - Drain wait before the empty check (interface, BIST)
+     - 64
+   * - Collar clear and take-over
+     - 2
+   * - March C-, 10 x 256
+     - 2,560
+   * - Command bus and compare pipeline, result collection
+     - about 20
+   * - Start to done
+     - about 2,650
+
+The run is well inside the bound of the interface specification (BIST) and
+the specification's limit of 50,000 cycles. The pipeline figures are
+estimates until the RTL is complete, and the testbench's mbist run measures
+the count from start to done.
+
+Power
+-----
+
+Full-load power is all links at rate with cells fanning to four outputs,
+which the testbench's workload run produces. For the drop, each macro is
+taken at 3 mW (256x64), 2 mW (128x64) or 1 mW (256x32), which is 15 mW per
+partition and 120 mW for the unit.
+
+Static IR drop at 1.25 times full-load power must stay within 3% per rail.
+Static drop scales with current, so the limit at full-load power is 2.4%.
+The drops of the two levels add, and the budget is divided between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Share at full load
+   * - ``mcr_partition``
+     - rails on M1 and M2, straps on M5 (its supply pins)
+     - 0.6%
+   * - ``mcr_top``
+     - mesh of M6 and M7 straps over the partitions, fed at the bump sites on M7
+     - 1.8%
+
+The top takes the larger share because its mesh carries the current of the
+whole unit from the bump sites, while a partition's grid spans only 105 um.
+The layer limits bind supply as well as signals, so the partition's grid
+ends on M5 and the top's on M7. M8, M9 and the bumps belong to the chip.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Macros
+   * - ``mcr_partition``
+     - about 20,000 each, 160,000 in all
+     - 6 each, 48 in all
+   * - ``mcr_top``
+     - about 16,000
+     - none
+   * - Unit
+     - about 176,000
+     - 48
+
+The top's count includes the egress registers and their skid buffers. SLVT
+cells may make up at most 28% of the cells at each level.
