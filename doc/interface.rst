@@ -457,7 +457,7 @@ is none on any output in the same cycle.
    * - ``request_valid``, ``request_mask``
      - out
      - 1, 8
-     - a picked cell wants these outputs; held until ``grant``
+     - a picked cell wants these outputs; held until ``grant``, or withdrawn (see below)
    * - ``claim_valid``, ``claim_mask``
      - out
      - 1, 8
@@ -497,7 +497,7 @@ is none on any output in the same cycle.
    * - ``bist_empty``
      - out
      - 1
-     - no cell is held, and no beat or lookup is in flight
+     - no cell is held in the buffer or the class lists, and no lookup or bank write is in flight
    * - ``bist_mode``
      - in
      - 1
@@ -536,3 +536,17 @@ the address.
 
 Exactly one outstanding config access is allowed per partition. ``grant``
 comes only while ``request_valid`` is high.
+
+The arbiter computes ``grant`` for a request only while the ``free_mask`` that
+it sends to that partition in the same cycle covers ``request_mask``. When
+``free_mask`` no longer covers a waiting request, the partition may withdraw
+it: ``request_valid`` falls at the next edge without a grant, the cell goes
+back to the head of its class in its place, and the request register is free
+for a pick of another class. A request that waits behind a stalled output
+therefore never blocks the partition's other classes. The cells of a class
+still leave in order, because a withdrawn cell is the next to be picked from
+its class.
+
+In drop mode the beats of dropped cells touch no macro, so they do not hold
+``bist_empty`` low. A link sending cells through a BIST start therefore does
+not by itself make the start refused.
