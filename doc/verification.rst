@@ -1,0 +1,177 @@
+Riverton-MCR verification
+=========================
+
+The design is verified at the ports of ``mcr_top`` by one self-checking
+testbench (``mcr_tb`` in ``tb/``) written from the interface specification,
+and by a cell-level reference model (``model/mcr_model.py``) that states the
+same rules in Python. The testbench drives every input at the falling edge of
+``clk`` and reads every output there, as the next rising edge will sample it,
+so no result depends on the simulator's ordering of events. ``tck`` runs at
+20 ns from its own generator, out of phase with ``clk``.
+
+Testbench
+---------
+
+Each ingress link is a sender that counts its credits from zero after a
+fabric reset and starts a cell only while it holds one. Every beat carries its
+cell number, link and beat index, and the rest of the beat is derived from
+them, so a beat is recognized wherever it appears. The scoreboard gives each
+cell the bitmap of its group at the edge that sampled beat 0. Where the
+specification leaves the outcome open, the cell is allowed two outcomes:
+
+- a group table write between the cycle before its address phase and the cycle
+  after its data phase (old or new bitmap);
+- a cell that arrives between a BIST start and the moment the start is seen
+  as busy (forwarded or dropped).
+
+At every egress transfer the scoreboard checks that the beat belongs to a cell
+whose bitmap names the port, that beats come 0 to 3 with ``egress<e>_first``
+on beat 0 only, that valid, first and data hold until the beat transfers, and
+that no cell of the same link and bitmap has already passed it on that port.
+At the end of a run the links stop, every port is made ready, and each cell
+since the last fabric reset must have left whole on exactly the ports of one
+allowed outcome. Every link must then hold 128 credits, and ``DROP_COUNT`` and
+``PROTOCOL_ERRORS`` of each partition must equal the cells the scoreboard saw
+dropped and the errors the senders made.
+
+Checks made in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - Reset
+     - from the third edge after ``rst_n`` falls until it rises, every
+       credit, every ``egress<e>_valid`` and ``ahb_hreadyout`` are low
+   * - Start-up
+     - ``ahb_hreadyout`` low at edges 0 to 2 and high at edge 3, credits low
+       at edges 0 to 279 and high at edges 280 to 407, no egress valid before
+       edge 280
+   * - Credits
+     - a link never holds more than 128 credits
+   * - Tables
+     - a group table access ends within 24 cycles of its address phase once
+       the clear after reset has ended
+   * - AHB-Lite
+     - ERROR is the two-cycle response
+
+A run that still has work after 120,000 cycles fails on the watchdog. The last
+line of a passing run is ``BENCH PASS``. A failing run prints every error with
+its cycle, ``BENCH FAIL`` and an ``$error``.
+
+Runs
+----
+
+The runs are chosen with ``+test=NAME``. The last column names the cases of
+the design review table that each run covers. ``+seed=N`` changes the traffic
+(seed 1 by default) and ``+verbose`` prints the protocol errors made and the
+idle cycles of egress port 0 in the line-rate window. Figures are printed as
+``FIGURE name value``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and checks
+     - Covers
+   * - ``linerate``
+     - every link back to back to its own output, every port ready; beats per
+       cycle over 4,000 cycles after 400 of warm-up, at least 7.92
+       (``linerate_beats_per_cycle``)
+     - throughput, R5
+   * - ``workload``
+     - every link back to back, every cell to four outputs; the activity for
+       power, and ``workload_egress_utilization`` over 4,000 cycles
+     - full-load power
+   * - ``latency``
+     - 32 isolated cells, unicast and multicast from every link; beat 0 valid
+       at egress at most 16 edges after beat 0 at ingress, all outputs of a
+       cell on one edge (``latency_cycles``, the worst)
+     - latency
+   * - ``mbist``
+     - March C- started from the TAP, then twice over AHB-Lite; pass, fail
+       flags and first failing address over both ports against
+       ``+sram_fault``; the TAP captures ``BIST_RESULT`` just after an AHB-Lite
+       start while ``BIST_RESULT`` is read over AHB-Lite for 64 cycles; a
+       group table is zero after a run; ``mbist_cycles`` from start to done, at
+       most 3,000
+     - BIST, R7
+   * - ``reset``
+     - a cell right after the first credit with no table written is dropped;
+       a fabric reset in mid-traffic with junk on the links while it is held,
+       a table write presented in the first cycle after it, the TAP keeping
+       its instruction, tables zero; a TAP reset in mid-traffic followed at
+       once by an IDCODE read; a fabric reset in mid-BIST; a TAP reset in
+       mid-BIST, the run finishing; either reset after a finished run; a TAP
+       request held through a fabric reset answered as refused; no run starts
+       unasked
+     - fabric and TAP reset, R6, R10, S4, S5
+   * - ``stall``
+     - mixed bitmaps with every port ready at random in every cycle; a
+       multicast cell to outputs 0 and 1 meeting output 1 stalled, 24 times
+       at random offsets; one partition alternating cells to outputs 4 and 5
+       with output 4 stalled at random
+     - R1, R3, S2
+   * - ``hotspot``
+     - two links to output 0 only, at least 0.99 beats per cycle there
+       (``hotspot_beats_per_cycle``); bitmap 0x03 cells while unicast streams
+       keep outputs 0 and 1 busy, from two links and from seven, each leaving
+       within 2,000 cycles of arriving; ``egress0_ready`` low while every
+       partition holds a cell for output 0, outputs 1 to 7 moving at least
+       3.5 beats per cycle together and 100 beats each in 2,000 cycles
+       (``stalled_port_others_beats_per_cycle``)
+     - R2, R5, S1, S3
+   * - ``classlist``
+     - output 0 stalled while a class gets one, two and three more cells
+       behind its head, and a further cell 0 to 11 cycles after the output is
+       released, so that one arrives in the cycle of a pick
+     - R4
+   * - ``table``
+     - register reads and writes, word writes read back with their
+       neighbours, byte, halfword and doubleword accesses answered with ERROR
+       and changing nothing, table writes and refused sub-word writes in
+       mid-traffic
+     - AHB-Lite, group table access, R9
+   * - ``bist_traffic``
+     - starts under line-rate and light traffic, refused as held exactly when
+       a cell that entered before the start was still held 64 cycles later,
+       cells in drop mode never forwarded, links kept supplied with credits;
+       a start refused with cells held at a stalled port, leaving the status
+       and tables as they were; TAP and AHB-Lite starts close together, one
+       taken and the other refused
+     - R8, BIST start rules
+   * - ``protocol``
+     - valid low on beat 2, first on beat 2 and a beat outside a cell, three
+       times each on three links; a cell without a credit after 128 cells
+       filled every slot behind a stalled port
+     - ingress protocol errors
+
+The ``mbist`` run takes a fault as
+``+sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37``, which
+the macro models read. The testbench reads the same argument, finds the macro
+number from the instance path, and expects that macro alone to fail with first
+failing address 201. Without the argument it expects every macro to pass.
+
+Limits that the specification does not give
+-------------------------------------------
+
+The bench holds three figures to limits of its own. The hot-spot output is
+held to 0.99 beats per cycle, the margin of the line-rate goal (7.92 of 8).
+Outputs 1 to 7 are held to 3.5 beats per cycle while output 0 is stalled,
+half of what seven links can supply. A cell whose bitmap waits behind unicast
+traffic must leave within 2,000 cycles.
+
+Reference model
+---------------
+
+The model takes group table words and cells, or the beats of each link, and
+gives the cells that each port must carry together with the drop and protocol
+error counts. Its checker rejects a cell on the wrong port, a cell carried
+twice, a missing cell and a cell that passes an earlier cell of its class. The
+tests run with ``python3 -m pytest model``. From the command line it takes a
+case file and prints the streams, for example::
+
+   python3 model/mcr_model.py tests/cases/model_order.json
+
+which reports the out-of-order stream in that case and exits with 1.

@@ -1,0 +1,1931 @@
+`timescale 1ns/1ps
+
+module mcr_tb;
+  import mcr_bench_pkg::*;
+
+  // pins
+  logic clk;
+  logic tck;
+  logic rst_n;
+  logic trst_n;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic tdo_en;
+  logic ingress_valid [LINKS];
+  logic ingress_first [LINKS];
+  logic [127:0] ingress_data [LINKS];
+  logic ingress_credit [LINKS];
+  logic egress_valid [PORTS];
+  logic egress_first [PORTS];
+  logic [127:0] egress_data [PORTS];
+  logic egress_ready [PORTS];
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en;
+  logic test_mode;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  // the master feeds hreadyout back as hready
+  assign ahb_hready = ahb_hreadyout;
+
+  mcr_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ingress0_valid(ingress_valid[0]),
+    .ingress0_first(ingress_first[0]),
+    .ingress0_data(ingress_data[0]),
+    .ingress0_credit(ingress_credit[0]),
+    .ingress1_valid(ingress_valid[1]),
+    .ingress1_first(ingress_first[1]),
+    .ingress1_data(ingress_data[1]),
+    .ingress1_credit(ingress_credit[1]),
+    .ingress2_valid(ingress_valid[2]),
+    .ingress2_first(ingress_first[2]),
+    .ingress2_data(ingress_data[2]),
+    .ingress2_credit(ingress_credit[2]),
+    .ingress3_valid(ingress_valid[3]),
+    .ingress3_first(ingress_first[3]),
+    .ingress3_data(ingress_data[3]),
+    .ingress3_credit(ingress_credit[3]),
+    .ingress4_valid(ingress_valid[4]),
+    .ingress4_first(ingress_first[4]),
+    .ingress4_data(ingress_data[4]),
+    .ingress4_credit(ingress_credit[4]),
+    .ingress5_valid(ingress_valid[5]),
+    .ingress5_first(ingress_first[5]),
+    .ingress5_data(ingress_data[5]),
+    .ingress5_credit(ingress_credit[5]),
+    .ingress6_valid(ingress_valid[6]),
+    .ingress6_first(ingress_first[6]),
+    .ingress6_data(ingress_data[6]),
+    .ingress6_credit(ingress_credit[6]),
+    .ingress7_valid(ingress_valid[7]),
+    .ingress7_first(ingress_first[7]),
+    .ingress7_data(ingress_data[7]),
+    .ingress7_credit(ingress_credit[7]),
+    .egress0_valid(egress_valid[0]),
+    .egress0_first(egress_first[0]),
+    .egress0_data(egress_data[0]),
+    .egress0_ready(egress_ready[0]),
+    .egress1_valid(egress_valid[1]),
+    .egress1_first(egress_first[1]),
+    .egress1_data(egress_data[1]),
+    .egress1_ready(egress_ready[1]),
+    .egress2_valid(egress_valid[2]),
+    .egress2_first(egress_first[2]),
+    .egress2_data(egress_data[2]),
+    .egress2_ready(egress_ready[2]),
+    .egress3_valid(egress_valid[3]),
+    .egress3_first(egress_first[3]),
+    .egress3_data(egress_data[3]),
+    .egress3_ready(egress_ready[3]),
+    .egress4_valid(egress_valid[4]),
+    .egress4_first(egress_first[4]),
+    .egress4_data(egress_data[4]),
+    .egress4_ready(egress_ready[4]),
+    .egress5_valid(egress_valid[5]),
+    .egress5_first(egress_first[5]),
+    .egress5_data(egress_data[5]),
+    .egress5_ready(egress_ready[5]),
+    .egress6_valid(egress_valid[6]),
+    .egress6_first(egress_first[6]),
+    .egress6_data(egress_data[6]),
+    .egress6_ready(egress_ready[6]),
+    .egress7_valid(egress_valid[7]),
+    .egress7_first(egress_first[7]),
+    .egress7_data(egress_data[7]),
+    .egress7_ready(egress_ready[7]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  real period_ns;
+  string test_name;
+  int seed_value;
+  int errors;
+  bit verbose;
+  bit tracing;
+  int traced;
+  int watchdog_cycles;
+  logic [63:0] random_state;
+
+  // edge counts, kept at the rising edge and read at the falling edge
+  int cycle;
+  int since_reset;
+  int edges_in_reset;
+
+  // knobs set by the sequencer
+  bit hold_reset;
+  bit junk_in_reset;
+  int ready_percent [PORTS];
+  bit link_enable [LINKS];
+  int link_rate [LINKS];
+  int link_budget [LINKS];
+  int link_group_base [LINKS];
+  int link_group_count [LINKS];
+  bit link_next_group_valid [LINKS];
+  int link_next_group [LINKS];
+  int link_fault [LINKS];
+  int link_wait_limit [LINKS];
+
+  // group table shadow and drop state
+  localparam int DROP_NONE = 0;
+  localparam int DROP_MAYBE = 1;
+  localparam int DROP_ALL = 2;
+  logic [31:0] table_word [LINKS][256];
+  logic [31:0] table_new [LINKS][256];
+  bit table_pending [LINKS][256];
+  int drop_state;
+
+  // scoreboard
+  typedef struct {
+    int link;
+    logic [9:0] group;
+    int epoch;
+    int start_cycle;
+    logic [7:0] expected;
+    logic [7:0] alternate;
+    bit has_alternate;
+    bit protocol_drop;
+    bit flushed;
+    bit complete;
+    logic [7:0] started;
+    logic [7:0] seen;
+    logic [7:0] first_valid_ports;
+    int first_valid_cycle;
+    bit first_valid_skew;
+    int done_cycle;
+    int wait_limit;
+  } cell_record_t;
+
+  cell_record_t cells [$];
+  int epoch;
+  int epoch_first_cell;
+  int outstanding;
+  int last_id [PORTS][LINKS][256];
+  bit port_in_cell [PORTS];
+  int port_cell [PORTS];
+  int port_beat [PORTS];
+  bit previous_live [PORTS];
+  bit previous_valid [PORTS];
+  bit previous_ready [PORTS];
+  bit previous_first [PORTS];
+  logic [127:0] previous_data [PORTS];
+  int port_transfers [PORTS];
+  int last_transfer_cycle;
+  int worst_latency;
+  int latency_samples;
+
+  // links
+  int credits [LINKS];
+  int link_beat [LINKS];
+  int link_cell [LINKS];
+  int link_sent [LINKS];
+  int link_credits_seen [LINKS];
+  int credit_floor [LINKS];
+  int expected_protocol_errors [LINKS];
+  int drop_slack [LINKS];
+
+  // AHB-Lite and TAP
+  bit ahb_locked;
+  int ahb_address_cycle;
+  int ahb_done_cycle;
+  int ahb_wait_states;
+  bit tap_in_step;
+
+  // clocks
+  initial begin
+    period_ns = 1.176;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    #7.3;
+    forever #10.0 tck = ~tck;
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (rst_n === 1'b1) begin
+      since_reset = since_reset + 1;
+      edges_in_reset = 0;
+    end else begin
+      since_reset = -1;
+      edges_in_reset = edges_in_reset + 1;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_bench();
+    end
+  end
+
+  // reporting
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    if (errors <= 40) $display("ERROR cycle %0d edge %0d: %s", cycle + 1, since_reset + 1, message);
+    if (errors == 40) $display("ERROR further errors not printed");
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // own generator, so that a seed gives the same traffic in every simulator
+  function automatic int random_below(input int limit);
+    logic [63:0] x;
+    x = random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    random_state = x;
+    if (limit <= 1) return 0;
+    return int'(x[62:31] % limit);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    if (percent >= 100) return 1'b1;
+    if (percent <= 0) return 1'b0;
+    return random_below(100) < percent;
+  endfunction
+
+  // group table shadow
+  function automatic logic [7:0] shadow_bitmap(input int link, input int group);
+    logic [31:0] word;
+    word = table_word[link][group / 4];
+    return word[8 * (group % 4) +: 8];
+  endfunction
+
+  function automatic void clear_shadow();
+    for (int link = 0; link < LINKS; link++) begin
+      for (int word = 0; word < 256; word++) begin
+        table_word[link][word] = 32'h0;
+        table_new[link][word] = 32'h0;
+        table_pending[link][word] = 1'b0;
+      end
+    end
+  endfunction
+
+  // a cell may be allowed two outcomes, old or new bitmap, or forwarded or dropped
+  function automatic int new_cell(input int link, input int group, input bit protocol_drop);
+    cell_record_t record;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    int word;
+    record.link = link;
+    record.group = group[9:0];
+    record.epoch = epoch;
+    record.start_cycle = cycle + 1;
+    record.protocol_drop = protocol_drop;
+    record.flushed = 1'b0;
+    record.complete = 1'b0;
+    record.started = 8'h0;
+    record.seen = 8'h0;
+    record.first_valid_ports = 8'h0;
+    record.first_valid_cycle = 0;
+    record.first_valid_skew = 1'b0;
+    record.done_cycle = 0;
+    record.wait_limit = link_wait_limit[link];
+    record.alternate = 8'h0;
+    record.has_alternate = 1'b0;
+    word = group / 4;
+    old_word = table_word[link][word];
+    new_word = table_new[link][word];
+    record.expected = old_word[8 * (group % 4) +: 8];
+    if (protocol_drop || drop_state == DROP_ALL) begin
+      record.expected = 8'h0;
+    end else if (table_pending[link][word] && new_word[8 * (group % 4) +: 8] != record.expected) begin
+      record.alternate = new_word[8 * (group % 4) +: 8];
+      record.has_alternate = 1'b1;
+    end else if (drop_state == DROP_MAYBE && record.expected != 8'h0) begin
+      record.alternate = 8'h0;
+      record.has_alternate = 1'b1;
+    end
+    if (!record.has_alternate && record.expected != 8'h0) outstanding = outstanding + 1;
+    cells.push_back(record);
+    return cells.size() - 1;
+  endfunction
+
+  function automatic bit cell_allows(input int id, input int port);
+    return cells[id].expected[port] || (cells[id].has_alternate && cells[id].alternate[port]);
+  endfunction
+
+  function automatic void cell_finished_port(input int id, input int port);
+    logic [7:0] seen;
+    seen = cells[id].seen | (8'h1 << port);
+    cells[id].seen = seen;
+    if (seen == cells[id].expected || (cells[id].has_alternate && seen == cells[id].alternate)) begin
+      cells[id].complete = 1'b1;
+      cells[id].done_cycle = cycle + 1;
+      if (!cells[id].has_alternate) outstanding = outstanding - 1;
+      if (cells[id].wait_limit > 0 && cycle + 1 - cells[id].start_cycle > cells[id].wait_limit) begin
+        fail($sformatf("cell %0d of link %0d (bitmap %02h) took %0d cycles to leave, limit %0d", id, cells[id].link,
+                       cells[id].expected, cycle + 1 - cells[id].start_cycle, cells[id].wait_limit));
+      end
+    end
+  endfunction
+
+  // a fabric reset discards every cell held and every credit owed
+  function automatic void flush_fabric();
+    for (int id = epoch_first_cell; id < cells.size(); id++) begin
+      if (!cells[id].complete) cells[id].flushed = 1'b1;
+    end
+    epoch = epoch + 1;
+    epoch_first_cell = cells.size();
+    outstanding = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      port_in_cell[port] = 1'b0;
+      previous_live[port] = 1'b0;
+      for (int link = 0; link < LINKS; link++) begin
+        for (int bitmap = 0; bitmap < 256; bitmap++) last_id[port][link][bitmap] = -1;
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      credits[link] = 0;
+      link_beat[link] = -1;
+      link_credits_seen[link] = 0;
+      expected_protocol_errors[link] = 0;
+      drop_slack[link] = 0;
+    end
+    clear_shadow();
+    drop_state = DROP_NONE;
+  endfunction
+
+  // egress beat against the scoreboard
+  function automatic void egress_transfer(input int port);
+    logic [127:0] data;
+    int id;
+    int beat;
+    int link;
+    logic [7:0] class_bitmap;
+    data = egress_data[port];
+    id = int'(data[47:16]);
+    beat = int'(data[11:10]);
+    link = int'(data[14:12]);
+    port_transfers[port] = port_transfers[port] + 1;
+    last_transfer_cycle = cycle + 1;
+
+    if (egress_first[port] === 1'b1) begin
+      if (port_in_cell[port]) begin
+        fail($sformatf("egress%0d: first beat of a new cell after %0d beats of cell %0d", port, port_beat[port],
+                       port_cell[port]));
+      end
+      port_in_cell[port] = 1'b0;
+      if (id < epoch_first_cell || id >= cells.size() || data[15] !== 1'b1) begin
+        fail($sformatf("egress%0d: beat 0 of no cell sent since reset (data %h)", port, data));
+        return;
+      end
+      if (data !== beat_data(id, cells[id].link, 0, cells[id].group)) begin
+        fail($sformatf("egress%0d: cell %0d beat 0 corrupt: %h, sent %h", port, id, data,
+                       beat_data(id, cells[id].link, 0, cells[id].group)));
+      end
+      if (!cell_allows(id, port)) begin
+        fail($sformatf("egress%0d: cell %0d of link %0d group %0d not for this port (bitmap %02h)", port, id,
+                       cells[id].link, cells[id].group, cells[id].expected));
+      end
+      if (cells[id].started[port]) begin
+        fail($sformatf("egress%0d: cell %0d sent twice", port, id));
+      end
+      cells[id].started[port] = 1'b1;
+
+      // order within a class (one link, one bitmap)
+      if (!cells[id].has_alternate || cells[id].alternate == 8'h0) begin
+        class_bitmap = cells[id].expected;
+        if (last_id[port][cells[id].link][class_bitmap] > id) begin
+          fail($sformatf("egress%0d: cell %0d of link %0d bitmap %02h overtaken by cell %0d of its class", port, id,
+                         cells[id].link, class_bitmap, last_id[port][cells[id].link][class_bitmap]));
+        end
+        last_id[port][cells[id].link][class_bitmap] = id;
+      end
+      port_in_cell[port] = 1'b1;
+      port_cell[port] = id;
+      port_beat[port] = 1;
+      return;
+    end
+
+    if (!port_in_cell[port]) begin
+      fail($sformatf("egress%0d: beat without first outside a cell (data %h)", port, data));
+      return;
+    end
+    id = port_cell[port];
+    if (data !== beat_data(id, cells[id].link, port_beat[port], cells[id].group)) begin
+      fail($sformatf("egress%0d: cell %0d beat %0d wrong: %h, sent %h", port, id, port_beat[port], data,
+                     beat_data(id, cells[id].link, port_beat[port], cells[id].group)));
+    end
+    port_beat[port] = port_beat[port] + 1;
+    if (port_beat[port] == 4) begin
+      port_in_cell[port] = 1'b0;
+      cell_finished_port(id, port);
+    end
+  endfunction
+
+  // first-beat timing for latency and for outputs starting together
+  function automatic void egress_first_valid(input int port);
+    int id;
+    id = int'(egress_data[port][47:16]);
+    if (port_in_cell[port] || id < epoch_first_cell || id >= cells.size()) return;
+    if (cells[id].first_valid_ports[port]) return;
+    if (cells[id].first_valid_ports == 8'h0) begin
+      cells[id].first_valid_cycle = cycle + 1;
+    end else if (cells[id].first_valid_cycle != cycle + 1) begin
+      cells[id].first_valid_skew = 1'b1;
+    end
+    cells[id].first_valid_ports[port] = 1'b1;
+  endfunction
+
+  // a cell cut short by a protocol error is dropped whatever its bitmap
+  function automatic void cut_short_cell(input int id);
+    if (!cells[id].has_alternate && cells[id].expected != 8'h0) outstanding = outstanding - 1;
+    cells[id].expected = 8'h0;
+    cells[id].alternate = 8'h0;
+    cells[id].has_alternate = 1'b0;
+    cells[id].protocol_drop = 1'b1;
+  endfunction
+
+  // one link for the coming edge
+  task automatic link_step(input int link, input bit live);
+    int id;
+    int group;
+    bit start;
+    bit cut_short;
+    bit no_credit;
+    if (!live) begin
+      credits[link] = 0;
+      link_beat[link] = -1;
+      ingress_first[link] <= 1'b0;
+      if (junk_in_reset && chance(50)) begin
+        ingress_valid[link] <= 1'b1;
+        ingress_first[link] <= chance(30);
+        ingress_data[link] <= {4{32'(random_below(32'h7fffffff))}};
+      end else begin
+        ingress_valid[link] <= 1'b0;
+      end
+      return;
+    end
+
+    // a cell in transfer
+    cut_short = 1'b0;
+    if (link_beat[link] >= 0) begin
+      id = link_cell[link];
+      if (link_beat[link] == 2 && link_fault[link] == FAULT_GAP) begin
+        if (verbose) $display("cycle %0d: link %0d drops valid on beat 2 of cell %0d", cycle + 1, link, id);
+        link_fault[link] = FAULT_NONE;
+        expected_protocol_errors[link] = expected_protocol_errors[link] + 1;
+        cut_short_cell(id);
+        ingress_valid[link] <= 1'b0;
+        ingress_first[link] <= 1'b0;
+        link_beat[link] = -1;
+        return;
+      end
+      if (link_beat[link] == 2 && link_fault[link] == FAULT_EARLY_FIRST) begin
+        if (verbose) $display("cycle %0d: link %0d starts a cell on beat 2 of cell %0d", cycle + 1, link, id);
+        link_fault[link] = FAULT_NONE;
+        expected_protocol_errors[link] = expected_protocol_errors[link] + 1;
+        cut_short_cell(id);
+        link_beat[link] = -1;
+        cut_short = 1'b1;
+      end else begin
+        ingress_valid[link] <= 1'b1;
+        ingress_first[link] <= 1'b0;
+        ingress_data[link] <= beat_data(id, link, link_beat[link], cells[id].group);
+        link_beat[link] = (link_beat[link] == 3) ? -1 : link_beat[link] + 1;
+        return;
+      end
+    end
+
+    // stray beat outside a cell
+    if (link_fault[link] == FAULT_STRAY_BEAT) begin
+      if (verbose) $display("cycle %0d: link %0d sends a beat outside a cell", cycle + 1, link);
+      link_fault[link] = FAULT_NONE;
+      expected_protocol_errors[link] = expected_protocol_errors[link] + 1;
+      drop_slack[link] = drop_slack[link] + 1;
+      ingress_valid[link] <= 1'b1;
+      ingress_first[link] <= 1'b0;
+      ingress_data[link] <= 128'h0;
+      return;
+    end
+
+    // a new cell
+    no_credit = link_fault[link] == FAULT_NO_CREDIT && credits[link] == 0;
+    start = cut_short || no_credit;
+    if (!start && link_enable[link] && link_budget[link] != 0 && credits[link] > 0) begin
+      // a cell to be cut short keeps a credit back for the cell that cuts it
+      if (!(link_fault[link] == FAULT_EARLY_FIRST && credits[link] < 2)) start = chance(link_rate[link]);
+    end
+    if (!start) begin
+      ingress_valid[link] <= 1'b0;
+      ingress_first[link] <= 1'b0;
+      return;
+    end
+    if (link_next_group_valid[link]) begin
+      group = link_next_group[link];
+      link_next_group_valid[link] = 1'b0;
+    end else begin
+      group = link_group_base[link] + random_below(link_group_count[link]);
+    end
+    if (no_credit) begin
+      if (verbose) $display("cycle %0d: link %0d starts cell %0d without a credit", cycle + 1, link, cells.size());
+      link_fault[link] = FAULT_NONE;
+      expected_protocol_errors[link] = expected_protocol_errors[link] + 1;
+      id = new_cell(link, group, 1'b1);
+    end else begin
+      id = new_cell(link, group, link_fault[link] == FAULT_GAP || link_fault[link] == FAULT_EARLY_FIRST);
+      credits[link] = credits[link] - 1;
+      if (link_budget[link] > 0) link_budget[link] = link_budget[link] - 1;
+    end
+    link_sent[link] = link_sent[link] + 1;
+    link_cell[link] = id;
+    ingress_valid[link] <= 1'b1;
+    ingress_first[link] <= 1'b1;
+    ingress_data[link] <= beat_data(id, link, 0, group[9:0]);
+    link_beat[link] = 1;
+  endtask
+
+  // Everything at the pins happens at the falling edge of clk: outputs are
+  // read there as the coming rising edge will sample them, and inputs are
+  // driven there for that edge.
+  always @(negedge clk) begin : cycle_step
+    bit reset_next;
+    bit live;
+    bit ready_next;
+    int coming;
+    reset_next = hold_reset;
+    rst_n <= !reset_next;
+    if (reset_next && rst_n === 1'b1) flush_fabric();
+    live = (rst_n === 1'b1) && !reset_next;
+    coming = live ? since_reset + 1 : -1;
+
+    // reset and start-up rules
+    if (rst_n === 1'b0 && edges_in_reset >= 2) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (ingress_credit[link] !== 1'b0) fail($sformatf("ingress%0d_credit not low during fabric reset", link));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (egress_valid[port] !== 1'b0) fail($sformatf("egress%0d_valid not low during fabric reset", port));
+      end
+      if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout not low during fabric reset");
+    end
+    if (live) begin
+      if (coming <= 2 && ahb_hreadyout !== 1'b0) fail($sformatf("ahb_hreadyout high at edge %0d", coming));
+      if (coming == 3 && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low at edge 3");
+      for (int link = 0; link < LINKS; link++) begin
+        if (coming < FIRST_CREDIT_EDGE && ingress_credit[link] !== 1'b0) begin
+          fail($sformatf("ingress%0d_credit high at edge %0d, before edge %0d", link, coming, FIRST_CREDIT_EDGE));
+        end
+        if (coming >= FIRST_CREDIT_EDGE && coming <= LAST_INITIAL_CREDIT_EDGE && ingress_credit[link] !== 1'b1) begin
+          fail($sformatf("ingress%0d_credit low at edge %0d of the initial 128", link, coming));
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (coming < FIRST_CREDIT_EDGE && egress_valid[port] !== 1'b0) begin
+          fail($sformatf("egress%0d_valid high at edge %0d, before any cell can enter", port, coming));
+        end
+      end
+    end
+
+    // egress ports
+    for (int port = 0; port < PORTS; port++) begin
+      ready_next = chance(ready_percent[port]);
+      egress_ready[port] <= ready_next;
+      if (live) begin
+        if (previous_live[port] && previous_valid[port] && !previous_ready[port]) begin
+          if (egress_valid[port] !== 1'b1) begin
+            fail($sformatf("egress%0d: valid fell before its beat transferred", port));
+          end else if (egress_first[port] !== previous_first[port] || egress_data[port] !== previous_data[port]) begin
+            fail($sformatf("egress%0d: first or data changed before the beat transferred", port));
+          end
+        end
+        if (egress_valid[port] === 1'b1 && egress_first[port] === 1'b1) egress_first_valid(port);
+        if (egress_valid[port] === 1'b1 && ready_next) egress_transfer(port);
+        if (verbose && tracing && port == 0 && egress_valid[port] !== 1'b1 && traced < 12) begin
+          $display("cycle %0d: egress0 idle with %0d cells outstanding", cycle + 1, outstanding);
+          traced = traced + 1;
+        end
+        if (egress_valid[port] !== 1'b1 && egress_valid[port] !== 1'b0) fail($sformatf("egress%0d_valid unknown", port));
+      end
+      previous_live[port] = live;
+      previous_valid[port] = egress_valid[port] === 1'b1;
+      previous_ready[port] = ready_next;
+      previous_first[port] = egress_first[port] === 1'b1;
+      previous_data[port] = egress_data[port];
+    end
+
+    // ingress links, then the credit of the coming edge
+    for (int link = 0; link < LINKS; link++) begin
+      link_step(link, live);
+      if (credits[link] < credit_floor[link]) credit_floor[link] = credits[link];
+      if (live && ingress_credit[link] === 1'b1) begin
+        credits[link] = credits[link] + 1;
+        link_credits_seen[link] = link_credits_seen[link] + 1;
+        if (credits[link] > SLOTS) fail($sformatf("link %0d holds %0d credits, more than %0d", link, credits[link], SLOTS));
+      end
+    end
+  end
+
+  // latency of an isolated cell, from beat 0 at the ingress pins to beat 0 valid at egress
+  function automatic void record_latency(input int id);
+    int latency;
+    if (cells[id].first_valid_ports == 8'h0) return;
+    latency = cells[id].first_valid_cycle - cells[id].start_cycle;
+    latency_samples = latency_samples + 1;
+    if (latency > worst_latency) worst_latency = latency;
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("cell %0d of link %0d: latency %0d cycles, limit %0d", id, cells[id].link, latency, LATENCY_LIMIT));
+    end
+    if (cells[id].first_valid_skew || cells[id].first_valid_ports != cells[id].expected) begin
+      fail($sformatf("cell %0d of link %0d: outputs %02h did not all start on one edge", id, cells[id].link,
+                     cells[id].expected));
+    end
+  endfunction
+
+  // AHB-Lite master: the caller is at a falling edge of clk, and the task
+  // returns at the falling edge before the edge that ends the data phase
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output logic [31:0] read_data, output bit error,
+                              input bit at_once = 1'b0);
+    int guard;
+    bit error_first;
+    while (ahb_locked) @(negedge clk);
+    ahb_locked = 1'b1;
+    if (!at_once) @(negedge clk);
+
+    // address phase, held until hready
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'd2;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    guard = 0;
+    while (ahb_hreadyout !== 1'b1 && guard < 5000) begin
+      @(negedge clk);
+      guard = guard + 1;
+    end
+    if (guard >= 5000) fail($sformatf("AHB address phase at %h never taken", address));
+    ahb_address_cycle = cycle + 1;
+
+    // data phase
+    @(negedge clk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'd0;
+    ahb_hwdata <= write ? write_data : 32'h0;
+    error_first = 1'b0;
+    guard = 0;
+    while (ahb_hreadyout !== 1'b1 && guard < 5000) begin
+      if (ahb_hresp === 1'b1) error_first = 1'b1;
+      @(negedge clk);
+      guard = guard + 1;
+    end
+    if (guard >= 5000) fail($sformatf("AHB data phase at %h never ended", address));
+    ahb_wait_states = guard;
+    ahb_done_cycle = cycle + 1;
+    read_data = ahb_hrdata;
+    error = ahb_hresp === 1'b1;
+    if (error && !error_first) fail($sformatf("AHB ERROR at %h without its first cycle", address));
+    if (!error && error_first) fail($sformatf("AHB first ERROR cycle at %h ended as OKAY", address));
+    ahb_locked = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data, input bit at_once = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(1'b1, address, 3'd2, data, unused, error, at_once);
+    if (error) fail($sformatf("AHB write %h to %h got ERROR", data, address));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(1'b0, address, 3'd2, 32'h0, data, error);
+    if (error) fail($sformatf("AHB read of %h got ERROR", address));
+  endtask
+
+  task automatic ahb_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected) fail($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  function automatic logic [15:0] table_address(input int partition, input int word);
+    return 16'(32'h400 * partition + 4 * word);
+  endfunction
+
+  // The shadow word is marked as changing one cycle before the address phase
+  // and settled one cycle after the data phase, so cells at either edge may
+  // take the old or the new bitmap.
+  task automatic table_write(input int partition, input int word, input logic [31:0] value);
+    @(negedge clk);
+    table_new[partition][word] = value;
+    table_pending[partition][word] = 1'b1;
+    ahb_write(table_address(partition, word), value);
+    if (since_reset > 500 && ahb_done_cycle - ahb_address_cycle > TABLE_ACCESS_LIMIT) begin
+      fail($sformatf("group table write took %0d cycles, limit %0d", ahb_done_cycle - ahb_address_cycle,
+                     TABLE_ACCESS_LIMIT));
+    end
+    @(negedge clk);
+    table_word[partition][word] = value;
+    table_pending[partition][word] = 1'b0;
+  endtask
+
+  task automatic table_check(input int partition, input int word);
+    logic [31:0] data;
+    ahb_read(table_address(partition, word), data);
+    if (since_reset > 500 && ahb_done_cycle - ahb_address_cycle > TABLE_ACCESS_LIMIT) begin
+      fail($sformatf("group table read took %0d cycles, limit %0d", ahb_done_cycle - ahb_address_cycle,
+                     TABLE_ACCESS_LIMIT));
+    end
+    if (data !== table_word[partition][word]) begin
+      fail($sformatf("GROUP_TABLE[%0d][%0d] reads %h, expected %h", partition, word, data, table_word[partition][word]));
+    end
+  endtask
+
+  task automatic set_group(input int partition, input int group, input logic [7:0] bitmap);
+    logic [31:0] value;
+    value = table_word[partition][group / 4];
+    value[8 * (group % 4) +: 8] = bitmap;
+    table_write(partition, group / 4, value);
+  endtask
+
+  // BIST over AHB-Lite
+  task automatic bist_status(output logic [31:0] status);
+    ahb_read(BIST_STATUS, status);
+  endtask
+
+  task automatic bist_start_ahb();
+    @(negedge clk);
+    drop_state = DROP_MAYBE;
+    ahb_write(BIST_CTRL, 32'h1);
+  endtask
+
+  // Cells are dropped in drop mode from the accepted start to the end of the
+  // run. A run that was not refused leaves every table at zero.
+  task automatic bist_follow(input bit expect_run, input int start_cycle, output logic [31:0] status,
+                             output int done_cycle);
+    int guard;
+    guard = 0;
+    do begin
+      bist_status(status);
+      if (status[STATUS_BUSY] && expect_run && drop_state != DROP_ALL) begin
+        @(negedge clk);
+        drop_state = DROP_ALL;
+      end
+      guard = guard + 1;
+    end while (status[STATUS_BUSY] && guard < 4000);
+    if (status[STATUS_BUSY]) fail("BIST run never ended");
+    done_cycle = ahb_done_cycle;
+    if (start_cycle >= 0 && done_cycle - start_cycle > BIST_CYCLE_LIMIT) begin
+      fail($sformatf("BIST run took %0d cycles, limit %0d", done_cycle - start_cycle, BIST_CYCLE_LIMIT));
+    end
+    @(negedge clk);
+    if (!status[STATUS_HELD]) clear_shadow();
+    if (!expect_run) wait_cycles(32);
+    drop_state = DROP_NONE;
+  endtask
+
+  // TAP driver: tms and tdi change at the falling edge of tck, tdo is read at the rising edge
+  task automatic tap_step(input bit mode_select, input bit data_in, output bit data_out, input int expect_enable = 2);
+    @(negedge tck);
+    tms <= mode_select;
+    tdi <= data_in;
+    @(posedge tck);
+    data_out = tdo;
+    if (expect_enable == 1 && tdo_en !== 1'b1) fail("tdo_en low while shifting");
+    if (expect_enable == 0 && tdo_en !== 1'b0) fail("tdo_en high outside Shift-IR and Shift-DR");
+  endtask
+
+  task automatic tap_idle(input int count);
+    bit unused;
+    for (int step = 0; step < count; step++) tap_step(1'b0, 1'b0, unused, 0);
+  endtask
+
+  task automatic tap_logic_reset();
+    bit unused;
+    for (int step = 0; step < 5; step++) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_instruction(input logic [3:0] code);
+    bit unused;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 3, code[bit_index], captured[bit_index], 1);
+    end
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_data(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit unused;
+    data_out = 32'h0;
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index], 1);
+    end
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+  endtask
+
+  task automatic tap_status(output logic [7:0] status);
+    logic [31:0] data;
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(8, 32'h0, data);
+    status = data[7:0];
+  endtask
+
+  task automatic tap_expect_idcode();
+    logic [31:0] data;
+    tap_data(32, 32'h0, data);
+    if (data !== IDCODE_VALUE) fail($sformatf("IDCODE reads %h, expected %h", data, IDCODE_VALUE));
+  endtask
+
+  // pulse trst_n between tck edges; two tck cycles in Test-Logic-Reset follow it
+  task automatic tap_reset_pin();
+    bit unused;
+    @(negedge tck);
+    #2.0;
+    trst_n = 1'b0;
+    @(posedge tck);
+    #3.0;
+    trst_n = 1'b1;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused, 0);
+  endtask
+
+  task automatic tap_start_request(output logic [7:0] status);
+    logic [31:0] data;
+    int guard;
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 32'h1, data);
+    guard = 0;
+    do begin
+      tap_status(status);
+      guard = guard + 1;
+    end while (status[STATUS_WAITING] && guard < 50);
+    if (status[STATUS_WAITING]) fail("TAP BIST start request never answered");
+  endtask
+
+  task automatic tap_result(input int macro, output logic [15:0] result);
+    logic [31:0] data;
+    tap_instruction(IR_BIST_RESULT);
+    tap_data(16, 32'(macro), data);
+    tap_data(16, 32'(macro), data);
+    result = data[15:0];
+  endtask
+
+  // common steps
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // knobs that must line up with an edge are set at the rising edge
+  task automatic set_reset(input bit value);
+    @(posedge clk);
+    hold_reset = value;
+  endtask
+
+  task automatic wait_credits_loaded();
+    while (!(rst_n === 1'b1 && since_reset > LAST_INITIAL_CREDIT_EDGE + 1)) @(negedge clk);
+  endtask
+
+  task automatic fabric_reset(input int length);
+    set_reset(1'b1);
+    repeat (length) @(posedge clk);
+    hold_reset = 1'b0;
+    @(negedge clk);
+  endtask
+
+  task automatic all_ready(input int percent);
+    for (int port = 0; port < PORTS; port++) ready_percent[port] = percent;
+  endtask
+
+  task automatic links_run(input int first_link, input int last_link, input int rate, input int group_base,
+                           input int group_count);
+    for (int link = first_link; link <= last_link; link++) begin
+      link_group_base[link] = group_base;
+      link_group_count[link] = group_count;
+      link_rate[link] = rate;
+      link_budget[link] = -1;
+      link_enable[link] = 1'b1;
+    end
+  endtask
+
+  task automatic send_cell(input int link, input int group);
+    link_next_group[link] = group;
+    link_next_group_valid[link] = 1'b1;
+    link_budget[link] = 1;
+    link_rate[link] = 100;
+    link_enable[link] = 1'b1;
+    for (int waited = 0; link_next_group_valid[link]; waited++) begin
+      if (waited == 5000) begin
+        fail($sformatf("link %0d could not start a cell for 5000 cycles (%0d credits)", link, credits[link]));
+        link_next_group_valid[link] = 1'b0;
+        link_budget[link] = 0;
+        break;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic stop_links();
+    bit busy;
+    for (int link = 0; link < LINKS; link++) link_enable[link] = 1'b0;
+    do begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int link = 0; link < LINKS; link++) busy |= link_beat[link] >= 0;
+    end while (busy);
+  endtask
+
+  task automatic wait_outstanding(input int limit);
+    int start;
+    start = cycle;
+    while (outstanding > 0 && cycle - start < limit) @(negedge clk);
+  endtask
+
+  task automatic drain();
+    int start;
+    int shown;
+    stop_links();
+    all_ready(100);
+    start = cycle;
+    while ((outstanding > 0 || cycle - last_transfer_cycle < 200) && cycle - start < 40000) @(negedge clk);
+    if (outstanding > 0) begin
+      fail($sformatf("%0d cells never left", outstanding));
+      shown = 0;
+      for (int id = epoch_first_cell; id < cells.size() && shown < 8; id++) begin
+        if (!cells[id].complete && !cells[id].has_alternate && cells[id].expected != 8'h0) begin
+          $display("  cell %0d link %0d group %0d bitmap %02h started %02h left on %02h, entered at cycle %0d", id,
+                   cells[id].link, cells[id].group, cells[id].expected, cells[id].started, cells[id].seen,
+                   cells[id].start_cycle);
+          shown++;
+        end
+      end
+    end
+  endtask
+
+  // every cell since the last fabric reset, every credit and both counters
+  task automatic final_checks();
+    int dropped [LINKS];
+    logic [31:0] count;
+    drain();
+    wait_cycles(300);
+    for (int link = 0; link < LINKS; link++) begin
+      dropped[link] = 0;
+      if (credits[link] != SLOTS) begin
+        fail($sformatf("link %0d holds %0d credits after the drain, expected %0d", link, credits[link], SLOTS));
+      end
+    end
+    for (int id = epoch_first_cell; id < cells.size(); id++) begin
+      if (cells[id].flushed) continue;
+      if (!(cells[id].seen == cells[id].expected || (cells[id].has_alternate && cells[id].seen == cells[id].alternate))) begin
+        fail($sformatf("cell %0d of link %0d group %0d left on %02h, expected %02h%s", id, cells[id].link,
+                       cells[id].group, cells[id].seen, cells[id].expected,
+                       cells[id].has_alternate ? $sformatf(" or %02h", cells[id].alternate) : ""));
+      end else if (cells[id].started != cells[id].seen) begin
+        fail($sformatf("cell %0d of link %0d left part of a cell on %02h", id, cells[id].link,
+                       cells[id].started & ~cells[id].seen));
+      end
+      if (cells[id].seen == 8'h0) dropped[cells[id].link]++;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      ahb_read(16'(DROP_COUNT_BASE + 4 * link), count);
+      if (int'(count) < dropped[link] || int'(count) > dropped[link] + drop_slack[link]) begin
+        fail($sformatf("DROP_COUNT[%0d] is %0d, expected %0d%s", link, count, dropped[link],
+                       drop_slack[link] > 0 ? $sformatf(" to %0d", dropped[link] + drop_slack[link]) : ""));
+      end
+      ahb_read(16'(PROTOCOL_ERRORS_BASE + 4 * link), count);
+      if (int'(count) != expected_protocol_errors[link]) begin
+        fail($sformatf("PROTOCOL_ERRORS[%0d] is %0d, expected %0d", link, count, expected_protocol_errors[link]));
+      end
+    end
+  endtask
+
+  task automatic show_window(input string name, input int beats_before [PORTS], input int sent_before [LINKS]);
+    string line;
+    line = $sformatf("%s: beats by port", name);
+    for (int port = 0; port < PORTS; port++) line = {line, $sformatf(" %0d", port_transfers[port] - beats_before[port])};
+    line = {line, ", cells by link"};
+    for (int link = 0; link < LINKS; link++) line = {line, $sformatf(" %0d", link_sent[link] - sent_before[link])};
+    line = {line, ", fewest credits"};
+    for (int link = 0; link < LINKS; link++) line = {line, $sformatf(" %0d", credit_floor[link])};
+    $display("%s", line);
+  endtask
+
+  task automatic open_window(output int beats_before [PORTS], output int sent_before [LINKS]);
+    for (int port = 0; port < PORTS; port++) beats_before[port] = port_transfers[port];
+    for (int link = 0; link < LINKS; link++) begin
+      sent_before[link] = link_sent[link];
+      credit_floor[link] = credits[link];
+    end
+  endtask
+
+  // cells that entered before the start and were still held when the run looked
+  function automatic int last_departure(input int entered_by);
+    int last;
+    last = 0;
+    for (int id = epoch_first_cell; id < cells.size(); id++) begin
+      if (!cells[id].flushed && cells[id].start_cycle <= entered_by + 8 && cells[id].seen != 8'h0 &&
+          cells[id].done_cycle > last) last = cells[id].done_cycle;
+    end
+    return last;
+  endfunction
+
+  function automatic void check_dropped_between(input int first_cycle, input int last_cycle);
+    for (int id = epoch_first_cell; id < cells.size(); id++) begin
+      if (!cells[id].flushed && cells[id].start_cycle > first_cycle && cells[id].start_cycle < last_cycle &&
+          cells[id].seen != 8'h0) begin
+        fail($sformatf("cell %0d of link %0d entered in drop mode at cycle %0d and left on %02h", id, cells[id].link,
+                       cells[id].start_cycle, cells[id].seen));
+      end
+    end
+  endfunction
+
+  function automatic int beats_so_far(input int first_port, input int last_port);
+    int total;
+    total = 0;
+    for (int port = first_port; port <= last_port; port++) total += port_transfers[port];
+    return total;
+  endfunction
+
+  task automatic own_output_tables();
+    for (int partition = 0; partition < LINKS; partition++) begin
+      for (int word = 0; word < 4; word++) table_write(partition, word, {4{8'(1 << partition)}});
+    end
+  endtask
+
+  function automatic logic [7:0] four_outputs();
+    logic [7:0] mask;
+    mask = 8'h0;
+    while (count_ones(mask) < 4) mask[random_below(8)] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [7:0] any_bitmap();
+    case (random_below(4))
+      0: return 8'(1 << random_below(8));
+      1: return four_outputs();
+      2: return 8'(random_below(256));
+      default: return 8'(1 << random_below(8)) | 8'(1 << random_below(8));
+    endcase
+  endfunction
+
+  task automatic mixed_tables(input int words);
+    logic [31:0] value;
+    for (int partition = 0; partition < LINKS; partition++) begin
+      for (int word = 0; word < words; word++) begin
+        value = {any_bitmap(), any_bitmap(), any_bitmap(), any_bitmap()};
+        table_write(partition, word, value);
+      end
+    end
+  endtask
+
+  // runs
+  task automatic test_linerate();
+    int beats;
+    int start;
+    real rate;
+    int beats_before [PORTS];
+    int sent_before [LINKS];
+    own_output_tables();
+    links_run(0, LINKS - 1, 100, 0, 16);
+    wait_cycles(400);
+    beats = beats_so_far(0, PORTS - 1);
+    start = cycle;
+    open_window(beats_before, sent_before);
+    tracing = 1'b1;
+    wait_cycles(4000);
+    tracing = 1'b0;
+    show_window("line rate", beats_before, sent_before);
+    rate = real'(beats_so_far(0, PORTS - 1) - beats) / real'(cycle - start);
+    $display("FIGURE linerate_beats_per_cycle %0.2f", rate);
+    if (rate < 7.92) fail($sformatf("line rate %0.3f beats per cycle, goal 7.92", rate));
+    final_checks();
+  endtask
+
+  task automatic test_workload();
+    int beats;
+    int start;
+    real utilization;
+    logic [31:0] value;
+    for (int partition = 0; partition < LINKS; partition++) begin
+      for (int word = 0; word < 4; word++) begin
+        value = {four_outputs(), four_outputs(), four_outputs(), four_outputs()};
+        table_write(partition, word, value);
+      end
+    end
+    links_run(0, LINKS - 1, 100, 0, 16);
+    wait_cycles(400);
+    beats = beats_so_far(0, PORTS - 1);
+    start = cycle;
+    wait_cycles(4000);
+    utilization = real'(beats_so_far(0, PORTS - 1) - beats) / real'(PORTS * (cycle - start));
+    $display("FIGURE workload_egress_utilization %0.2f", utilization);
+    final_checks();
+  endtask
+
+  task automatic test_latency();
+    int id;
+    for (int link = 0; link < LINKS; link++) begin
+      table_write(link, 0, {8'(1 << link) | 8'(1 << ((link + 5) % 8)), 8'hFF, 8'(1 << ((link + 3) % 8)),
+                            8'(1 << link)});
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      for (int group = 0; group < 4; group++) begin
+        id = cells.size();
+        send_cell(link, group);
+        wait_outstanding(2000);
+        wait_cycles(24);
+        record_latency(id);
+      end
+    end
+    if (latency_samples != 4 * LINKS) fail($sformatf("latency measured on %0d cells of %0d", latency_samples, 4 * LINKS));
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    final_checks();
+  endtask
+
+  // +sram_fault=PATH,ADDR,BIT names the macro by its instance path
+  task automatic parse_fault(output int macro, output int address);
+    string fault;
+    string path;
+    string names [6];
+    int first_comma;
+    int second_comma;
+    int partition;
+    names[0] = "u_buffer.u_bank_a.u_ram_lo.u_macro";
+    names[1] = "u_buffer.u_bank_a.u_ram_hi.u_macro";
+    names[2] = "u_buffer.u_bank_b.u_ram_lo.u_macro";
+    names[3] = "u_buffer.u_bank_b.u_ram_hi.u_macro";
+    names[4] = "u_lists.u_descriptor_ram.u_macro";
+    names[5] = "u_header.u_group_table.u_macro";
+    macro = -1;
+    address = 0;
+    if (!$value$plusargs("sram_fault=%s", fault)) return;
+    first_comma = -1;
+    second_comma = -1;
+    for (int index = 0; index < fault.len(); index++) begin
+      if (fault.getc(index) == 8'h2c) begin
+        if (first_comma < 0) first_comma = index;
+        else if (second_comma < 0) second_comma = index;
+      end
+    end
+    if (first_comma < 0 || second_comma < 0) begin
+      fail($sformatf("cannot read +sram_fault=%s", fault));
+      return;
+    end
+    path = fault.substr(0, first_comma - 1);
+    address = fault.substr(first_comma + 1, second_comma - 1).atoi();
+    partition = -1;
+    for (int index = 0; index + 11 < path.len(); index++) begin
+      if (path.substr(index, index + 10) == "u_partition") partition = int'(path.getc(index + 11)) - 48;
+    end
+    for (int kind = 0; kind < 6; kind++) begin
+      if (path.len() >= names[kind].len() && path.substr(path.len() - names[kind].len(), path.len() - 1) == names[kind]) begin
+        macro = 6 * partition + kind;
+      end
+    end
+    if (partition < 0 || partition >= LINKS || macro < 0) fail($sformatf("no macro matches +sram_fault path %s", path));
+  endtask
+
+  task automatic check_results_ahb(input int fault_macro, input int fault_address, input bit source_tap);
+    logic [31:0] data;
+    logic [47:0] fail_flags;
+    logic [31:0] expected;
+    fail_flags = 48'h0;
+    if (fault_macro >= 0) fail_flags[fault_macro] = 1'b1;
+    bist_status(data);
+    expected = 32'h0;
+    expected[STATUS_DONE] = 1'b1;
+    expected[STATUS_PASS] = fault_macro < 0;
+    expected[STATUS_SOURCE] = source_tap;
+    if (data[5:0] !== expected[5:0]) fail($sformatf("BIST_STATUS %h after the run, expected %h", data[5:0], expected[5:0]));
+    ahb_expect(BIST_FAIL_LO, fail_flags[31:0], "BIST_FAIL_LO");
+    ahb_expect(BIST_FAIL_HI, {16'h0, fail_flags[47:32]}, "BIST_FAIL_HI");
+    for (int macro = 0; macro < MACROS; macro++) begin
+      expected = (macro == fault_macro) ? 32'h100 | 32'(fault_address) : 32'h0;
+      ahb_expect(16'(BIST_RESULT_BASE + 4 * macro), expected, $sformatf("BIST_RESULT[%0d]", macro));
+    end
+  endtask
+
+  function automatic logic [15:0] tap_result_expected(input int macro, input int fault_macro, input int fault_address);
+    logic [15:0] expected;
+    expected = 16'(macro);
+    expected[15] = 1'b1;
+    if (macro == fault_macro) begin
+      expected[14] = 1'b1;
+      expected[13:6] = 8'(fault_address);
+    end
+    return expected;
+  endfunction
+
+  task automatic test_mbist();
+    int fault_macro;
+    int fault_address;
+    int other_macro;
+    int start_cycle;
+    int done_cycle;
+    int target;
+    int worst_cycles;
+    logic [7:0] tap_answer;
+    logic [15:0] result;
+    logic [31:0] status;
+    logic [31:0] old_result;
+    logic [31:0] data;
+    bit started;
+    parse_fault(fault_macro, fault_address);
+    other_macro = (fault_macro == 47) ? 0 : 47;
+    table_write(2, 5, 32'h01020304);
+
+    // run started from the TAP
+    drop_state = DROP_MAYBE;
+    tap_start_request(tap_answer);
+    if (!tap_answer[STATUS_ACCEPTED]) fail("TAP BIST start refused with no run busy");
+    bist_follow(1'b1, -1, status, done_cycle);
+    check_results_ahb(fault_macro, fault_address, 1'b1);
+    tap_status(tap_answer);
+    if (!tap_answer[STATUS_DONE] || tap_answer[STATUS_BUSY] || tap_answer[STATUS_PASS] != (fault_macro < 0)) begin
+      fail($sformatf("TAP BIST_STATUS %b after the run", tap_answer));
+    end
+    target = fault_macro >= 0 ? fault_macro : 3;
+    tap_result(target, result);
+    if (result !== tap_result_expected(target, fault_macro, fault_address)) begin
+      fail($sformatf("TAP BIST_RESULT of macro %0d is %h, expected %h", target, result,
+                     tap_result_expected(target, fault_macro, fault_address)));
+    end
+    tap_result(other_macro, result);
+    if (result !== tap_result_expected(other_macro, fault_macro, fault_address)) begin
+      fail($sformatf("TAP BIST_RESULT of macro %0d is %h, expected %h", other_macro, result,
+                     tap_result_expected(other_macro, fault_macro, fault_address)));
+    end
+    table_check(2, 5);
+
+    // Runs started over AHB-Lite while the TAP captures BIST_RESULT. The
+    // capture must see either the old result with done or zero fields
+    // without done, and the AHB-Lite view must not change for 64 cycles.
+    worst_cycles = 0;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      ahb_read(16'(BIST_RESULT_BASE + 4 * target), old_result);
+      tap_instruction(IR_BIST_RESULT);
+      tap_data(16, 32'(target), data);
+      started = 1'b0;
+      fork
+        begin
+          bit unused;
+          logic [15:0] captured;
+          tap_step(1'b1, 1'b0, unused, 0);
+          started = 1'b1;
+          tap_step(1'b0, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+          for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            tap_step(bit_index == 15, 1'b0, captured[bit_index], 1);
+          end
+          tap_step(1'b1, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+          if (captured[5:0] !== 6'(target)) fail($sformatf("TAP BIST_RESULT captured index %0d", captured[5:0]));
+          if (captured[15] && captured[14:6] !== {old_result[8], old_result[7:0]}) begin
+            fail($sformatf("TAP captured result %h of macro %0d with done high while the old result was %h", captured,
+                           target, old_result[8:0]));
+          end
+          if (!captured[15] && captured[14:6] !== 9'h0) begin
+            fail($sformatf("TAP captured result fields %h with done low", captured[14:6]));
+          end
+        end
+        begin
+          while (!started) @(negedge clk);
+          wait_cycles(attempt * 10);
+          bist_start_ahb();
+          start_cycle = ahb_done_cycle;
+          while (cycle < start_cycle + RESULT_HOLD_CYCLES - 2) begin
+            ahb_read(16'(BIST_RESULT_BASE + 4 * target), data);
+            if (data !== old_result) begin
+              fail($sformatf("BIST_RESULT[%0d] changed to %h %0d cycles after done fell", target, data,
+                             ahb_done_cycle - start_cycle));
+            end
+          end
+          bist_follow(1'b1, start_cycle, status, done_cycle);
+        end
+      join
+      if (done_cycle - start_cycle > worst_cycles) worst_cycles = done_cycle - start_cycle;
+      check_results_ahb(fault_macro, fault_address, 1'b0);
+    end
+    $display("FIGURE mbist_cycles %0d", worst_cycles);
+  endtask
+
+  task automatic expect_no_run(input int length);
+    logic [31:0] status;
+    int start;
+    start = cycle;
+    while (cycle - start < length) begin
+      bist_status(status);
+      if (status[STATUS_BUSY]) begin
+        fail("a BIST run started that nobody asked for");
+        break;
+      end
+      wait_cycles(40);
+    end
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [7:0] tap_answer;
+    bit error;
+    int done_cycle;
+
+    // a cell right after the first credit, before any table write, is dropped
+    for (int link = 0; link < LINKS; link++) begin
+      link_next_group[link] = 4 * link + 1;
+      link_next_group_valid[link] = 1'b1;
+      link_budget[link] = 1;
+      link_rate[link] = 100;
+      link_enable[link] = 1'b1;
+    end
+    fabric_reset(10);
+    wait_credits_loaded();
+    for (int link = 0; link < LINKS; link++) begin
+      if (link_sent[link] == 0) fail($sformatf("link %0d sent nothing after the first credit", link));
+    end
+    final_checks();
+
+    // fabric reset alone in mid-traffic, junk on the links while it is held,
+    // and a table write presented in the first cycle after it
+    table_write(1, 1, 32'h11223344);
+    table_write(6, 0, 32'h80402010);
+    mixed_tables(4);
+    links_run(0, LINKS - 1, 80, 0, 16);
+    all_ready(70);
+    tap_instruction(IR_BIST_STATUS);
+    wait_cycles(600);
+    junk_in_reset = 1'b1;
+    set_reset(1'b1);
+    repeat (20) @(posedge clk);
+    hold_reset = 1'b0;
+    junk_in_reset = 1'b0;
+    @(negedge clk);
+    ahb_transfer(1'b1, table_address(0, 3), 3'd2, 32'h0A0B0C0D, data, error, 1'b1);
+    if (error) fail("table write in the first cycle after reset got ERROR");
+    table_word[0][3] = 32'h0A0B0C0D;
+    wait_credits_loaded();
+    tap_data(8, 32'h0, data);
+    if (data[7:0] !== 8'h00) fail($sformatf("TAP lost its instruction over a fabric reset (read %h)", data[7:0]));
+    table_check(0, 3);
+    table_check(1, 1);
+    table_check(6, 0);
+    links_run(0, LINKS - 1, 60, 0, 16);
+    wait_cycles(800);
+    final_checks();
+
+    // TAP reset alone in mid-traffic, and an access right after it
+    mixed_tables(4);
+    links_run(0, LINKS - 1, 80, 0, 16);
+    all_ready(70);
+    wait_cycles(200);
+    tap_reset_pin();
+    tap_expect_idcode();
+    wait_cycles(300);
+    final_checks();
+
+    // fabric reset in mid-BIST
+    links_run(0, LINKS - 1, 80, 0, 16);
+    bist_start_ahb();
+    wait_cycles(400);
+    fabric_reset(10);
+    wait_credits_loaded();
+    ahb_expect(BIST_STATUS, 32'h0, "BIST_STATUS after a fabric reset in mid-run");
+    ahb_read(UNIT_STATUS, data);
+    if (data[3:0] !== 4'b0001) fail($sformatf("UNIT_STATUS %b after a fabric reset in mid-run", data[3:0]));
+    mixed_tables(4);
+    links_run(0, LINKS - 1, 80, 0, 16);
+    expect_no_run(1500);
+    final_checks();
+
+    // TAP reset in mid-BIST: the run goes on and no other starts. The links
+    // are quiet at the start so that no cell is held, and send again in the run.
+    own_output_tables();
+    all_ready(100);
+    stop_links();
+    wait_cycles(100);
+    drop_state = DROP_MAYBE;
+    tap_start_request(tap_answer);
+    if (!tap_answer[STATUS_ACCEPTED]) fail("TAP BIST start refused with no run busy");
+    links_run(0, LINKS - 1, 20, 0, 16);
+    tap_reset_pin();
+    tap_expect_idcode();
+    bist_follow(1'b1, -1, status, done_cycle);
+    if (status[5:0] !== 6'b100110) fail($sformatf("BIST_STATUS %b after a run with a TAP reset in it", status[5:0]));
+    expect_no_run(1000);
+
+    // neither reset starts a run after a finished one
+    fabric_reset(10);
+    wait_credits_loaded();
+    ahb_expect(BIST_STATUS, 32'h0, "BIST_STATUS after a fabric reset");
+    expect_no_run(1000);
+    tap_reset_pin();
+    expect_no_run(1000);
+
+    // a TAP request held through a fabric reset is refused
+    tap_instruction(IR_BIST_CTRL);
+    set_reset(1'b1);
+    tap_data(1, 32'h1, data);
+    repeat (100) @(posedge clk);
+    hold_reset = 1'b0;
+    @(negedge clk);
+    wait_credits_loaded();
+    tap_status(tap_answer);
+    for (int poll = 0; poll < 20 && tap_answer[STATUS_WAITING]; poll++) tap_status(tap_answer);
+    if (tap_answer[STATUS_WAITING] || tap_answer[STATUS_ACCEPTED]) begin
+      fail($sformatf("TAP request held through a fabric reset answered %b, expected refused", tap_answer));
+    end
+    expect_no_run(1000);
+    mixed_tables(4);
+    links_run(0, LINKS - 1, 60, 0, 16);
+    wait_cycles(400);
+    final_checks();
+  endtask
+
+  task automatic test_stall();
+    mixed_tables(4);
+    links_run(0, LINKS - 1, 60, 0, 16);
+    all_ready(50);
+    wait_cycles(3000);
+    stop_links();
+
+    // a multicast pass that meets one of its outputs still stalled
+    table_write(0, 5, {24'h0, 8'h03});
+    table_write(1, 5, {24'h0, 8'h02});
+    table_write(2, 5, {8'h0, 8'h20, 8'h10, 8'h01});
+    all_ready(100);
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      @(posedge clk);
+      ready_percent[1] = 0;
+      send_cell(1, 20);
+      send_cell(2, 20);
+      send_cell(0, 20);
+      wait_cycles(random_below(14));
+      @(posedge clk);
+      ready_percent[0] = (attempt % 2 == 0) ? 100 : 40;
+      ready_percent[1] = 100;
+      wait_outstanding(2000);
+    end
+    all_ready(100);
+
+    // back-to-back passes of one partition to different outputs, the first stalled at random
+    links_run(2, 2, 100, 21, 2);
+    ready_percent[4] = 30;
+    wait_cycles(2000);
+    final_checks();
+  endtask
+
+  task automatic test_hotspot();
+    int beats;
+    int start;
+    real rate;
+    int port_beats [PORTS];
+    int beats_before [PORTS];
+    int sent_before [LINKS];
+    for (int partition = 0; partition < LINKS; partition++) begin
+      table_write(partition, 0, {4{8'h01}});
+      table_write(partition, 1, {4{8'h02}});
+      table_write(partition, 2, {{3{8'h03}}, 8'h01});
+      table_write(partition, 3, {8'h10, 8'h08, 8'h04, 8'h02});
+      table_write(partition, 4, {8'h02, 8'h80, 8'h40, 8'h20});
+    end
+    all_ready(100);
+
+    // two links to output 0 only
+    links_run(0, 1, 100, 0, 4);
+    wait_cycles(400);
+    beats = port_transfers[0];
+    start = cycle;
+    open_window(beats_before, sent_before);
+    wait_cycles(3000);
+    show_window("hot spot", beats_before, sent_before);
+    rate = real'(port_transfers[0] - beats) / real'(cycle - start);
+    $display("FIGURE hotspot_beats_per_cycle %0.2f", rate);
+    if (rate < 0.99) fail($sformatf("hot spot output 0 at %0.3f beats per cycle", rate));
+    final_checks();
+
+    // bitmap 0x03 while unicast streams keep outputs 0 and 1 busy
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      link_wait_limit[0] = 2000;
+      if (pattern == 0) begin
+        links_run(1, 1, 100, 0, 4);
+        links_run(2, 2, 100, 4, 4);
+      end else begin
+        links_run(1, LINKS - 1, 100, 0, 8);
+      end
+      links_run(0, 0, 3, 9, 3);
+      link_budget[0] = 24;
+      while (link_budget[0] != 0) @(negedge clk);
+      wait_cycles(200);
+      link_wait_limit[0] = 0;
+      final_checks();
+    end
+
+    // output 0 stalled while every partition holds a cell for it
+    @(posedge clk);
+    ready_percent[0] = 0;
+    for (int link = 0; link < LINKS; link++) send_cell(link, 8);
+    links_run(0, LINKS - 1, 100, 12, 7);
+    wait_cycles(300);
+    start = cycle;
+    for (int port = 1; port < PORTS; port++) port_beats[port] = port_transfers[port];
+    open_window(beats_before, sent_before);
+    wait_cycles(2000);
+    show_window("egress0 stalled", beats_before, sent_before);
+    beats = 0;
+    for (int port = 1; port < PORTS; port++) begin
+      port_beats[port] = port_transfers[port] - port_beats[port];
+      beats += port_beats[port];
+      if (port_beats[port] < 100) fail($sformatf("egress%0d moved %0d beats while egress0 was stalled", port, port_beats[port]));
+    end
+    rate = real'(beats) / real'(cycle - start);
+    $display("FIGURE stalled_port_others_beats_per_cycle %0.2f", rate);
+    if (rate < 3.5) fail($sformatf("outputs 1 to 7 at %0.2f beats per cycle while egress0 was stalled", rate));
+    final_checks();
+  endtask
+
+  task automatic test_classlist();
+    table_write(0, 0, {8'h00, 8'h02, 8'h01, 8'h01});
+    table_write(1, 0, {4{8'h01}});
+    all_ready(100);
+    for (int queued = 1; queued <= 3; queued++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        @(posedge clk);
+        ready_percent[0] = 0;
+        send_cell(1, 0);
+        send_cell(1, 0);
+        wait_cycles(12);
+        send_cell(0, 0);
+        wait_cycles(2);
+        for (int position = 1; position <= queued; position++) begin
+          send_cell(0, position % 2);
+          if (position == 2) send_cell(0, 2);
+        end
+        wait_cycles(20 + random_below(50));
+        @(posedge clk);
+        ready_percent[0] = 100;
+        wait_cycles(offset);
+        send_cell(0, 1);
+        wait_outstanding(3000);
+      end
+    end
+    final_checks();
+  endtask
+
+  task automatic subword_errors(input int partition, input int word);
+    logic [15:0] address;
+    logic [31:0] data;
+    bit error;
+    address = table_address(partition, word);
+    ahb_transfer(1'b1, address + 16'd1, 3'd0, 32'hFFFFFFFF, data, error);
+    if (!error) fail("byte write to a group table word did not get ERROR");
+    ahb_transfer(1'b1, address + 16'd2, 3'd1, 32'hFFFFFFFF, data, error);
+    if (!error) fail("halfword write to a group table word did not get ERROR");
+    ahb_transfer(1'b1, address, 3'd0, 32'hFFFFFFFF, data, error);
+    if (!error) fail("byte write to a group table word did not get ERROR");
+    ahb_transfer(1'b0, address + 16'd3, 3'd0, 32'h0, data, error);
+    if (!error) fail("byte read of a group table word did not get ERROR");
+    ahb_transfer(1'b0, address + 16'd2, 3'd1, 32'h0, data, error);
+    if (!error) fail("halfword read of a group table word did not get ERROR");
+    ahb_transfer(1'b1, address, 3'd3, 32'hFFFFFFFF, data, error);
+    if (!error) fail("doubleword write to a group table word did not get ERROR");
+  endtask
+
+  task automatic test_table();
+    logic [31:0] data;
+    bit error;
+    int partition;
+    int word;
+
+    // registers
+    ahb_read(UNIT_STATUS, data);
+    if (data[3:0] !== 4'b0001) fail($sformatf("UNIT_STATUS %b after reset, expected table clear done only", data[3:0]));
+    ahb_expect(BIST_CTRL, 32'h0, "BIST_CTRL");
+    ahb_expect(16'h3000, 32'h0, "unmapped address");
+    ahb_write(16'h3000, 32'hFFFFFFFF);
+    ahb_expect(16'h3000, 32'h0, "unmapped address after a write");
+    ahb_write(DROP_COUNT_BASE, 32'h1234);
+    ahb_expect(DROP_COUNT_BASE, 32'h0, "DROP_COUNT[0] after a write");
+    ahb_transfer(1'b0, UNIT_STATUS, 3'd3, 32'h0, data, error);
+    if (!error) fail("doubleword read of UNIT_STATUS did not get ERROR");
+    ahb_transfer(1'b0, UNIT_STATUS, 3'd0, 32'h0, data, error);
+    if (error || data[0] !== 1'b1) fail($sformatf("byte read of UNIT_STATUS: error %0d data %h", error, data));
+
+    // whole words, then sub-word accesses that must change nothing
+    for (partition = 0; partition < LINKS; partition++) begin
+      table_write(partition, 17 + partition, 32'hA5000000 | 32'(partition * 32'h10101));
+      table_write(partition, 16 + partition, 32'h5A5A5A5A);
+      table_write(partition, 18 + partition, 32'hC3C3C3C3);
+    end
+    for (partition = 0; partition < LINKS; partition++) begin
+      subword_errors(partition, 17 + partition);
+      table_check(partition, 16 + partition);
+      table_check(partition, 17 + partition);
+      table_check(partition, 18 + partition);
+    end
+
+    // writes and sub-word attempts in mid-traffic
+    mixed_tables(4);
+    links_run(0, LINKS - 1, 70, 0, 16);
+    all_ready(80);
+    for (int change = 0; change < 48; change++) begin
+      partition = random_below(LINKS);
+      word = random_below(4);
+      if (chance(25)) begin
+        subword_errors(partition, word);
+      end else begin
+        table_write(partition, word, {any_bitmap(), any_bitmap(), any_bitmap(), any_bitmap()});
+      end
+      wait_cycles(random_below(40));
+      if (chance(40)) table_check(partition, word);
+    end
+    final_checks();
+  endtask
+
+  task automatic test_bist_traffic();
+    logic [31:0] status;
+    logic [7:0] tap_answer;
+    int sent_before [LINKS];
+    int start_cycle;
+    int done_cycle;
+    int last;
+    logic [31:0] previous;
+    bit shifted;
+
+    // Starts under line-rate and under light traffic. A start is refused
+    // when a cell that entered before it is still held 64 cycles later,
+    // and cells that arrive in drop mode never leave.
+    for (int load = 0; load < 2; load++) begin
+      own_output_tables();
+      links_run(0, LINKS - 1, load == 0 ? 100 : 20, 0, 16);
+      all_ready(100);
+      wait_cycles(600);
+      for (int link = 0; link < LINKS; link++) sent_before[link] = link_sent[link];
+      bist_start_ahb();
+      start_cycle = ahb_done_cycle;
+      bist_follow(1'b0, start_cycle, status, done_cycle);
+      last = last_departure(start_cycle);
+      $display("start under %s traffic: %s, last cell held until %0d cycles after the start",
+               load == 0 ? "line-rate" : "light", status[STATUS_HELD] ? "refused as held" : "run", last - start_cycle);
+      if (status[STATUS_HELD] && last < start_cycle + RESULT_HOLD_CYCLES - 8) begin
+        fail("start refused as held although every cell had left");
+      end
+      if (!status[STATUS_HELD] && last > start_cycle + RESULT_HOLD_CYCLES + 24) begin
+        fail("run taken although a cell was still held");
+      end
+      if (!status[STATUS_HELD] && status[5:0] !== 6'b000110) begin
+        fail($sformatf("BIST_STATUS %b after a run under traffic", status[5:0]));
+      end
+      check_dropped_between(start_cycle + 8, done_cycle - 8);
+      for (int link = 0; link < LINKS; link++) begin
+        if (load == 0 && link_sent[link] - sent_before[link] < (done_cycle - start_cycle) / 8) begin
+          fail($sformatf("link %0d sent only %0d cells while the start was handled: credits were not returned", link,
+                         link_sent[link] - sent_before[link]));
+        end
+      end
+      wait_cycles(300);
+      final_checks();
+    end
+
+    // a start refused because a cell is still held
+    mixed_tables(4);
+    table_write(3, 8, {4{8'h08}});
+    @(posedge clk);
+    ready_percent[3] = 0;
+    send_cell(3, 32);
+    send_cell(3, 33);
+    send_cell(3, 34);
+    wait_cycles(100);
+    bist_status(previous);
+    bist_start_ahb();
+    start_cycle = ahb_done_cycle;
+    bist_follow(1'b0, start_cycle, status, done_cycle);
+    if (status[5:0] !== {3'b011, previous[2:0] & 3'b110}) begin
+      fail($sformatf("BIST_STATUS %b after a start with cells held, %b before it", status[5:0], previous[5:0]));
+    end
+    table_check(3, 8);
+    ready_percent[3] = 100;
+    final_checks();
+
+    // starts from both sides close together: exactly one run, the other refused
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      tap_instruction(IR_BIST_CTRL);
+      drop_state = DROP_MAYBE;
+      shifted = 1'b0;
+      fork
+        begin
+          bit unused;
+          tap_step(1'b1, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+          tap_step(1'b1, 1'b1, unused, 1);
+          shifted = 1'b1;
+          tap_step(1'b1, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+        end
+        begin
+          while (!shifted) @(negedge clk);
+          wait_cycles(8 + 6 * attempt);
+          ahb_write(BIST_CTRL, 32'h1);
+        end
+      join
+      bist_follow(1'b1, -1, status, done_cycle);
+      tap_status(tap_answer);
+      for (int poll = 0; poll < 20 && tap_answer[STATUS_WAITING]; poll++) tap_status(tap_answer);
+      if (status[STATUS_DONE] !== 1'b1 || status[STATUS_PASS] !== 1'b1) fail($sformatf("BIST_STATUS %b after two starts", status[5:0]));
+      if (status[STATUS_SOURCE] !== tap_answer[STATUS_ACCEPTED]) begin
+        fail($sformatf("run source %0d but the TAP start was %s", status[STATUS_SOURCE],
+                       tap_answer[STATUS_ACCEPTED] ? "accepted" : "refused"));
+      end
+      if (status[STATUS_REFUSED] !== 1'b1) fail("of two starts close together neither was refused");
+      $display("both starts, attempt %0d: the %s start was taken", attempt, status[STATUS_SOURCE] ? "TAP" : "AHB-Lite");
+    end
+    mixed_tables(4);
+    links_run(0, LINKS - 1, 100, 0, 16);
+    wait_cycles(500);
+    final_checks();
+  endtask
+
+  task automatic test_protocol();
+    own_output_tables();
+    all_ready(100);
+    links_run(0, LINKS - 1, 50, 0, 16);
+    for (int round = 0; round < 3; round++) begin
+      link_fault[0] = FAULT_GAP;
+      link_fault[1] = FAULT_EARLY_FIRST;
+      link_fault[2] = FAULT_STRAY_BEAT;
+      while (link_fault[0] != FAULT_NONE || link_fault[1] != FAULT_NONE || link_fault[2] != FAULT_NONE) @(negedge clk);
+      wait_cycles(60);
+    end
+
+    // every slot of link 3 taken, then a cell without a credit
+    link_enable[3] = 1'b0;
+    wait_cycles(200);
+    @(posedge clk);
+    ready_percent[3] = 0;
+    links_run(3, 3, 100, 0, 16);
+    while (!(credits[3] == 0 && link_beat[3] < 0)) @(negedge clk);
+    link_enable[3] = 1'b0;
+    wait_cycles(100);
+    if (credits[3] != 0) fail($sformatf("link 3 got %0d credits back with its output stalled", credits[3]));
+    link_fault[3] = FAULT_NO_CREDIT;
+    while (link_fault[3] != FAULT_NONE) @(negedge clk);
+    wait_cycles(100);
+    ready_percent[3] = 100;
+    wait_cycles(400);
+    final_checks();
+  endtask
+
+  // sequencer
+  initial begin : sequencer
+    test_name = "linerate";
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    tracing = 1'b0;
+    traced = 0;
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    random_state = 64'h9E3779B97F4A7C15 ^ 64'(seed_value);
+    watchdog_cycles = 120000;
+    errors = 0;
+    cycle = 0;
+    since_reset = -1;
+    edges_in_reset = 0;
+    epoch = 0;
+    epoch_first_cell = 0;
+    outstanding = 0;
+    last_transfer_cycle = 0;
+    worst_latency = 0;
+    latency_samples = 0;
+    drop_state = DROP_NONE;
+    ahb_locked = 1'b0;
+    ahb_address_cycle = 0;
+    ahb_done_cycle = 0;
+    ahb_wait_states = 0;
+    tap_in_step = 1'b0;
+    hold_reset = 1'b1;
+    junk_in_reset = 1'b0;
+    clear_shadow();
+    for (int port = 0; port < PORTS; port++) begin
+      ready_percent[port] = 100;
+      egress_ready[port] = 1'b0;
+      port_in_cell[port] = 1'b0;
+      port_cell[port] = 0;
+      port_beat[port] = 0;
+      previous_live[port] = 1'b0;
+      previous_valid[port] = 1'b0;
+      previous_ready[port] = 1'b0;
+      previous_first[port] = 1'b0;
+      previous_data[port] = 128'h0;
+      port_transfers[port] = 0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      ingress_valid[link] = 1'b0;
+      ingress_first[link] = 1'b0;
+      ingress_data[link] = 128'h0;
+      link_enable[link] = 1'b0;
+      link_rate[link] = 100;
+      link_budget[link] = -1;
+      link_group_base[link] = 0;
+      link_group_count[link] = 1;
+      link_next_group_valid[link] = 1'b0;
+      link_next_group[link] = 0;
+      link_fault[link] = FAULT_NONE;
+      link_wait_limit[link] = 0;
+      credits[link] = 0;
+      link_beat[link] = -1;
+      link_cell[link] = 0;
+      link_sent[link] = 0;
+      link_credits_seen[link] = 0;
+      credit_floor[link] = 0;
+      expected_protocol_errors[link] = 0;
+      drop_slack[link] = 0;
+    end
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    tms = 1'b1;
+    tdi = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 16'h0;
+    ahb_htrans = 2'd0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 36'h0;
+
+    // power-up: both resets
+    #1.0;
+    trst_n = 1'b0;
+    wait_cycles(12);
+    trst_n = 1'b1;
+    set_reset(1'b0);
+    tap_idle(3);
+    tap_expect_idcode();
+    wait_credits_loaded();
+
+    case (test_name)
+      "linerate": test_linerate();
+      "workload": test_workload();
+      "latency": test_latency();
+      "mbist": test_mbist();
+      "reset": test_reset();
+      "stall": test_stall();
+      "hotspot": test_hotspot();
+      "classlist": test_classlist();
+      "table": test_table();
+      "bist_traffic": test_bist_traffic();
+      "protocol": test_protocol();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
