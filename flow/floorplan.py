@@ -133,6 +133,10 @@ def partition(args, ports, masters, sizes):
     cell_area = 0.0
     macro_area = 0.0
     for master, count in masters.items():
+        # flops are swapped for scan flops after the floorplan, so they take the scan flop's area
+        scan_master = re.sub(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$", r"SDFHx\1_ASAP7_75t_\2", master)
+        if scan_master in sizes:
+            master = scan_master
         if master not in sizes:
             sys.exit(f"floorplan: no LEF size for {master}")
         width, height = sizes[master]

@@ -213,7 +213,8 @@ module mcr_ingress (
   end
 
   assign credit = credit_q;
-  assign busy = active_q | in_valid;
+  // only kept cells count, because a dropped cell touches no macro
+  assign busy = keep | (active_q & keep_q);
   assign none_held = held_q == 8'd0;
 
 endmodule

@@ -74,35 +74,52 @@ module mcr_lists #(
   );
 
   // request register
-  logic [7:0] picked_mask;
-  logic [6:0] picked_slot;
-  logic [6:0] fetch_slot;
-  logic       fetch;
+  logic [7:0]            picked_mask;
+  logic [6:0]            picked_slot;
+  logic [6:0]            picked_age;
+  logic [6:0]            fetch_slot;
+  logic                  fetch;
+  logic [CLASS_BITS-1:0] fetch_class;
+  logic [CLASS_BITS-1:0] request_class_q;
+  logic [6:0]            request_age_q;
+  logic                  withdraw;
 
   always_comb begin
     picked_mask = '0;
     picked_slot = '0;
+    picked_age = '0;
     fetch_slot = '0;
     fetch = 1'b0;
+    fetch_class = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       if (winner[c]) begin
         picked_mask = picked_mask | head_mask_q[c];
         picked_slot = picked_slot | head_slot_q[c];
+        picked_age = picked_age | wait_q[c];
         fetch_slot = fetch_slot | next_slot_q[c];
         fetch = fetch | (~single_q[c] & ~next_is_tail_q[c]);
+        fetch_class = fetch_class | CLASS_BITS'(c);
       end
     end
   end
+
+  // a request that the free mask no longer covers is withdrawn, and its cell
+  // goes back to the head of its class
+  assign withdraw = request_valid_q & ~grant & ((request_mask & ~free_mask) != 8'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_valid_q <= 1'b0;
     end else begin
-      request_valid_q <= (winner != '0) | (request_valid_q & ~grant);
+      request_valid_q <= (winner != '0) | (request_valid_q & ~grant & ~withdraw);
     end
     if (winner != '0) begin
       request_mask <= picked_mask;
       request_slot <= picked_slot;
+      request_class_q <= fetch_class;
+      request_age_q <= picked_age;
+    end else if (request_valid_q && !request_age_q[6]) begin
+      request_age_q <= request_age_q + 7'd1;
     end
   end
 
@@ -116,7 +133,9 @@ module mcr_lists #(
   logic [14:0] write_data_q;
 
   assign enqueue_tail = tail_slot_q[enqueue_class];
-  assign descriptor_write = enqueue & valid_q[enqueue_class] & ~single_q[enqueue_class];
+  // the tail's descriptor is written even when the successor flops take the
+  // cell, so that a withdrawn cell can push its class head back into them
+  assign descriptor_write = enqueue & valid_q[enqueue_class];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,7 +150,6 @@ module mcr_lists #(
   // descriptor reads for the new head's successor
   logic                  read_q;
   logic [6:0]            read_address_q;
-  logic [CLASS_BITS-1:0] fetch_class;
   logic [CLASS_BITS-1:0] fetch_1_class_q;
   logic [CLASS_BITS-1:0] fetch_2_class_q;
   logic [CLASS_BITS-1:0] fetch_3_class_q;
@@ -144,24 +162,16 @@ module mcr_lists #(
   logic [63:0]           descriptor;
   logic [14:0]           returned;
 
-  always_comb begin
-    fetch_class = '0;
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (winner[c]) begin
-        fetch_class = fetch_class | CLASS_BITS'(c);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       read_q <= 1'b0;
       fetch_2_q <= 1'b0;
       fetch_3_q <= 1'b0;
     end else begin
+      // a withdrawal cancels the successor read of its class
       read_q <= fetch;
-      fetch_2_q <= read_q;
-      fetch_3_q <= fetch_2_q;
+      fetch_2_q <= read_q & ~(withdraw & (fetch_1_class_q == request_class_q));
+      fetch_3_q <= fetch_2_q & ~(withdraw & (fetch_2_class_q == request_class_q));
     end
     read_address_q <= fetch_slot;
     fetch_1_class_q <= fetch_class;
@@ -199,10 +209,12 @@ module mcr_lists #(
   // class updates
   logic [NUM_CLASSES-1:0] arrive;
   logic [NUM_CLASSES-1:0] fill;
+  logic [NUM_CLASSES-1:0] restore;
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       arrive[c] = enqueue & (enqueue_class == CLASS_BITS'(c));
+      restore[c] = withdraw & (request_class_q == CLASS_BITS'(c));
       fill[c] = fetch_3_q & (fetch_3_class_q == CLASS_BITS'(c)) & ~next_valid_q[c];
     end
   end
@@ -216,6 +228,33 @@ module mcr_lists #(
         next_is_tail_q[c] <= 1'b0;
         ready_q[c] <= 1'b0;
         wait_q[c] <= '0;
+      end else if (restore[c]) begin
+        // the withdrawn cell is the head again and the old head its successor
+        valid_q[c] <= 1'b1;
+        ready_q[c] <= 1'b1;
+        head_slot_q[c] <= request_slot;
+        head_mask_q[c] <= request_mask;
+        wait_q[c] <= request_age_q;
+        if (arrive[c]) begin
+          tail_slot_q[c] <= enqueue_slot;
+        end
+        if (!valid_q[c] && !arrive[c]) begin
+          single_q[c] <= 1'b1;
+          next_valid_q[c] <= 1'b0;
+          tail_slot_q[c] <= request_slot;
+        end else if (!valid_q[c]) begin
+          single_q[c] <= 1'b0;
+          next_valid_q[c] <= 1'b1;
+          next_is_tail_q[c] <= 1'b1;
+          next_slot_q[c] <= enqueue_slot;
+          next_mask_q[c] <= enqueue_mask;
+        end else begin
+          single_q[c] <= 1'b0;
+          next_valid_q[c] <= 1'b1;
+          next_is_tail_q[c] <= single_q[c] & ~arrive[c];
+          next_slot_q[c] <= head_slot_q[c];
+          next_mask_q[c] <= head_mask_q[c];
+        end
       end else if (winner[c]) begin
         wait_q[c] <= '0;
         if (single_q[c]) begin

@@ -15,42 +15,49 @@ module mcr_crossbar (
   output logic [7:0][127:0]     out_data,
   input  logic [7:0]            out_ready,
 
-  output logic [7:0]            output_next_busy,
-  output logic [7:0]            partition_next_busy
+  output logic [7:0]            output_full,
+  output logic [7:0]            output_filling,
+  output logic [7:0]            output_taken,
+  output logic [7:0]            partition_full,
+  output logic [7:0][7:0]       partition_outputs
 );
 
-  // per output: owning partition and the one granted behind it, one-hot
-  logic [7:0][7:0] owner;
-  logic [7:0][7:0] next_owner;
-  logic [7:0][7:0] owner_after;
-  logic [7:0][7:0] next_owner_after;
+  // Three passes deep: one streaming, one being read from the banks and one
+  // granted. Fewer leaves a gap at line rate and at every hand-over between
+  // two partitions on one output, because a grant takes five cycles to data.
+  localparam int DEPTH = 3;
 
-  // per partition: the pass streaming now and the pass granted behind it
-  logic [7:0]      active_valid;
-  logic [7:0][7:0] active_mask;
-  logic [7:0]      pending_valid;
-  logic [7:0][7:0] pending_mask;
-  logic [7:0][1:0] beat_count;
+  logic [7:0][DEPTH-1:0][7:0] owner_queue;
+  logic [7:0][DEPTH-1:0][7:0] owner_queue_after;
+  logic [7:0][DEPTH-1:0][7:0] pass_queue;
+  logic [7:0][DEPTH-1:0][7:0] pass_queue_after;
+  logic [7:0][1:0]            beat_count;
 
-  logic [7:0]      can_take;
-  logic [7:0]      transfer;
-  logic [7:0]      last_beat;
-  logic [7:0][7:0] owned_by;
-  logic [7:0][7:0] select;
-  logic [7:0][7:0] granted_to;
-  logic [7:0]      release_output;
-  logic [7:0]      load;
+  logic              owner_placed;
+  logic              pass_placed;
+  logic [7:0]        can_take;
+  logic [7:0]        transfer;
+  logic [7:0]        last_beat;
+  logic [7:0][7:0]   owned_by;
+  logic [7:0][7:0]   active_mask;
+  logic [7:0][7:0]   select;
+  logic [7:0][7:0]   granted_to;
+  logic [7:0]        release_output;
+  logic [7:0]        load;
   logic [7:0][127:0] selected_data;
 
   // output register can take a beat
   assign can_take = ~out_valid | out_ready;
 
-  // transpose ownership, and select only the streaming pass's outputs
+  // the head of each queue owns the output or streams
   always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      active_mask[p] = pass_queue[p][0];
+    end
     for (int o = 0; o < 8; o++) begin
       for (int p = 0; p < 8; p++) begin
-        owned_by[p][o] = owner[o][p];
-        select[o][p] = owner[o][p] && active_mask[p][o];
+        owned_by[p][o] = owner_queue[o][0][p];
+        select[o][p] = owner_queue[o][0][p] && active_mask[p][o];
         granted_to[o][p] = grant_fire[p] && request_mask[p][o];
       end
     end
@@ -59,7 +66,7 @@ module mcr_crossbar (
   // a pass moves only when it owns every output and all of them can take the beat
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      readout_ready[p] = active_valid[p] && ((~active_mask[p] | (owned_by[p] & can_take)) == 8'hff);
+      readout_ready[p] = (active_mask[p] != '0) && ((~active_mask[p] | (owned_by[p] & can_take)) == 8'hff);
     end
   end
 
@@ -83,87 +90,83 @@ module mcr_crossbar (
     end
   end
 
-  // an output is released when its owner's last pass on it ends
+  // an output moves to the next pass in its queue when the owner's pass ends
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      release_output[o] = 1'b0;
-      for (int p = 0; p < 8; p++) begin
-        if (owner[o][p] && last_beat[p] && active_mask[p][o] && !(pending_valid[p] && pending_mask[p][o])) begin
-          release_output[o] = 1'b1;
-        end
-      end
+      release_output[o] = (select[o] & last_beat) != '0;
     end
   end
 
-  // ownership update
+  // queue updates: pop the finished pass, then append the grant
   always_comb begin
+    owner_placed = 1'b0;
     for (int o = 0; o < 8; o++) begin
-      owner_after[o] = owner[o];
-      next_owner_after[o] = next_owner[o];
+      owner_queue_after[o] = owner_queue[o];
       if (release_output[o]) begin
-        if (next_owner[o] != '0) begin
-          owner_after[o] = next_owner[o];
-          next_owner_after[o] = '0;
-        end else begin
-          owner_after[o] = granted_to[o];
+        for (int entry = 0; entry < DEPTH - 1; entry++) begin
+          owner_queue_after[o][entry] = owner_queue[o][entry + 1];
         end
-      end else if (granted_to[o] != '0) begin
-        if (owner[o] != '0 && owner[o] != granted_to[o]) begin
-          next_owner_after[o] = granted_to[o];
-        end else begin
-          owner_after[o] = granted_to[o];
+        owner_queue_after[o][DEPTH-1] = '0;
+      end
+      if (granted_to[o] != '0) begin
+        owner_placed = 1'b0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          if (!owner_placed && owner_queue_after[o][entry] == '0) begin
+            owner_queue_after[o][entry] = granted_to[o];
+            owner_placed = 1'b1;
+          end
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owner <= '0;
-      next_owner <= '0;
-    end else begin
-      owner <= owner_after;
-      next_owner <= next_owner_after;
     end
   end
 
   always_comb begin
-    for (int o = 0; o < 8; o++) begin
-      output_next_busy[o] = next_owner[o] != '0;
-    end
-  end
-
-  // partition passes
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active_valid <= '0;
-      active_mask <= '0;
-      pending_valid <= '0;
-      pending_mask <= '0;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        if (last_beat[p]) begin
-          if (pending_valid[p]) begin
-            active_mask[p] <= pending_mask[p];
-            pending_valid[p] <= 1'b0;
-          end else begin
-            active_valid[p] <= grant_fire[p];
-            active_mask[p] <= request_mask[p];
-          end
-        end else if (grant_fire[p]) begin
-          if (active_valid[p]) begin
-            pending_valid[p] <= 1'b1;
-            pending_mask[p] <= request_mask[p];
-          end else begin
-            active_valid[p] <= 1'b1;
-            active_mask[p] <= request_mask[p];
+    pass_placed = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      pass_queue_after[p] = pass_queue[p];
+      if (last_beat[p]) begin
+        for (int entry = 0; entry < DEPTH - 1; entry++) begin
+          pass_queue_after[p][entry] = pass_queue[p][entry + 1];
+        end
+        pass_queue_after[p][DEPTH-1] = '0;
+      end
+      if (grant_fire[p]) begin
+        pass_placed = 1'b0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          if (!pass_placed && pass_queue_after[p][entry] == '0) begin
+            pass_queue_after[p][entry] = request_mask[p];
+            pass_placed = 1'b1;
           end
         end
       end
     end
   end
 
-  assign partition_next_busy = pending_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_queue <= '0;
+      pass_queue <= '0;
+    end else begin
+      owner_queue <= owner_queue_after;
+      pass_queue <= pass_queue_after;
+    end
+  end
+
+  // queue levels for the arbiter
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      output_full[o] = owner_queue[o][DEPTH-1] != '0;
+      output_filling[o] = owner_queue[o][DEPTH-2] != '0;
+      output_taken[o] = owner_queue[o][0] != '0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      partition_full[p] = pass_queue[p][DEPTH-1] != '0;
+      partition_outputs[p] = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        partition_outputs[p] = partition_outputs[p] | pass_queue[p][entry];
+      end
+    end
+  end
 
   // output registers on the spine
   always_comb begin

@@ -7,6 +7,7 @@ module mcr_egress (
   input  logic [127:0] beat_data,
   output logic         beat_ready,
   output logic         stalled,
+  output logic         ready_low,
 
   output logic         egress_valid,
   output logic         egress_first,
@@ -71,12 +72,14 @@ module mcr_egress (
     end
   end
 
-  // port stall seen by the arbiter
+  // port stall and ready seen by the arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stalled <= 1'b0;
+      ready_low <= 1'b0;
     end else begin
       stalled <= egress_valid && !egress_ready;
+      ready_low <= !egress_ready;
     end
   end
 

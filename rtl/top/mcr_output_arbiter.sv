@@ -10,13 +10,20 @@ module mcr_output_arbiter (
   output logic [7:0][7:0] free_mask,
 
   input  logic [7:0]      output_stalled,
-  input  logic [7:0]      output_next_busy,
-  input  logic [7:0]      partition_next_busy,
+  input  logic [7:0]      output_ready_low,
+  input  logic [7:0]      output_full,
+  input  logic [7:0]      output_filling,
+  input  logic [7:0]      output_taken,
+  input  logic [7:0]      partition_full,
+  input  logic [7:0][7:0] partition_outputs,
   output logic [7:0]      grant_fire
 );
 
   logic [2:0]      pointer;
+  logic [7:0][2:0] rank;
   logic [7:0][7:0] ahead;
+  logic [7:0]      covered;
+  logic [7:0]      blocked;
   logic [7:0]      waiting;
   logic [7:0]      claim_live;
   logic [7:0]      wants;
@@ -26,24 +33,42 @@ module mcr_output_arbiter (
   logic [7:0][7:0] reserve_of;
   logic [7:0]      reserved;
   logic [7:0][7:0] withheld;
+  logic [7:0][7:0] wanted_ahead;
   logic [2:0]      head_index;
   logic [7:0]      granted_outputs;
+  logic [7:0]      short_full;
+  logic [7:0]      taken_next;
 
   // ahead[a][p]: a comes before p in the order that starts at the pointer
   always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      rank[p] = 3'(p) - pointer;
+    end
     for (int a = 0; a < 8; a++) begin
       for (int p = 0; p < 8; p++) begin
-        ahead[a][p] = (3'(a - int'(pointer)) < 3'(p - int'(pointer)));
+        ahead[a][p] = rank[a] < rank[p];
       end
     end
   end
 
+  // A request is granted only while the free mask sent with it covers it,
+  // because the partition withdraws it otherwise. A partition whose pass
+  // queue is full, or has a pass for a port that is not ready, reserves
+  // nothing by request or claim and takes no grant, so it never holds other
+  // outputs idle.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      covered[p] = (request_mask[p] & ~free_mask[p]) == '0;
+      blocked[p] = partition_full[p] || ((partition_outputs[p] & output_ready_low) != '0);
+    end
+  end
+
   // a request is still waiting in the cycle of its grant pulse
-  assign waiting = request_valid & ~grant;
+  assign waiting = request_valid & ~grant & covered & ~blocked;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      claim_live[p] = claim_valid[p] && ((claim_mask[p] & output_stalled) == '0);
+      claim_live[p] = claim_valid[p] && !blocked[p] && ((claim_mask[p] & output_stalled) == '0);
     end
   end
 
@@ -79,12 +104,30 @@ module mcr_output_arbiter (
     end
   end
 
-  // eligible: next slots free on both sides, nothing withheld
+  // Outputs that a partition ahead is waiting for are left out of the free
+  // mask. Otherwise every partition picks the class that the first one
+  // picked, one is granted and the rest withdraw together, cycle after cycle.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      wanted_ahead[p] = '0;
+      for (int a = 0; a < 8; a++) begin
+        if (ahead[a][p] && waiting[a]) begin
+          wanted_ahead[p] = wanted_ahead[p] | request_mask[a];
+        end
+      end
+    end
+  end
+
+  // A port that is not ready takes two queued passes, not three, which
+  // limits the multicast passes that wait on it at the head of the queues of
+  // their other outputs.
+  assign short_full = output_ready_low & output_filling;
+
+  // eligible: room in the queues on both sides, nothing withheld
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       eligible[p] = waiting[p]
-                 && !partition_next_busy[p]
-                 && ((request_mask[p] & output_next_busy) == '0)
+                 && ((request_mask[p] & (output_full | short_full)) == '0)
                  && ((request_mask[p] & withheld[p]) == '0);
     end
   end
@@ -119,13 +162,15 @@ module mcr_output_arbiter (
     end
   end
 
-  // an output granted in this cycle shows as taken for one cycle, which keeps the crossbar update off this path
+  // an output whose queue a grant in this cycle may fill shows as taken, which keeps the crossbar update off this path
   always_comb begin
     granted_outputs = '0;
     for (int p = 0; p < 8; p++) begin
       granted_outputs = granted_outputs | (grant_fire[p] ? request_mask[p] : 8'h00);
     end
   end
+
+  assign taken_next = output_full | short_full | (granted_outputs & (output_filling | (output_ready_low & output_taken)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,7 +179,7 @@ module mcr_output_arbiter (
     end else begin
       grant <= grant_fire;
       for (int p = 0; p < 8; p++) begin
-        free_mask[p] <= ~(output_next_busy | granted_outputs | withheld[p]);
+        free_mask[p] <= ~(taken_next | withheld[p] | wanted_ahead[p]);
       end
     end
   end

@@ -126,8 +126,12 @@ module mcr_top (
   logic [7:0][127:0]      output_data;
   logic [7:0]             output_ready;
   logic [7:0]             output_stalled;
-  logic [7:0]             output_next_busy;
-  logic [7:0]             partition_next_busy;
+  logic [7:0]             output_ready_low;
+  logic [7:0]             output_full;
+  logic [7:0]             output_filling;
+  logic [7:0]             output_taken;
+  logic [7:0]             partition_full;
+  logic [7:0][7:0]        partition_outputs;
 
   logic [7:0]             config_request;
   logic                   config_request_write;
@@ -503,8 +507,12 @@ module mcr_top (
     .grant                  (grant),
     .free_mask              (free_mask),
     .output_stalled         (output_stalled),
-    .output_next_busy       (output_next_busy),
-    .partition_next_busy    (partition_next_busy),
+    .output_ready_low       (output_ready_low),
+    .output_full            (output_full),
+    .output_filling         (output_filling),
+    .output_taken           (output_taken),
+    .partition_full         (partition_full),
+    .partition_outputs      (partition_outputs),
     .grant_fire             (grant_fire)
   );
 
@@ -521,8 +529,11 @@ module mcr_top (
     .out_first              (output_first),
     .out_data               (output_data),
     .out_ready              (output_ready),
-    .output_next_busy       (output_next_busy),
-    .partition_next_busy    (partition_next_busy)
+    .output_full            (output_full),
+    .output_filling         (output_filling),
+    .output_taken           (output_taken),
+    .partition_full         (partition_full),
+    .partition_outputs      (partition_outputs)
   );
 
   mcr_egress u_egress0 (
@@ -533,6 +544,7 @@ module mcr_top (
     .beat_data    (output_data[0]),
     .beat_ready   (output_ready[0]),
     .stalled      (output_stalled[0]),
+    .ready_low    (output_ready_low[0]),
     .egress_valid (egress0_valid),
     .egress_first (egress0_first),
     .egress_data  (egress0_data),
@@ -547,6 +559,7 @@ module mcr_top (
     .beat_data    (output_data[1]),
     .beat_ready   (output_ready[1]),
     .stalled      (output_stalled[1]),
+    .ready_low    (output_ready_low[1]),
     .egress_valid (egress1_valid),
     .egress_first (egress1_first),
     .egress_data  (egress1_data),
@@ -561,6 +574,7 @@ module mcr_top (
     .beat_data    (output_data[2]),
     .beat_ready   (output_ready[2]),
     .stalled      (output_stalled[2]),
+    .ready_low    (output_ready_low[2]),
     .egress_valid (egress2_valid),
     .egress_first (egress2_first),
     .egress_data  (egress2_data),
@@ -575,6 +589,7 @@ module mcr_top (
     .beat_data    (output_data[3]),
     .beat_ready   (output_ready[3]),
     .stalled      (output_stalled[3]),
+    .ready_low    (output_ready_low[3]),
     .egress_valid (egress3_valid),
     .egress_first (egress3_first),
     .egress_data  (egress3_data),
@@ -589,6 +604,7 @@ module mcr_top (
     .beat_data    (output_data[4]),
     .beat_ready   (output_ready[4]),
     .stalled      (output_stalled[4]),
+    .ready_low    (output_ready_low[4]),
     .egress_valid (egress4_valid),
     .egress_first (egress4_first),
     .egress_data  (egress4_data),
@@ -603,6 +619,7 @@ module mcr_top (
     .beat_data    (output_data[5]),
     .beat_ready   (output_ready[5]),
     .stalled      (output_stalled[5]),
+    .ready_low    (output_ready_low[5]),
     .egress_valid (egress5_valid),
     .egress_first (egress5_first),
     .egress_data  (egress5_data),
@@ -617,6 +634,7 @@ module mcr_top (
     .beat_data    (output_data[6]),
     .beat_ready   (output_ready[6]),
     .stalled      (output_stalled[6]),
+    .ready_low    (output_ready_low[6]),
     .egress_valid (egress6_valid),
     .egress_first (egress6_first),
     .egress_data  (egress6_data),
@@ -631,6 +649,7 @@ module mcr_top (
     .beat_data    (output_data[7]),
     .beat_ready   (output_ready[7]),
     .stalled      (output_stalled[7]),
+    .ready_low    (output_ready_low[7]),
     .egress_valid (egress7_valid),
     .egress_first (egress7_first),
     .egress_data  (egress7_data),
