@@ -18,9 +18,14 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # scan
-# The swap to scan flops will go in POST_FLOORPLAN_TCL, once the floorplan stands, and the
-# stitch by location at the head of the global placement hook, ahead of its DEF and timing.
+# Flops become scan flops once the floorplan stands. The chains are stitched by location at the
+# head of the global placement hook, ahead of its DEF and timing.
+export POST_FLOORPLAN_TCL = $(MCR_FLOW)/scan/swap.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_post.tcl
+
+# clock tree and routing
+include $(MCR_FLOW)/cts/config.mk
+include $(MCR_FLOW)/route/config.mk

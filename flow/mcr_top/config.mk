@@ -21,6 +21,17 @@ export PDN_TCL = $(MCR_FLOW)/mcr_top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# scan
+# The top's chains start at scan_in[32]. The clk side of the BIST start synchronizer stays out,
+# so that its first stage keeps a plain flop with nothing but the crossing in front of it.
+export POST_FLOORPLAN_TCL = $(MCR_FLOW)/scan/swap.tcl
+export SCAN_FIRST_PORT = 32
+export SCAN_EXCLUDE = u_bist_sequencer.u_request_sync.*
+
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_post.tcl
+
+# clock tree and routing
+include $(MCR_FLOW)/cts/config.mk
+include $(MCR_FLOW)/route/config.mk

@@ -1,0 +1,226 @@
+Scan
+====
+
+Riverton-MCR has full scan with clock gating. Every flop on the fabric clock
+``clk`` is a muxed scan flop of the ``SDFH`` family, and the flops of each
+level form four chains, 36 in all. Scan is inserted by the layout flow, not
+by synthesis. The flops are swapped once the floorplan stands, and the
+chains are stitched in the order of the flops' places after global
+placement. The RTL only provides the ports and ties ``scan_out`` low.
+
+Chains
+------
+
+Chain ``c`` of ``u_partition<p>`` runs from top port ``scan_in[4p+c]`` to
+``scan_out[4p+c]``, which reach the partition's own ``scan_in[c]`` and
+``scan_out[c]`` directly. The top's chains use bits 32 to 35. No chain
+crosses a partition boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports at the level
+     - Flops per chain
+     - Lockup latches
+   * - ``mcr_partition`` (each of eight)
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1153, 1153, 1152, 1152
+     - 11
+   * - ``mcr_top``
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - 941, 940, 940, 940
+     - 0
+
+The figures come from the stitch of the present netlists, and the chain
+definitions written by the flow are the reference. The chains of a level
+differ by one flop at most, well inside the specification's 2%. A pattern
+takes 1153 shift cycles, set by the longest partition chain.
+
+Each ``SDFH`` flop has only the inverted output ``QN``, so a bit is inverted
+once at every flop. A bit applied at ``scan_in`` appears at ``scan_out`` after
+as many rising edges as the chain has flops, inverted when that number is
+odd. Lockup latches add no cycle and do not invert.
+
+What is scanned
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Scanned
+     - Reason
+   * - every ``DFFHQN`` flop on ``clk``, gated or not
+     - yes
+     -
+   * - reset synchronizers (``u_reset_sync``, ``u_tap.u_reset_sync``)
+     - no
+     - they have an asynchronous reset, which no ASAP7 scan flop has
+   * - TAP (``u_tap``, on ``tck``)
+     - no
+     - it is tested by its own simulation, and ``trst_n`` holds it in reset during scan
+   * - ``u_bist_sequencer.u_request_sync`` (two flops on ``clk``)
+     - no
+     - its first stage samples the request from ``tck``. Kept as plain flops, it has nothing but the crossing in front of it, and no chain can end on it
+
+The swap keeps the drive and the threshold flavour of each flop
+(``DFFHQNx2_ASAP7_75t_L`` becomes ``SDFHx2_ASAP7_75t_L``). ``DFFHQx4`` has
+no scan twin of the same polarity, so synthesis never uses it and the swap
+stops the flow if one appears. The clock gates (``ICGx1``) take ``scan_en``
+on their test enable in the RTL, so every gated branch runs during shift.
+
+Insertion
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - after the floorplan (``POST_FLOORPLAN_TCL``)
+     - ``flow/scan/swap.tcl``
+     - flops on ``clk`` become ``SDFH``, ``SE`` joins ``scan_en``
+   * - after global placement, at the head of ``flow/global_place_post.tcl``
+     - ``flow/scan/stitch.tcl``
+     - chains ordered and stitched, lockup latches added, ``scan_out`` taken from its tie
+   * - after the placed DEF is written
+     - ``flow/scan/def_chains.tcl``
+     - the chains written into the DEF as ``SCANCHAINS``
+
+Until the stitch, each scan flop's ``SI`` is joined to its own ``QN``. That
+net exists anyway, so global placement sees no extra pull.
+
+The stitch groups the scan flops by clock branch. A branch is the net behind
+the nearest clock gate, or the ungated ``clk``. Each branch is walked as a
+serpentine over its own bounding box, in bands whose height is
+:math:`\sqrt{3A/n}` for a box of area :math:`A` holding :math:`n` flops,
+which balances the run along a band against the steps across it. The
+branches follow one another by nearest centroid, each entered from the
+corner nearest the end of the last. The resulting order is cut into four
+consecutive runs of equal length. With eleven clock gates in the partition,
+a chain changes branch at most eleven times, and the wire from flop to flop
+comes to about 8.3 mm in the partition and 10.8 mm at the top.
+
+The flow places no cell for the stitch beyond the lockup latches, which are
+put on the last flop of their branch and legalized with the rest by the
+detailed placement.
+
+Lockup latches
+--------------
+
+Where a chain passes from one clock branch to the next, a
+``DLLx1_ASAP7_75t_R`` latch stands between the last flop of the first
+branch and the first flop of the next. The latch is clocked by the branch
+that the chain leaves and is transparent while that clock is low, so it
+passes the bit half a cycle after the launching edge and holds it across the
+following rising edge. The next flop may then be clocked up to half a shift
+period (5 ns) later than the last one without a hold failure. The latches
+are named ``scan_lockup_<chain>_<index>`` and are marked do-not-touch, so
+that no repair step removes them.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``build/LEVEL/results/asap7/LEVEL/base/scan_chains.txt``
+     - chain definitions, handed off with the netlist
+   * - ``build/LEVEL/results/asap7/LEVEL/base/3_3_place_gp.def``
+     - placed layout with its ``SCANCHAINS`` section
+   * - ``build/LEVEL/results/asap7/LEVEL/base/3_3_place_gp.v``
+     - netlist with scan, written after the stitch
+
+In the DEF each chain is one ordered list in a partition of its own, so
+that no tool moves flops between chains or around a lockup latch. A later
+DEF of a level gets the same section from ``scan_chains_to_def`` in
+``flow/scan/def_chains.tcl``.
+
+The chain definitions are plain text, one chain after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``design mcr_partition``, ``chains 4``
+     - the level and its number of chains
+   * - ``chain 0 in scan_in[0] out scan_out[0] length 1153 lockup_latches 5``
+     - a chain, its ports, its flops and its lockup latches
+   * - ``flop NAME CELL inverting``
+     - the next flop from ``scan_in``, with its instance name and cell
+   * - ``lockup NAME CELL clock NET``
+     - a lockup latch, not inverting, clocked by ``NET``
+   * - ``end``
+     - the end of the chain at its ``scan_out``
+
+Shift simulation
+----------------
+
+``scripts/scan_shift_sim.py`` checks every chain of a level on its netlist.
+It holds ``test_mode``, ``scan_en`` and ``rst_n`` high and ``trst_n`` low,
+every other input low, and clocks ``clk`` at 10 ns. Each chain gets its own
+random bits for as many cycles as the longest chain has flops, plus 256
+more. The script then compares the last 256 bits of each ``scan_out`` with
+what was applied at its ``scan_in``, delayed by the chain's length and
+inverted by its parity. An unknown value counts as wrong. For a failing
+chain it also reports the delay and inversion with which the pattern does
+arrive.
+
+The cells run on the kit's RVT models for every threshold flavour, with the
+timing checks removed, and the clock gate and SRAMs on the project's models
+in ``models/``. The top runs with the partition's netlist in all eight
+places. ``SCAN_SIMULATOR`` names the simulator's command (``tools/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Netlist
+     - Chains
+     - Result
+     - Time
+   * - ``make scan-sim-mcr_partition``
+     - partition after the stitch
+     - 4
+     - all pass
+     - 9 s
+   * - ``make scan-sim-mcr_top``
+     - top and partition after the stitch
+     - 36
+     - all pass
+     - 219 s
+   * - ``make scan-sim-case``
+     - partition with one flop skipped in chain 1
+     - 4
+     - chain 1 fails, found 1 edge early, as required
+     - 10 s
+
+``SCAN_PARTITION_NETLIST`` and ``SCAN_TOP_NETLIST`` point the simulation at a
+later netlist of a level, such as the final one. The chain definitions stay
+valid as long as no later step reorders the chains. The partition's netlist
+after the clock tree, with its tree, the buffered ``scan_en`` and the hold
+buffers, has passed in the same way. No routed netlist has been simulated
+yet.
+
+The failing case is made by ``tests/cases/scan_skipped_flop.tcl``, which
+joins the scan input of the 501st flop of chain 1 to the output of the
+499th in the placed partition. The simulation must then fail on that chain
+alone.
+
+The simulation has no delays, so it shows connectivity, order, inversion
+and the clock gates' test enable, not shift timing. Shift timing and the
+lockup latches' margins are checked by static timing in the ``scan_shift``
+mode. Capture is not simulated.
+
+Area
+----
+
+``SDFHx1`` is 1.35 um wide against 1.08 um for ``DFFHQNx1``, so each swap
+adds 0.073 um2. The partition's 4,610 flops add 336 um2 and its eleven
+latches 2.4 um2, about 2.9% of its 11,780 um2 core. The floorplan must count
+the flops at their scan size to keep the partition's utilization at 53%.
