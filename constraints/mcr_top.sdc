@@ -1,0 +1,121 @@
+# sign-off names the mode; the flow and synthesis leave test_mode and scan_en free
+set mcr_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mcr_mode $::env(SIGNOFF_MODE)
+}
+set scan_mode [expr {$mcr_mode in {scan_shift scan_capture}}]
+
+# clocks
+set clk_period [expr {$scan_mode ? 10000.0 : 1176.0}]
+set tck_period 20000.0
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+if {$mcr_mode in {func mbist}} {
+    # functional use holds test_mode low, so the reset synchronizer is in the path
+    set_case_analysis 0 [get_ports test_mode]
+    # functional use holds scan_en low
+    set_case_analysis 0 [get_ports scan_en]
+    # the collars' select is static for a whole mode: low in func, high while the collars own the macros in mbist
+    set_case_analysis [expr {$mcr_mode eq "mbist"}] [get_pins u_partition*/bist_mode]
+}
+if {$scan_mode} {
+    # test_mode is high for a whole scan session, which bypasses the reset synchronizer
+    set_case_analysis 1 [get_ports test_mode]
+    # scan_en is high through shift and low through capture
+    set_case_analysis [expr {$mcr_mode eq "scan_shift"}] [get_ports scan_en]
+    # the tester holds the TAP in reset during scan, since its flops are not on a chain
+    set_case_analysis 0 [get_ports trst_n]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set clk_at [at_mean_arrival clk]
+set tck_at [at_mean_arrival tck]
+
+# egress
+set egress_in [get_ports -filter "direction == input" egress*]
+set egress_out [get_ports -filter "direction == output" egress*]
+set_input_delay {*}$clk_at -max [expr {0.65 * $clk_period}] $egress_in
+set_input_delay {*}$clk_at -min 0 $egress_in
+set_output_delay {*}$clk_at -max [expr {0.65 * $clk_period}] $egress_out
+set_output_delay {*}$clk_at -min 0 $egress_out
+
+# ingress
+set ingress_in [get_ports -filter "direction == input" ingress*]
+set ingress_out [get_ports -filter "direction == output" ingress*]
+set_input_delay {*}$clk_at -max [expr {0.45 * $clk_period}] $ingress_in
+set_input_delay {*}$clk_at -min 0 $ingress_in
+set_output_delay {*}$clk_at -max [expr {0.45 * $clk_period}] $ingress_out
+set_output_delay {*}$clk_at -min 0 $ingress_out
+
+# ahb-lite
+set ahb_in [get_ports -filter "direction == input" ahb_*]
+set ahb_out [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$clk_at -max [expr {0.5 * $clk_period}] $ahb_in
+set_input_delay {*}$clk_at -min 0 $ahb_in
+set_output_delay {*}$clk_at -max [expr {0.5 * $clk_period}] $ahb_out
+set_output_delay {*}$clk_at -min 0 $ahb_out
+
+# tap
+set tap_in [get_ports {tms tdi}]
+set tap_out [get_ports {tdo tdo_en}]
+set_input_delay {*}$tck_at -max [expr {0.4 * $tck_period}] $tap_in
+set_input_delay {*}$tck_at -min 0 $tap_in
+set_output_delay {*}$tck_at -max [expr {0.4 * $tck_period}] $tap_out
+set_output_delay {*}$tck_at -min 0 $tap_out
+
+# scan
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$clk_at -max [expr {0.5 * $clk_period}] $scan_in
+set_input_delay {*}$clk_at -min 0 $scan_in
+set_output_delay {*}$clk_at -max [expr {0.5 * $clk_period}] $scan_out
+set_output_delay {*}$clk_at -min 0 $scan_out
+if {!$scan_mode} {
+    set_input_delay {*}$clk_at -max [expr {0.5 * $clk_period}] [get_ports scan_en]
+    set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
+}
+
+# resets
+# In the scan modes test_mode bypasses the synchronizer, so rst_n is a clk input that reaches ahb_hreadyout in the
+# same cycle. 30% leaves that path 20% of the period beside the AHB-Lite output budget. The flow times it so too,
+# which repairs hold on the bypass, and leaves test_mode without a delay, as a static input.
+if {$mcr_mode ni {func mbist}} {
+    set_input_delay {*}$clk_at -max [expr {0.3 * $clk_period}] [get_ports rst_n]
+    set_input_delay {*}$clk_at -min 0 [get_ports rst_n]
+} else {
+    # rst_n is asynchronous and enters only the reset synchronizer, so it is bounded to one clk period and has no hold check
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
+if {!$scan_mode} {
+    # trst_n is asynchronous and enters only the tck reset synchronizer, so it is bounded to one tck period and has no hold check
+    set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
+    set_false_path -hold -from [get_ports trst_n]
+}
+
+# tck to clk
+# clk and tck are asynchronous. The start handshake goes through synchronizers and its command fields are held
+# until acknowledged, so each path is bounded to one clk period and has no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# clk to tck
+# acknowledge, busy and done go through synchronizers, and the result words are qualified by the synchronized done
+# and held for 64 clk cycles, so each path is bounded to one clk period and has no hold check
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05

@@ -1,0 +1,43 @@
+{
+  "top": "mcr_top",
+  "files": ["rtl/common/*.sv", "rtl/partition/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "tck", "period_ns": 20, "target_ns": 20}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mcr_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=linerate",
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
+      "+test=reset",
+      "+test=stall",
+      "+test=hotspot",
+      "+test=classlist",
+      "+test=table",
+      "+test=bist_traffic",
+      "+test=protocol"
+    ]
+  },
+  "spec": ["doc/spec.rst", "doc/interface.rst"],
+  "model": "model/mcr_model.py",
+  "macros": [
+    {"name": "mcr_partition"},
+    {"name": "fakeram_256x64", "model": "models/fakeram_256x64.sv"},
+    {"name": "fakeram7_256x32", "model": "models/fakeram7_256x32.sv"},
+    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/mcr_top/config.mk", "sdc": ["constraints/mcr_top.sdc"]},
+  "goal": {"figure": "bench_linerate_beats_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,108 @@
+include = "signoff/mcr_top.limits.toml"
+design = "designs/mcr_top.json"
+
+[files]
+synth = "build/mcr_top/synth/mcr_top.v"
+def = "build/mcr_top/results/asap7/mcr_top/base/6_final.def"
+gds = "build/mcr_top/results/asap7/mcr_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcr_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mcr_top.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mcr_top.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/mcr_top.sdc"]
+
+# The chip drives every pin from a buffer placed at the pin and loads every output with a short stub into such a
+# buffer. BUFx4 is a mid-strength ASAP7 buffer and 4 fF is its input pin and about 15 um of wire, so a longer
+# route on the chip's side must be rebuffered near the block.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The scan ports are buffered in the east strip and give half the scan period to the tester, as the partition's
+# scan pins do. In the scan modes rst_n bypasses the synchronizer and reaches ahb_hreadyout in the same cycle,
+# so it takes 30% and leaves that path a fifth of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["scan_shift", "scan_capture"]
+input_pct = [0, 30]
+
+[[macro]]
+name = "mcr_partition"
+lef = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition.lef"
+gds = "build/mcr_partition/results/asap7/mcr_partition/base/6_final.gds"
+lib = { slow = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition_WC.lib", typical = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition_TC.lib", fast = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition_BC.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["models/fakeregfile_128x64.sv"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "fabric reset, asynchronous at the pin, asserted at once and released after two clk edges by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "TAP reset, asynchronous at the pin, through a synchronizer of its own in the tck domain"
+
+# tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request$*"]
+reason = "the TAP's BIST start request, a four-phase handshake in which request and acknowledge rest at 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_sequencer.tap_acknowledge$*", "u_bist_sequencer.tap_accepted$*", "u_bist_sequencer.busy$*", "u_bist_sequencer.done$*", "u_bist_sequencer.refused$*", "u_bist_sequencer.held$*", "u_bist_sequencer.source$*"]
+reason = "the answer to a start, busy and done, returned to the TAP; the answer holds while the acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_sequencer.pass$*", "u_bist_sequencer.result_fail*", "u_bist_sequencer.result_addr*"]
+reason = "result words that the TAP reads only while its synchronized done is high, and that hold for 64 clk cycles after done falls"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held for a whole scan session and low in functional use"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched by placement after global placement"
