@@ -34,8 +34,17 @@ $(MCR_BUILD)/$(1)/floorplan/floorplan.mk: $$($(1)_NETLIST) $(MCR_FLOW)/floorplan
 .PHONY: floorplan-$(1) place-$(1) stage-$(1) check-$(1) clean-$(1)
 floorplan-$(1): $(MCR_BUILD)/$(1)/floorplan/floorplan.mk
 
+# the stock flow goes by dates and is told that the copied netlist is old, so a change of netlist,
+# constraints or flow scripts clears its databases here, by content
 place-$(1): $(MCR_BUILD)/$(1)/floorplan/floorplan.mk
 	mkdir -p $(call results,$(1))
+	{ sha256sum $$($(1)_NETLIST) $(MCR_ROOT)/constraints/$(1).sdc $(MCR_BUILD)/$(1)/floorplan/floorplan.mk \
+		$(MCR_FLOW)/*.tcl $(MCR_FLOW)/*.mk $(MCR_FLOW)/$(1)/* $(MCR_FLOW)/scan/* | cut -d' ' -f1; } \
+		> $(call results,$(1))/place_inputs.new
+	if ! cmp -s $(call results,$(1))/place_inputs.new $(call results,$(1))/place_inputs.sha256; then \
+		rm -f $(call results,$(1))/1_* $(call results,$(1))/2_* $(call results,$(1))/3_*; \
+		mv $(call results,$(1))/place_inputs.new $(call results,$(1))/place_inputs.sha256; \
+	fi
 	cp -p $$($(1)_NETLIST) $(call results,$(1))/1_2_yosys.v
 	cp -p $(MCR_ROOT)/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
@@ -101,3 +110,35 @@ $(MCR_ROOT)/doc/images/$(1)_placed.png: $(call results,$(1))/3_3_place_gp.def $(
 	test -s $$@
 endef
 $(foreach level,mcr_partition mcr_top,$(eval $(call image_rule,$(level))))
+
+# scan shift simulation
+# Each chain shifts a random pattern from scan_in to scan_out on the netlist written after the
+# stitch. The top runs with the partition's netlist in all eight places, 36 chains in all.
+# SCAN_SIMULATOR is the simulator's command, with {top} and {files} filled in by the script.
+SCAN_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/3_3_place_gp.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/3_3_place_gp.v
+scan_sim = $(PYTHON) $(MCR_ROOT)/scripts/scan_shift_sim.py --simulator "$(SCAN_SIMULATOR)"
+
+.PHONY: scan-sim-mcr_partition scan-sim-mcr_top scan-sim-case
+scan-sim-mcr_partition:
+	$(scan_sim) --top mcr_partition --netlist $(SCAN_PARTITION_NETLIST) --chains $(PARTITION_RESULTS)/scan_chains.txt \
+		--work $(MCR_BUILD)/mcr_partition/scan_sim
+
+scan-sim-mcr_top:
+	$(scan_sim) --top mcr_top --netlist $(SCAN_TOP_NETLIST) --chains $(TOP_RESULTS)/scan_chains.txt \
+		--partition-netlist $(SCAN_PARTITION_NETLIST) --partition-chains $(PARTITION_RESULTS)/scan_chains.txt \
+		--work $(MCR_BUILD)/mcr_top/scan_sim
+
+# the simulation must refuse a partition whose chain 1 skips a flop
+SCAN_CASE = $(MCR_BUILD)/scan_case
+scan-sim-case:
+	rm -rf $(SCAN_CASE) && mkdir -p $(SCAN_CASE)
+	MCR_CASE_NETLIST=$(SCAN_CASE)/mcr_partition.v $(call orfs,mcr_partition) run \
+		RUN_SCRIPT=$(MCR_ROOT)/tests/cases/scan_skipped_flop.tcl RUN_LOG_NAME_STEM=scan_case
+	test -s $(SCAN_CASE)/mcr_partition.v
+	! $(scan_sim) --top mcr_partition --netlist $(SCAN_CASE)/mcr_partition.v \
+		--chains $(PARTITION_RESULTS)/scan_chains.txt --work $(SCAN_CASE)/sim > $(SCAN_CASE)/sim.log
+	grep -q "scan_in\[1\] -> scan_out\[1\] .*FAIL.*(1 early)" $(SCAN_CASE)/sim.log
+
+# stages after global placement
+include $(MCR_FLOW)/route/stages.mk
