@@ -72,6 +72,10 @@ check-placed:
 # equivalence of the placed partition with the RTL
 equivalence: $(EQUIVALENCE_DIR)/pass
 
+# the reference model's own tests, one of which feeds it an out-of-order stream
+model-test:
+	$(PYTHON) -m pytest -q model
+
 # sign-off
 # CI places only the partition, so the top's constraints are held to its synthesized netlist.
 function-partition:
@@ -100,8 +104,8 @@ signoff-top: signoff-partition $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final
 
 # continuous integration
 # Each step runs on its own, so one failure does not hide the others, and the last line counts them.
-CI_STEPS = function-partition function-top syn-partition place-partition check-placed equivalence early-partition \
-	syn-top early-top
+CI_STEPS = model-test function-partition function-top syn-partition place-partition check-placed check-floorplan-case \
+	equivalence scan-sim-mcr_partition scan-sim-case early-partition syn-top early-top
 CI_LOGS = $(MCR_BUILD)/ci
 
 ci:

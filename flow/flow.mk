@@ -141,4 +141,4 @@ scan-sim-case:
 	grep -q "scan_in\[1\] -> scan_out\[1\] .*FAIL.*(1 early)" $(SCAN_CASE)/sim.log
 
 # stages after global placement
-include $(MCR_FLOW)/route/stages.mk
+-include $(MCR_FLOW)/route/stages.mk
