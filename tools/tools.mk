@@ -32,3 +32,7 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 	sed 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(SRAM_LIBS)))|' tools/partition_equivalence.yaml > $$real/job.yaml && \
 	cd $$real && eqcheck --config job.yaml
 	touch $@
+
+# scan shift simulation
+# The script fills in {top} and {files}.
+SCAN_SIMULATOR = poppy sim --threads 4 --build-threads 4 --top {top} -f {files}
