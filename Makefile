@@ -36,6 +36,7 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 
 # synthesis
 synth: syn-partition syn-top
@@ -96,10 +97,12 @@ early-top: $(TOP_NETLIST)
 signoff: signoff-partition signoff-top
 
 # the physical flow makes the routed databases, GDS and views that the configurations name
-signoff-partition: $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds
+signoff-partition: place-partition
+	$(MAKE) --no-print-directory route-mcr_partition views-mcr_partition
 	$(SIGNOFF) run signoff/mcr_partition.toml
 
-signoff-top: signoff-partition $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+signoff-top: signoff-partition syn-top
+	$(MAKE) --no-print-directory place-mcr_top route-mcr_top views-mcr_top
 	$(SIGNOFF) run signoff/mcr_top.toml
 
 # continuous integration

@@ -45,9 +45,9 @@ input_pct = [0, 30]
 
 [[macro]]
 name = "mcr_partition"
-lef = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition.lef"
-gds = "build/mcr_partition/results/asap7/mcr_partition/base/6_final.gds"
-lib = { slow = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition_WC.lib", typical = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition_TC.lib", fast = "build/mcr_partition/results/asap7/mcr_partition/base/mcr_partition_BC.lib" }
+lef = "build/mcr_partition/views/mcr_partition.lef"
+gds = "build/mcr_partition/views/mcr_partition.gds"
+lib = { slow = "build/mcr_partition/views/mcr_partition_WC.lib", typical = "build/mcr_partition/views/mcr_partition_TC.lib", fast = "build/mcr_partition/views/mcr_partition_BC.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

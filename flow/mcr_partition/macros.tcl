@@ -33,7 +33,9 @@ set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
 foreach inst $banks {
   set name [$inst getName]
-  set y [expr {[string match *ram_hi* $name] ? $core_bottom + $bank_height : $core_bottom}]
+  # the upper macro of a column stands one row pitch off the lower one, because a wire into the
+  # upper macro's lowest pin otherwise lands against the lower macro
+  set y [expr {[string match *ram_hi* $name] ? $core_bottom + $bank_height + 2.16 : $core_bottom}]
   if {[string match *bank_a* $name]} {
     place $inst $core_left $y MY
   } elseif {[string match *bank_b* $name]} {
