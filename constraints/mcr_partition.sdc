@@ -1,4 +1,4 @@
-# sign-off names the mode; the flow and synthesis leave test_mode and scan_en free
+# sign-off names the mode; the flow and synthesis time both at-speed modes at once
 set mcr_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mcr_mode $::env(SIGNOFF_MODE)
@@ -12,11 +12,17 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-if {$mcr_mode in {func mbist}} {
+# The flow times func and mbist together at 850 MHz. The scan modes run at 10 ns, where setup is no concern, so
+# their hold is repaired in a scan_capture pass after the clock tree. A timing view serves every mode of the top,
+# so it is written with no input held and every arc kept.
+set timing_view [expr {$mcr_mode eq "flow" && [info exists ::env(MCR_VIEW)]}]
+if {$mcr_mode in {flow func mbist} && !$timing_view} {
     # functional use holds test_mode low
     set_case_analysis 0 [get_ports test_mode]
     # functional use holds scan_en low
     set_case_analysis 0 [get_ports scan_en]
+}
+if {$mcr_mode in {func mbist}} {
     # the collars' select is static for a whole mode: low in func, high while the collars own the macros in mbist
     set_case_analysis [expr {$mcr_mode eq "mbist"}] [get_ports bist_mode]
 }
@@ -97,6 +103,12 @@ set_output_delay {*}$clk_at -min 0 [get_ports scan_out*]
 if {!$scan_mode} {
     set_input_delay {*}$clk_at -max [expr {0.50 * $clk_period}] [get_ports scan_en]
     set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
+}
+if {!$scan_mode && !$timing_view} {
+    # scan_in is held low and scan_out ignored outside the scan modes, which time both at 10 ns. Setup is cut at
+    # 850 MHz and hold is kept, so that the repair after the clock tree still covers them.
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # derates

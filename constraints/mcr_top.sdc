@@ -1,4 +1,4 @@
-# sign-off names the mode; the flow and synthesis leave test_mode and scan_en free
+# sign-off names the mode; the flow and synthesis time both at-speed modes at once
 set mcr_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mcr_mode $::env(SIGNOFF_MODE)
@@ -14,11 +14,15 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-if {$mcr_mode in {func mbist}} {
+# The flow times func and mbist together at 850 MHz. The scan modes run at 10 ns, where setup is no concern, so
+# their hold is repaired in a scan_capture pass after the clock tree.
+if {$mcr_mode in {flow func mbist}} {
     # functional use holds test_mode low, so the reset synchronizer is in the path
     set_case_analysis 0 [get_ports test_mode]
     # functional use holds scan_en low
     set_case_analysis 0 [get_ports scan_en]
+}
+if {$mcr_mode in {func mbist}} {
     # the collars' select is static for a whole mode: low in func, high while the collars own the macros in mbist
     set_case_analysis [expr {$mcr_mode eq "mbist"}] [get_pins u_partition*/bist_mode]
 }
@@ -83,12 +87,18 @@ if {!$scan_mode} {
     set_input_delay {*}$clk_at -max [expr {0.5 * $clk_period}] [get_ports scan_en]
     set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
 }
+if {!$scan_mode} {
+    # scan_in is held low and scan_out ignored outside the scan modes, which time both at 10 ns. Setup is cut at
+    # 850 MHz and hold is kept, so that the repair after the clock tree still covers them.
+    set_false_path -setup -from $scan_in
+    set_false_path -setup -to $scan_out
+}
 
 # resets
 # In the scan modes test_mode bypasses the synchronizer, so rst_n is a clk input that reaches ahb_hreadyout in the
-# same cycle. 30% leaves that path 20% of the period beside the AHB-Lite output budget. The flow times it so too,
-# which repairs hold on the bypass, and leaves test_mode without a delay, as a static input.
-if {$mcr_mode ni {func mbist}} {
+# same cycle. 30% leaves that path 20% of the period beside the AHB-Lite output budget. test_mode has no delay,
+# as a static input.
+if {$scan_mode} {
     set_input_delay {*}$clk_at -max [expr {0.3 * $clk_period}] [get_ports rst_n]
     set_input_delay {*}$clk_at -min 0 [get_ports rst_n]
 } else {

@@ -16,6 +16,7 @@ export BC_BLOCK_LIBS = $(PARTITION_VIEWS)/mcr_partition_BC.lib
 include $(MCR_BUILD)/mcr_top/floorplan/floorplan.mk
 export FOOTPRINT_TCL = $(MCR_BUILD)/mcr_top/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MCR_FLOW)/mcr_top/macros.tcl
+export MCR_PLACE_AFTER_TAPS = $(MCR_FLOW)/mcr_top/egress.tcl
 export MACRO_NAMES = mcr_partition
 export PDN_TCL = $(MCR_FLOW)/mcr_top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
