@@ -277,6 +277,36 @@ layer in the planned order, macros and partitions stand as planned, the
 halos, channel and margin blockages are in place, and the routing layers
 stay within M5 (partition) and M7 (top).
 
+After global placement, ``make route-LEVEL`` takes a level through the
+clock tree, routing, fill and the GDS merge, and ``make views-LEVEL`` writes
+its hand-off views. The clock tree stage repairs the at-speed modes. A
+session of its own then repairs hold in ``scan_capture`` and reads at-speed
+setup again (see the scan document, Hold in the scan modes). Global route
+must end with no gcell edge over capacity, and detailed route with no
+violation, or the run stops there. A change of a script under
+``flow/cts/`` or ``flow/route/`` clears the databases from the clock tree
+on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make route-LEVEL``
+     - routed level, ``6_final.gds`` and the final reports
+   * - ``make route-stage-LEVEL STAGE=5_1_grt``
+     - the named stage and those after it run again
+   * - ``make views-LEVEL``
+     - GDS, LEF, netlist, DEF, Liberty and SPEF a corner, SDC a mode, in
+       ``build/LEVEL/views``
+
+The top's route needs the partition's views, whose GDS it merges. The
+repair after the first global route can buffer every net that runs over a
+hardened block against its neighbours. At the top that came to about 15,000
+buffers where the crossbar's nets leave the north row for the egress strip
+and along the spine, and the route overflowed there. The router's setting
+that stops this is given by the tool's make include (``MCR_ROUTER_TCL``).
+
 Scan is inserted in two places. Flops are swapped for scan flops in
 ``POST_FLOORPLAN_TCL``, once the floorplan stands, and chains are stitched by
 location at the head of ``flow/global_place_post.tcl``, after global

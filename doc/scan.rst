@@ -25,17 +25,17 @@ crosses a partition boundary.
      - Lockup latches
    * - ``mcr_partition`` (each of eight)
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1153, 1153, 1152, 1152
+     - 1164, 1164, 1164, 1163
      - 11
    * - ``mcr_top``
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 941, 940, 940, 940
+     - 981, 980, 980, 980
      - 0
 
 The figures come from the stitch of the present netlists, and the chain
 definitions written by the flow are the reference. The chains of a level
 differ by one flop at most, well inside the specification's 2%. A pattern
-takes 1153 shift cycles, set by the longest partition chain.
+takes 1164 shift cycles, set by the longest partition chain.
 
 Each ``SDFH`` flop has only the inverted output ``QN``, so a bit is inverted
 once at every flop. A bit applied at ``scan_in`` appears at ``scan_out`` after
@@ -84,7 +84,7 @@ Insertion
      - flops on ``clk`` become ``SDFH``, ``SE`` joins ``scan_en``
    * - after global placement, at the head of ``flow/global_place_post.tcl``
      - ``flow/scan/stitch.tcl``
-     - chains ordered and stitched, lockup latches added, ``scan_out`` taken from its tie
+     - chains ordered and stitched, lockup latches added, ``scan_out`` taken from its tie, a buffer put at every scan port
    * - after the placed DEF is written
      - ``flow/scan/def_chains.tcl``
      - the chains written into the DEF as ``SCANCHAINS``
@@ -101,11 +101,17 @@ branches follow one another by nearest centroid, each entered from the
 corner nearest the end of the last. The resulting order is cut into four
 consecutive runs of equal length. With eleven clock gates in the partition,
 a chain changes branch at most eleven times, and the wire from flop to flop
-comes to about 8.3 mm in the partition and 10.8 mm at the top.
+comes to about 8.5 mm in the partition and 10.2 mm at the top.
 
-The flow places no cell for the stitch beyond the lockup latches, which are
-put on the last flop of their branch and legalized with the rest by the
-detailed placement.
+The ports are buffered before global placement, when ``scan_in`` has no
+load and ``scan_out`` is still tied, so neither gets a port buffer there.
+The stitch therefore puts a ``BUFx2_ASAP7_75t_R`` between every ``scan_in``
+port and the first element of its chain, and between the last element and
+every ``scan_out`` port, each on the row nearest its pin (``scan_in_0_buffer``
+and ``scan_out_0_buffer`` for bit 0). A ``scan_in`` that already drives a
+buffer keeps it. The only other cells of the stitch are the lockup latches,
+which are put on the last flop of their branch. All are legalized with the
+rest by the detailed placement.
 
 Lockup latches
 --------------
@@ -149,7 +155,7 @@ The chain definitions are plain text, one chain after another:
      - Meaning
    * - ``design mcr_partition``, ``chains 4``
      - the level and its number of chains
-   * - ``chain 0 in scan_in[0] out scan_out[0] length 1153 lockup_latches 5``
+   * - ``chain 0 in scan_in[0] out scan_out[0] length 1164 lockup_latches 5``
      - a chain, its ports, its flops and its lockup latches
    * - ``flop NAME CELL inverting``
      - the next flop from ``scan_in``, with its instance name and cell
@@ -157,6 +163,26 @@ The chain definitions are plain text, one chain after another:
      - a lockup latch, not inverting, clocked by ``NET``
    * - ``end``
      - the end of the chain at its ``scan_out``
+
+Hold in the scan modes
+----------------------
+
+The flow times ``func`` and ``mbist`` together, and its repair after the
+clock tree works in that mode. Once that repair is done, a session of its
+own reads the constraints in ``scan_capture`` with the tree built, repairs
+hold with the flow's margin of 15 ps at both corners and legalizes the new
+cells (``flow/cts/scan_hold.tcl``). A second session then reads at-speed
+setup again and stops the flow if the worst slack now fails by more than
+1 ps beyond what the clock tree stage left, or the total negative slack
+grew by more than 1 ps (``flow/cts/setup_check.tcl``). The constraints are read once in
+each session, because a second read adds to what is already loaded.
+
+The pass uses ``scan_capture`` and not ``scan_shift``. In shift,
+``scan_en`` is 1, which holds the clock gates' test enable, and the timer
+passes no clock edge through a gate whose enable is held, so the registers
+behind gates would go untimed. Capture clocks every register, exposes the
+reset bypass of ``test_mode`` and keeps the hold checks of the chains.
+``scan_shift`` itself is judged by sign-off.
 
 Shift simulation
 ----------------
@@ -221,6 +247,6 @@ Area
 ----
 
 ``SDFHx1`` is 1.35 um wide against 1.08 um for ``DFFHQNx1``, so each swap
-adds 0.073 um2. The partition's 4,610 flops add 336 um2 and its eleven
-latches 2.4 um2, about 2.9% of its 11,780 um2 core. The floorplan must count
+adds 0.073 um2. The partition's 4,655 flops add 340 um2 and its eleven
+latches 2.4 um2, about 2.7% of its 12,858 um2 core. The floorplan must count
 the flops at their scan size to keep the partition's utilization at 53%.

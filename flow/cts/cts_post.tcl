@@ -103,3 +103,8 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# at-speed setup, for the check after the scan hold pass
+set stream [open $::env(REPORTS_DIR)/4_1_cts_setup.txt w]
+puts $stream "[sta::worst_slack -max] [sta::total_negative_slack -max]"
+close $stream

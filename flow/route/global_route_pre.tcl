@@ -21,3 +21,12 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
+
+# settings of the router in use
+# The repair after the first global route may buffer every net that runs over a hardened block against its
+# neighbours, which no limit asks for. At the top that was some 15,000 buffers, piled where the crossbar's nets
+# leave the north row for the egress strip and along the spine, and the route overflowed there. The setting
+# that stops it belongs to the tool and is named by MCR_ROUTER_TCL.
+if {[info exists ::env(MCR_ROUTER_TCL)]} {
+  source $::env(MCR_ROUTER_TCL)
+}

@@ -1,12 +1,33 @@
 # stages after global placement
 # Each stage keeps its database in the level's results folder, and make goes on from the last one that is newer
-# than its inputs, so an interrupted run resumes where it stopped.
+# than its inputs, so an interrupted run resumes where it stopped. A change of the clock tree or routing scripts
+# clears the databases from the clock tree on.
 ROUTE_STAGES = 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell \
 	5_route 5_route.sdc 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
+
+# scan hold pass
+# After the clock tree and its at-speed repair, hold is repaired once more in a session of its own with the
+# constraints of scan_capture, and at-speed setup is then read again. Its database stands in for the stock flow's
+# copy of the clock tree stage.
+define scan_hold_rules
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/4_1_cts.odb
+	rm -f $(call results,$(1))/4_2_scan_hold.odb
+	SIGNOFF_MODE=scan_capture $(call orfs,$(1)) run RUN_SCRIPT=$(MCR_FLOW)/cts/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold
+	$(call orfs,$(1)) run RUN_SCRIPT=$(MCR_FLOW)/cts/setup_check.tcl RUN_LOG_NAME_STEM=4_3_setup_check
+	cp $(call results,$(1))/4_2_scan_hold.odb $$@
+endef
 
 define route_rules
 .PHONY: route-$(1) route-stage-$(1)
 route-$(1):
+	{ sha256sum $(MCR_FLOW)/cts/* $(MCR_FLOW)/route/* | cut -d' ' -f1; } > $(call results,$(1))/route_inputs.new
+	if ! cmp -s $(call results,$(1))/route_inputs.new $(call results,$(1))/route_inputs.sha256; then \
+		rm -f $(call results,$(1))/4_* $(call results,$(1))/5_* $(call results,$(1))/6_*; \
+		mv $(call results,$(1))/route_inputs.new $(call results,$(1))/route_inputs.sha256; \
+	fi
+	$(call orfs,$(1)) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
+		$(call results,$(1))/4_1_cts.odb
+	$(MAKE) --no-print-directory $(call results,$(1))/4_cts.odb
 	$(call orfs,$(1)) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
 		$(call results,$(1))/6_final.gds
 	test -s $(call results,$(1))/6_final.def
@@ -17,7 +38,15 @@ route-stage-$(1):
 		if [ "$$$$stage" = "$(STAGE)" ] || [ -n "$$$$list" ]; then list="$$$$list do-$$$$stage"; fi; \
 	done; \
 	test -n "$$$$list" || { echo "no stage $(STAGE) in $(ROUTE_STAGES)"; exit 1; }; \
+	case "$$$$list" in \
+	*do-4_cts*) \
+		before=$$$${list%%do-4_cts*}; list=$$$${list#*do-4_cts}; \
+		if [ -n "$$$${before// }" ]; then $(call orfs,$(1)) $$$$before || exit 1; fi; \
+		rm -f $(call results,$(1))/4_cts.odb; \
+		$(MAKE) --no-print-directory $(call results,$(1))/4_cts.odb || exit 1;; \
+	esac; \
 	$(call orfs,$(1)) $$$$list
 endef
 
+$(foreach level,mcr_partition mcr_top,$(eval $(call scan_hold_rules,$(level))))
 $(foreach level,mcr_partition mcr_top,$(eval $(call route_rules,$(level))))

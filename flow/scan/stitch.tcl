@@ -108,6 +108,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $length
 }
 
+# port buffers
+# The ports are buffered before global placement, when scan_in has no load and scan_out is tied, so neither gets
+# a buffer there. Each gets one here, on the row nearest its pin.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+proc scan_port_buffer {block master port_name input output} {
+  set name [string map {[ _ ] ""} $port_name]
+  set box [[$block findBTerm $port_name] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [$master getWidth]
+  set best ""
+  set best_distance -1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box dx] < $width} {
+      continue
+    }
+    set dx [expr {max(0, [$row_box xMin] - $pin_x, $pin_x + $width - [$row_box xMax])}]
+    set dy [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+    if {$best_distance < 0 || $dx + $dy < $best_distance} {
+      set best $row
+      set best_distance [expr {$dx + $dy}]
+    }
+  }
+  set row_box [$best getBBox]
+  set site_width [[$best getSite] getWidth]
+  set origin_x [lindex [$best getOrigin] 0]
+  set x [expr {min(max($pin_x - $width / 2, [$row_box xMin]), [$row_box xMax] - $width)}]
+  set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setOrient [$best getOrient]
+  $buffer setLocation $x [$row_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer getFirstInput] connect $input
+  [$buffer getFirstOutput] connect $output
+  return $buffer
+}
+
 proc scan_port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -132,12 +171,17 @@ set tied {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_name "scan_in\[[expr {$first_port + $chain}]\]"
   set out_name "scan_out\[[expr {$first_port + $chain}]\]"
-  set previous [scan_port_net $block $in_name]
-  foreach iterm [$previous getITerms] {
+  set in_net [scan_port_net $block $in_name]
+  set previous ""
+  foreach iterm [$in_net getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
       set previous [[$load getFirstOutput] getNet]
     }
+  }
+  if {$previous eq ""} {
+    set previous [odb::dbNet_create $block "[string map {[ _ ] ""} $in_name]_buffered"]
+    scan_port_buffer $block $port_buffer_master $in_name $in_net $previous
   }
   set previous_branch ""
   set previous_flop ""
@@ -178,7 +222,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_flop $inst
   }
 
-  # The RTL ties scan_out low. The port leaves the tie's net for the last flop's output.
+  # The RTL ties scan_out low. The port leaves the tie's net for a buffer on the last flop's output.
   set output_bterm [$block findBTerm $out_name]
   if {$output_bterm eq "NULL"} {
     error "scan: no port $out_name"
@@ -192,7 +236,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $output_bterm disconnect
     lappend tied $old
   }
-  $output_bterm connect $previous
+  set out_net [odb::dbNet_create $block "[string map {[ _ ] ""} $out_name]_buffered"]
+  $output_bterm connect $out_net
+  scan_port_buffer $block $port_buffer_master $out_name $previous $out_net
 
   incr lockup_total $lockups
   lappend record [list $chain $in_name $out_name [llength [lindex $chains $chain]] $lockups $lines]
@@ -211,6 +257,8 @@ foreach net [lsort -unique $tied] {
     odb::dbNet_destroy $net
   }
 }
+
+global_connect
 
 # chain definitions
 set path $::env(RESULTS_DIR)/scan_chains.txt

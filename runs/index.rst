@@ -1,0 +1,141 @@
+Riverton-MCR run records
+========================
+
+Each row is one run of the flow that decided something. Slack is at SS
+(WC) with 5% OCV and the setup uncertainty, in the mode the flow times (func
+and mbist together). Hold is the worst hold slack at the stage given, which
+before the clock tree is with ideal clocks. Overflow counts the global route's
+gcell edges over capacity. Area is the level's die. The records below the
+table give the failing paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Die (um)
+   * - p01
+     - partition
+     - 6a224fd
+     - global placement
+     - +44
+     - 0
+     - -3 (ideal)
+     -
+     -
+     - 120.4 x 120.4
+   * - t01
+     - top
+     - 6a224fd
+     - global placement
+     - -431
+     - -63.4
+     - +15 (ideal)
+     -
+     -
+     - 602.6 x 301.3
+   * - t02
+     - top
+     - 206a1f2
+     - global placement
+     - -282
+     - -56.9
+     - +17 (ideal)
+     -
+     -
+     - 602.6 x 301.3
+   * - r01
+     - partition
+     - bdb17c2
+     - GDS
+     - +77
+     -
+     - +11
+     - 0
+     - 0 (router)
+     - 120.4 x 120.4
+   * - r02
+     - top
+     - bdb17c2
+     - GDS
+     - -98
+     -
+     - +9
+     - 0
+     - 0 (router)
+     - 602.6 x 301.3
+   * - t03
+     - top
+     - 206a1f2
+     - global route (stopped)
+     - -839 (after the tree)
+     -
+     -
+     - 9
+     -
+     - 602.6 x 301.3
+
+   * - r03
+     - partition
+     - 206a1f2 + tree
+     - GDS
+     - +55
+     - 0
+     - +10
+     - 0
+     - 0 (router)
+     - 116.6 x 116.6
+   * - r04
+     - top
+     - 206a1f2 + tree
+     - global route (stopped)
+     - -355 (global route)
+     -
+     -
+     - 4
+     -
+     - 585.9 x 293.0
+   * - r05
+     - top
+     - 206a1f2 + tree
+     - scan hold pass (stopped)
+     - -246 (after the tree)
+     - -87.7
+     - -134
+     -
+     -
+     - 585.9 x 293.0
+   * - r06
+     - top
+     - 206a1f2 + tree
+     - global route (stopped)
+     - -335 (global route)
+     - -189.0
+     - -84
+     - 3
+     -
+     - 585.9 x 293.0
+
+The source column gives the commit whose flow and constraints were run. The
+RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
+lists that were in progress at the time, so those figures are indicative.
+Runs r03 to r06 ran the flow of this record set on the RTL of the working
+tree (+ tree), which was being changed for timing, and r06 left out the
+scan hold pass to reach global route.
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   first-placement
+   first-route
+   second-route
