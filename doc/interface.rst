@@ -175,9 +175,11 @@ partition in rotating order that is waiting keeps its place until it is
 granted, and the outputs it waits for are withheld from the others, so a
 multicast cell is never overtaken for ever by unicast traffic. A cell that
 has waited 64 cycles at the head of its class claims its outputs in the same
-way. A claim on an output whose egress port is stalled (not ready with a beat
-waiting) withholds nothing, so one stalled port never stops traffic to the
-other ports.
+way. A claim on an output that is stuck withholds nothing. An output is stuck
+when its egress port is not ready with a beat waiting, or when a pass or a
+beat has waited at it for 16 cycles without a beat moving. A stalled port
+therefore stops only the cells that go to it and the passes queued behind
+them in their partitions, and traffic to the other ports goes on.
 
 Fabric reset
 ------------

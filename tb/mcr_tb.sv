@@ -1504,6 +1504,10 @@ module mcr_tb;
     table_write(1, 5, {24'h0, 8'h02});
     table_write(2, 5, {8'h0, 8'h20, 8'h10, 8'h01});
     all_ready(100);
+    // A partition whose granted passes include the stalled port cannot free a slot until that port moves, so
+    // the buffers are drained first and each link holds credits before its cell meets the stall.
+    wait_outstanding(20000);
+    if (outstanding > 0) fail($sformatf("%0d cells still held before the pass-boundary stalls", outstanding));
     for (int attempt = 0; attempt < 24; attempt++) begin
       @(posedge clk);
       ready_percent[1] = 0;

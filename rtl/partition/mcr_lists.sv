@@ -47,14 +47,17 @@ module mcr_lists #(
 
   // scheduler
   logic [NUM_CLASSES-1:0] winner;
+  logic [NUM_CLASSES-1:0] picked;
+  logic [NUM_CLASSES-1:0] pop;
   logic                   pick_enable;
   logic                   request_valid_q;
 
   assign pick_enable = ~request_valid_q & ~readout_full;
 
+  // a head whose request is waiting claims nothing
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      aged[c] = wait_q[c][6];
+      aged[c] = wait_q[c][6] & ~(request_valid_q & picked[c]);
     end
   end
 
@@ -67,27 +70,30 @@ module mcr_lists #(
     .head_mask   (head_mask_q),
     .aged        (aged),
     .pick_enable (pick_enable),
+    .grant       (grant),
     .free_mask   (free_mask),
     .winner      (winner),
+    .picked      (picked),
     .claim_valid (claim_valid),
     .claim_mask  (claim_mask)
   );
 
   // request register
+  // A picked cell stays at the head of its class until its grant, when the
+  // class pops it. A withdrawal therefore leaves the class as it was.
   logic [7:0]            picked_mask;
   logic [6:0]            picked_slot;
-  logic [6:0]            picked_age;
   logic [6:0]            fetch_slot;
   logic                  fetch;
   logic [CLASS_BITS-1:0] fetch_class;
   logic [CLASS_BITS-1:0] request_class_q;
-  logic [6:0]            request_age_q;
+  logic                  request_fetch_q;
+  logic [6:0]            request_next_q;
   logic                  withdraw;
 
   always_comb begin
     picked_mask = '0;
     picked_slot = '0;
-    picked_age = '0;
     fetch_slot = '0;
     fetch = 1'b0;
     fetch_class = '0;
@@ -95,7 +101,6 @@ module mcr_lists #(
       if (winner[c]) begin
         picked_mask = picked_mask | head_mask_q[c];
         picked_slot = picked_slot | head_slot_q[c];
-        picked_age = picked_age | wait_q[c];
         fetch_slot = fetch_slot | next_slot_q[c];
         fetch = fetch | (~single_q[c] & ~next_is_tail_q[c]);
         fetch_class = fetch_class | CLASS_BITS'(c);
@@ -103,9 +108,51 @@ module mcr_lists #(
     end
   end
 
-  // a request that the free mask no longer covers is withdrawn, and its cell
-  // goes back to the head of its class
+  // a request that the free mask no longer covers is withdrawn
   assign withdraw = request_valid_q & ~grant & ((request_mask & ~free_mask) != 8'd0);
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      pop[c] = grant & picked[c];
+    end
+  end
+
+  // A cell that joins while the request waits can make the successor no
+  // longer the tail, after the pick decided that no read was needed. The read
+  // is then made at the grant, from the successor as it stands then.
+  logic                  late_fetch;
+  logic                  enqueue_behind;
+  logic                  enqueue_behind_pick;
+  logic                  enqueue_last_q;
+  logic                  enqueue_last_single_q;
+  logic [CLASS_BITS-1:0] enqueue_last_class_q;
+  logic [6:0]            enqueue_last_slot_q;
+
+  assign enqueue_behind = enqueue & request_valid_q & (enqueue_class == request_class_q) & single_q[enqueue_class];
+
+  // an enqueue in the cycle of the pick is matched a cycle later, to keep it off the pick
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enqueue_last_q <= 1'b0;
+    end else begin
+      enqueue_last_q <= enqueue;
+    end
+    enqueue_last_single_q <= single_q[enqueue_class];
+    enqueue_last_class_q <= enqueue_class;
+    enqueue_last_slot_q <= enqueue_slot;
+  end
+
+  assign enqueue_behind_pick = enqueue_last_q & enqueue_last_single_q & request_valid_q & (enqueue_last_class_q == request_class_q);
+
+  always_comb begin
+    late_fetch = 1'b0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (picked[c]) begin
+        late_fetch = late_fetch | (~single_q[c] & ~next_is_tail_q[c]);
+      end
+    end
+    late_fetch = late_fetch & grant & ~request_fetch_q;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -113,13 +160,16 @@ module mcr_lists #(
     end else begin
       request_valid_q <= (winner != '0) | (request_valid_q & ~grant & ~withdraw);
     end
-    if (winner != '0) begin
+    if (pick_enable) begin
       request_mask <= picked_mask;
       request_slot <= picked_slot;
       request_class_q <= fetch_class;
-      request_age_q <= picked_age;
-    end else if (request_valid_q && !request_age_q[6]) begin
-      request_age_q <= request_age_q + 7'd1;
+      request_fetch_q <= fetch;
+      request_next_q <= fetch_slot;
+    end else if (enqueue_behind) begin
+      request_next_q <= enqueue_slot;
+    end else if (enqueue_behind_pick) begin
+      request_next_q <= enqueue_last_slot_q;
     end
   end
 
@@ -133,9 +183,7 @@ module mcr_lists #(
   logic [14:0] write_data_q;
 
   assign enqueue_tail = tail_slot_q[enqueue_class];
-  // the tail's descriptor is written even when the successor flops take the
-  // cell, so that a withdrawn cell can push its class head back into them
-  assign descriptor_write = enqueue & valid_q[enqueue_class];
+  assign descriptor_write = enqueue & valid_q[enqueue_class] & ~single_q[enqueue_class];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,12 +217,12 @@ module mcr_lists #(
       fetch_3_q <= 1'b0;
     end else begin
       // a withdrawal cancels the successor read of its class
-      read_q <= fetch;
+      read_q <= fetch | late_fetch;
       fetch_2_q <= read_q & ~(withdraw & (fetch_1_class_q == request_class_q));
       fetch_3_q <= fetch_2_q & ~(withdraw & (fetch_2_class_q == request_class_q));
     end
-    read_address_q <= fetch_slot;
-    fetch_1_class_q <= fetch_class;
+    read_address_q <= pick_enable ? fetch_slot : request_next_q;
+    fetch_1_class_q <= pick_enable ? fetch_class : request_class_q;
     fetch_2_class_q <= fetch_1_class_q;
     fetch_3_class_q <= fetch_2_class_q;
     bypass_2_q <= read_q & write_q & (read_address_q == write_address_q);
@@ -206,16 +254,39 @@ module mcr_lists #(
   // the macro's result for a read and write of one word in one cycle is not used
   assign returned = bypass_3_q ? bypass_3_data_q : descriptor[14:0];
 
+  // successor reads that return before the grant wait here
+  logic        held_valid_q;
+  logic [14:0] held_q;
+  logic        own_read;
+  logic        hold;
+  logic        deliver_now;
+  logic [14:0] successor;
+
+  // a read made at a grant can return while the next request waits
+  assign own_read = fetch_3_q & request_valid_q & (fetch_3_class_q == request_class_q);
+  assign hold = own_read & ~grant & ~withdraw;
+  assign deliver_now = fetch_3_q & ~(own_read & ~grant);
+  assign successor = held_valid_q ? held_q : returned;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid_q <= 1'b0;
+    end else begin
+      held_valid_q <= hold | (held_valid_q & request_valid_q & ~grant & ~withdraw);
+    end
+    if (hold) begin
+      held_q <= returned;
+    end
+  end
+
   // class updates
   logic [NUM_CLASSES-1:0] arrive;
   logic [NUM_CLASSES-1:0] fill;
-  logic [NUM_CLASSES-1:0] restore;
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       arrive[c] = enqueue & (enqueue_class == CLASS_BITS'(c));
-      restore[c] = withdraw & (request_class_q == CLASS_BITS'(c));
-      fill[c] = fetch_3_q & (fetch_3_class_q == CLASS_BITS'(c)) & ~next_valid_q[c];
+      fill[c] = (deliver_now & (fetch_3_class_q == CLASS_BITS'(c))) | (held_valid_q & pop[c]);
     end
   end
 
@@ -228,34 +299,7 @@ module mcr_lists #(
         next_is_tail_q[c] <= 1'b0;
         ready_q[c] <= 1'b0;
         wait_q[c] <= '0;
-      end else if (restore[c]) begin
-        // the withdrawn cell is the head again and the old head its successor
-        valid_q[c] <= 1'b1;
-        ready_q[c] <= 1'b1;
-        head_slot_q[c] <= request_slot;
-        head_mask_q[c] <= request_mask;
-        wait_q[c] <= request_age_q;
-        if (arrive[c]) begin
-          tail_slot_q[c] <= enqueue_slot;
-        end
-        if (!valid_q[c] && !arrive[c]) begin
-          single_q[c] <= 1'b1;
-          next_valid_q[c] <= 1'b0;
-          tail_slot_q[c] <= request_slot;
-        end else if (!valid_q[c]) begin
-          single_q[c] <= 1'b0;
-          next_valid_q[c] <= 1'b1;
-          next_is_tail_q[c] <= 1'b1;
-          next_slot_q[c] <= enqueue_slot;
-          next_mask_q[c] <= enqueue_mask;
-        end else begin
-          single_q[c] <= 1'b0;
-          next_valid_q[c] <= 1'b1;
-          next_is_tail_q[c] <= single_q[c] & ~arrive[c];
-          next_slot_q[c] <= head_slot_q[c];
-          next_mask_q[c] <= head_mask_q[c];
-        end
-      end else if (winner[c]) begin
+      end else if (pop[c]) begin
         wait_q[c] <= '0;
         if (single_q[c]) begin
           valid_q[c] <= arrive[c];
@@ -269,7 +313,7 @@ module mcr_lists #(
           head_slot_q[c] <= next_slot_q[c];
           head_mask_q[c] <= next_mask_q[c];
           if (next_is_tail_q[c]) begin
-            // the pick leaves one cell, so a new cell becomes its successor directly
+            // the pop leaves one cell, so a new cell becomes its successor directly
             single_q[c] <= ~arrive[c];
             next_valid_q[c] <= arrive[c];
             next_is_tail_q[c] <= arrive[c];
@@ -277,6 +321,15 @@ module mcr_lists #(
             if (arrive[c]) begin
               next_slot_q[c] <= enqueue_slot;
               next_mask_q[c] <= enqueue_mask;
+              tail_slot_q[c] <= enqueue_slot;
+            end
+          end else if (fill[c]) begin
+            next_valid_q[c] <= 1'b1;
+            next_is_tail_q[c] <= ~arrive[c] & (successor[14:8] == tail_slot_q[c]);
+            next_slot_q[c] <= successor[14:8];
+            next_mask_q[c] <= successor[7:0];
+            ready_q[c] <= 1'b1;
+            if (arrive[c]) begin
               tail_slot_q[c] <= enqueue_slot;
             end
           end else begin
@@ -312,11 +365,11 @@ module mcr_lists #(
           end
         end
         // a successor written by an enqueue wins over a read in flight
-        if (fill[c]) begin
+        if (fill[c] && !next_valid_q[c]) begin
           next_valid_q[c] <= 1'b1;
-          next_is_tail_q[c] <= ~arrive[c] & (returned[14:8] == tail_slot_q[c]);
-          next_slot_q[c] <= returned[14:8];
-          next_mask_q[c] <= returned[7:0];
+          next_is_tail_q[c] <= ~arrive[c] & (successor[14:8] == tail_slot_q[c]);
+          next_slot_q[c] <= successor[14:8];
+          next_mask_q[c] <= successor[7:0];
           ready_q[c] <= 1'b1;
         end
       end

@@ -1,5 +1,5 @@
 module mcr_partition #(
-  parameter int NUM_CLASSES = 48
+  parameter int NUM_CLASSES = 40
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -8,8 +8,10 @@ module mcr_scheduler #(
   input  logic [NUM_CLASSES-1:0][7:0] head_mask,
   input  logic [NUM_CLASSES-1:0]     aged,
   input  logic                       pick_enable,
+  input  logic                       grant,
   input  logic [7:0]                 free_mask,
   output logic [NUM_CLASSES-1:0]     winner,
+  output logic [NUM_CLASSES-1:0]     picked,
 
   output logic                       claim_valid,
   output logic [7:0]                 claim_mask
@@ -62,22 +64,23 @@ module mcr_scheduler #(
     end
   end
 
-  // picks are at least two cycles apart, so the rotation can follow a cycle late
+  // The rotation moves on from the last granted class, not the last pick.
+  // Partitions that withdraw the same class together then pick different
+  // classes next, because their last grants differ.
   logic [NUM_CLASSES-1:0] last_winner_q;
-  logic                   last_valid_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_valid_q <= 1'b0;
       after_q <= '0;
-    end else begin
-      last_valid_q <= winner != '0;
-      if (last_valid_q) begin
-        after_q <= after(last_winner_q);
-      end
+    end else if (grant) begin
+      after_q <= after(last_winner_q);
     end
-    last_winner_q <= winner;
+    if (pick_enable) begin
+      last_winner_q <= winner;
+    end
   end
+
+  assign picked = last_winner_q;
 
   // claim of the first aged class in rotating order
   logic [NUM_CLASSES-1:0] aged_upper;

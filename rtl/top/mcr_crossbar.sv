@@ -18,6 +18,7 @@ module mcr_crossbar (
   output logic [7:0]            output_full,
   output logic [7:0]            output_filling,
   output logic [7:0]            output_taken,
+  output logic [7:0]            output_stuck,
   output logic [7:0]            partition_full,
   output logic [7:0][7:0]       partition_outputs
 );
@@ -165,6 +166,41 @@ module mcr_crossbar (
       for (int entry = 0; entry < DEPTH; entry++) begin
         partition_outputs[p] = partition_outputs[p] | pass_queue[p][entry];
       end
+    end
+  end
+
+  // An output with a pass or a beat waiting that has moved no beat for 16
+  // cycles counts as stuck. Its head pass waits on a port that is not ready,
+  // directly or through another pass, so a claim on it must not hold the
+  // claim's other outputs idle.
+  logic [7:0][4:0] idle_count;
+  logic [7:0]      output_busy;
+  logic [7:0]      output_moved;
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      output_busy[o] = (owner_queue[o][0] != '0) || out_valid[o];
+      output_moved[o] = load[o] || (out_valid[o] && out_ready[o]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+    end else begin
+      for (int o = 0; o < 8; o++) begin
+        if (output_moved[o] || !output_busy[o]) begin
+          idle_count[o] <= '0;
+        end else if (!idle_count[o][4]) begin
+          idle_count[o] <= idle_count[o] + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      output_stuck[o] = idle_count[o][4];
     end
   end
 

@@ -10,6 +10,7 @@ module mcr_output_arbiter (
   output logic [7:0][7:0] free_mask,
 
   input  logic [7:0]      output_stalled,
+  input  logic [7:0]      output_stuck,
   input  logic [7:0]      output_ready_low,
   input  logic [7:0]      output_full,
   input  logic [7:0]      output_filling,
@@ -68,7 +69,7 @@ module mcr_output_arbiter (
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      claim_live[p] = claim_valid[p] && !blocked[p] && ((claim_mask[p] & output_stalled) == '0);
+      claim_live[p] = claim_valid[p] && !blocked[p] && ((claim_mask[p] & (output_stalled | output_stuck)) == '0);
     end
   end
 

@@ -126,6 +126,7 @@ module mcr_top (
   logic [7:0][127:0]      output_data;
   logic [7:0]             output_ready;
   logic [7:0]             output_stalled;
+  logic [7:0]             output_stuck;
   logic [7:0]             output_ready_low;
   logic [7:0]             output_full;
   logic [7:0]             output_filling;
@@ -507,6 +508,7 @@ module mcr_top (
     .grant                  (grant),
     .free_mask              (free_mask),
     .output_stalled         (output_stalled),
+    .output_stuck           (output_stuck),
     .output_ready_low       (output_ready_low),
     .output_full            (output_full),
     .output_filling         (output_filling),
@@ -532,6 +534,7 @@ module mcr_top (
     .output_full            (output_full),
     .output_filling         (output_filling),
     .output_taken           (output_taken),
+    .output_stuck           (output_stuck),
     .partition_full         (partition_full),
     .partition_outputs      (partition_outputs)
   );
