@@ -107,12 +107,8 @@ module mcr_ahb_slave (
         default: ;
       endcase
     end
-    if (is_result) begin
-      for (int m = 0; m < 48; m++) begin
-        if (int'(macro_index) == m) begin
-          local_rdata[8:0] = {result_fail[m], result_addr[m]};
-        end
-      end
+    if (is_result && macro_index < 6'd48) begin
+      local_rdata[8:0] = {result_fail[macro_index], result_addr[macro_index]};
     end
   end
 
@@ -193,7 +189,6 @@ module mcr_ahb_slave (
     end
   end
 
-  // low at once while the synchronized reset is asserted
-  assign ahb_hreadyout = ready_q && rst_n;
+  assign ahb_hreadyout = ready_q;
 
 endmodule

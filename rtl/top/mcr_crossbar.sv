@@ -13,7 +13,7 @@ module mcr_crossbar (
   output logic [7:0]            out_valid,
   output logic [7:0]            out_first,
   output logic [7:0][127:0]     out_data,
-  input  logic [7:0]            out_ready,
+  input  logic [7:0]            out_room,
 
   output logic [7:0]            output_full,
   output logic [7:0]            output_filling,
@@ -25,8 +25,47 @@ module mcr_crossbar (
 
   // Three passes deep: one streaming, one being read from the banks and one
   // granted. Fewer leaves a gap at line rate and at every hand-over between
-  // two partitions on one output, because a grant takes five cycles to data.
+  // two partitions on one output, because a grant takes six cycles to data.
   localparam int DEPTH = 3;
+
+  // local copies of the synchronized reset, one for each partition's side and one for each output
+  logic [7:0] partition_reset_q;
+  logic [7:0] output_reset_q;
+
+  always_ff @(posedge clk) begin
+    partition_reset_q <= {8{rst_n}};
+    output_reset_q <= {8{rst_n}};
+  end
+
+  // room at the egress ports, taken again in the spine
+  logic [7:0] out_ready;
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 8; o++) begin
+      if (!output_reset_q[o]) begin
+        out_ready[o] <= 1'b0;
+      end else begin
+        out_ready[o] <= out_room[o];
+      end
+    end
+  end
+
+  // Read-out landing stage
+  // Each partition's beat is registered at its place on the spine before the
+  // output select. readout_ready comes from the skid entry's valid, so a beat
+  // that the partition sends while the head waits is kept in the skid entry.
+  logic [7:0]        head_valid;
+  logic [7:0]        head_first;
+  logic [7:0][127:0] head_data;
+  logic [7:0]        skid_valid;
+  logic [7:0]        skid_first;
+  logic [7:0][127:0] skid_data;
+  logic [7:0]        push;
+  logic [7:0]        head_open;
+  logic [7:0]        move;
+
+  assign readout_ready = ~skid_valid;
+  assign push = readout_valid & readout_ready;
 
   logic [7:0][DEPTH-1:0][7:0] owner_queue;
   logic [7:0][DEPTH-1:0][7:0] owner_queue_after;
@@ -67,11 +106,39 @@ module mcr_crossbar (
   // a pass moves only when it owns every output and all of them can take the beat
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      readout_ready[p] = (active_mask[p] != '0) && ((~active_mask[p] | (owned_by[p] & can_take)) == 8'hff);
+      move[p] = (active_mask[p] != '0) && ((~active_mask[p] | (owned_by[p] & can_take)) == 8'hff);
     end
   end
 
-  assign transfer = readout_valid & readout_ready;
+  assign transfer = head_valid & move;
+  assign head_open = ~head_valid | transfer;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!partition_reset_q[p]) begin
+        head_valid[p] <= 1'b0;
+        skid_valid[p] <= 1'b0;
+      end else if (head_open[p]) begin
+        head_valid[p] <= skid_valid[p] | push[p];
+        skid_valid[p] <= skid_valid[p] & push[p];
+      end else begin
+        skid_valid[p] <= skid_valid[p] | push[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (head_open[p]) begin
+        head_first[p] <= skid_valid[p] ? skid_first[p] : readout_first[p];
+        head_data[p] <= skid_valid[p] ? skid_data[p] : readout_data[p];
+      end
+      if (push[p]) begin
+        skid_first[p] <= readout_first[p];
+        skid_data[p] <= readout_data[p];
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -80,13 +147,11 @@ module mcr_crossbar (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_count <= '0;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        if (transfer[p]) begin
-          beat_count[p] <= readout_first[p] ? 2'd1 : beat_count[p] + 2'd1;
-        end
+    for (int p = 0; p < 8; p++) begin
+      if (!partition_reset_q[p]) begin
+        beat_count[p] <= '0;
+      end else if (transfer[p]) begin
+        beat_count[p] <= head_first[p] ? 2'd1 : beat_count[p] + 2'd1;
       end
     end
   end
@@ -144,12 +209,19 @@ module mcr_crossbar (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owner_queue <= '0;
-      pass_queue <= '0;
-    end else begin
-      owner_queue <= owner_queue_after;
-      pass_queue <= pass_queue_after;
+    for (int o = 0; o < 8; o++) begin
+      if (!output_reset_q[o]) begin
+        owner_queue[o] <= '0;
+      end else begin
+        owner_queue[o] <= owner_queue_after[o];
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (!partition_reset_q[p]) begin
+        pass_queue[p] <= '0;
+      end else begin
+        pass_queue[p] <= pass_queue_after[p];
+      end
     end
   end
 
@@ -185,10 +257,10 @@ module mcr_crossbar (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle_count <= '0;
-    end else begin
-      for (int o = 0; o < 8; o++) begin
+    for (int o = 0; o < 8; o++) begin
+      if (!output_reset_q[o]) begin
+        idle_count[o] <= '0;
+      end else begin
         if (output_moved[o] || !output_busy[o]) begin
           idle_count[o] <= '0;
         end else if (!idle_count[o][4]) begin
@@ -212,14 +284,14 @@ module mcr_crossbar (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= '0;
-      out_first <= '0;
-    end else begin
-      for (int o = 0; o < 8; o++) begin
+    for (int o = 0; o < 8; o++) begin
+      if (!output_reset_q[o]) begin
+        out_valid[o] <= 1'b0;
+        out_first[o] <= 1'b0;
+      end else begin
         out_valid[o] <= load[o] || (out_valid[o] && !out_ready[o]);
         if (can_take[o]) begin
-          out_first[o] <= (select[o] & readout_first) != '0;
+          out_first[o] <= (select[o] & head_first) != '0;
         end
       end
     end
@@ -230,7 +302,7 @@ module mcr_crossbar (
     for (int o = 0; o < 8; o++) begin
       selected_data[o] = '0;
       for (int p = 0; p < 8; p++) begin
-        selected_data[o] = selected_data[o] | ({128{select[o][p]}} & readout_data[p]);
+        selected_data[o] = selected_data[o] | ({128{select[o][p]}} & head_data[p]);
       end
     end
   end

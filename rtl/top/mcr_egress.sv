@@ -5,7 +5,7 @@ module mcr_egress (
   input  logic         beat_valid,
   input  logic         beat_first,
   input  logic [127:0] beat_data,
-  output logic         beat_ready,
+  output logic         room,
   output logic         stalled,
   output logic         ready_low,
 
@@ -15,35 +15,94 @@ module mcr_egress (
   input  logic         egress_ready
 );
 
-  logic         spare_valid;
-  logic         spare_first;
-  logic [127:0] spare_data;
+  logic         reset_q;
+  logic         room_q;
+  logic [1:0]   count;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   spare_first;
   logic         arrive;
   logic         take;
   logic         next_valid;
   logic         next_first;
   logic [127:0] next_data;
+  logic [1:0]   count_next;
+  logic         valid_next;
+  logic [2:0]   occupancy_next;
+  logic         stall_q;
+  logic         ready_low_q;
 
-  // the spare entry is empty exactly when the crossbar may send
-  assign beat_ready = !spare_valid;
-  assign arrive = beat_valid && !spare_valid;
+  // local copy of the synchronized reset
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  // The crossbar sends on a copy of room taken one cycle later in the spine,
+  // so room promises space for two more beats: the one in flight and the one
+  // sent on the copy that was taken before this edge. room_q is the same copy
+  // kept here, and a beat arrives exactly when the crossbar sends it.
+  assign arrive = beat_valid && room_q;
+
+  // spare entries
+  // Every arriving beat is written at the write pointer, also one that goes
+  // straight to the output register, which the read pointer then skips.
+  logic [1:0][127:0] spare_words;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_spare
+    logic [127:0] spare_data;
+
+    always_ff @(posedge clk) begin
+      if (arrive && write_pointer == 1'(entry)) begin
+        spare_data <= beat_data;
+      end
+    end
+
+    assign spare_words[entry] = spare_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (arrive && write_pointer == 1'(entry)) begin
+        spare_first[entry] <= beat_first;
+      end
+    end
+  end
 
   // next beat, chosen before ready arrives
-  assign next_valid = spare_valid || arrive;
-  assign next_first = spare_valid ? spare_first : beat_first;
-  assign next_data = spare_valid ? spare_data : beat_data;
+  assign next_valid = (count != 2'd0) || arrive;
+  assign next_first = (count != 2'd0) ? spare_first[read_pointer] : beat_first;
+  assign next_data = (count != 2'd0) ? spare_words[read_pointer] : beat_data;
 
   // egress_ready arrives late, so it only selects between holding and the prepared beat
   assign take = !egress_valid || egress_ready;
 
-  // output register
+  assign count_next = count + 2'(arrive) - 2'(take && next_valid);
+  assign valid_next = take ? next_valid : egress_valid;
+  assign occupancy_next = 3'(valid_next) + 3'(count_next);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       egress_valid <= 1'b0;
       egress_first <= 1'b0;
-    end else if (take) begin
-      egress_valid <= next_valid;
-      egress_first <= next_first;
+      count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      room <= 1'b0;
+      room_q <= 1'b0;
+    end else begin
+      if (take) begin
+        egress_valid <= next_valid;
+        egress_first <= next_first;
+      end
+      count <= count_next;
+      if (arrive) begin
+        write_pointer <= !write_pointer;
+      end
+      if (take && next_valid) begin
+        read_pointer <= !read_pointer;
+      end
+      room <= occupancy_next < 3'd2;
+      room_q <= room;
     end
   end
 
@@ -53,34 +112,18 @@ module mcr_egress (
     end
   end
 
-  // spare entry for the beat in flight
+  // port stall and ready, registered by the pin
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-      spare_first <= 1'b0;
+    if (!reset_q) begin
+      stall_q <= 1'b0;
+      ready_low_q <= 1'b0;
     end else begin
-      spare_valid <= !take && next_valid;
-      if (arrive) begin
-        spare_first <= beat_first;
-      end
+      stall_q <= egress_valid && !egress_ready;
+      ready_low_q <= !egress_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      spare_data <= beat_data;
-    end
-  end
-
-  // port stall and ready seen by the arbiter
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stalled <= 1'b0;
-      ready_low <= 1'b0;
-    end else begin
-      stalled <= egress_valid && !egress_ready;
-      ready_low <= !egress_ready;
-    end
-  end
+  assign stalled = stall_q;
+  assign ready_low = ready_low_q;
 
 endmodule

@@ -20,6 +20,12 @@ module mcr_output_arbiter (
   output logic [7:0]      grant_fire
 );
 
+  logic            reset_q;
+  logic [7:0]      stalled_q;
+  logic [7:0]      ready_low_q;
+  logic [7:0]      stuck_q;
+  logic [7:0][7:0] free_next;
+  logic [7:0][7:0] free_seen;
   logic [2:0]      pointer;
   logic [7:0][2:0] rank;
   logic [7:0][7:0] ahead;
@@ -36,9 +42,27 @@ module mcr_output_arbiter (
   logic [7:0][7:0] withheld;
   logic [7:0][7:0] wanted_ahead;
   logic [2:0]      head_index;
-  logic [7:0]      granted_outputs;
+  logic [7:0][7:0] others_waiting;
   logic [7:0]      short_full;
-  logic [7:0]      taken_next;
+  logic [7:0]      fill_risk;
+
+  // local copy of the synchronized reset
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  // port flags, taken again in the spine one cycle after the pins
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      stalled_q <= '0;
+      ready_low_q <= '0;
+      stuck_q <= '0;
+    end else begin
+      stalled_q <= output_stalled;
+      ready_low_q <= output_ready_low;
+      stuck_q <= output_stuck;
+    end
+  end
 
   // ahead[a][p]: a comes before p in the order that starts at the pointer
   always_comb begin
@@ -59,8 +83,8 @@ module mcr_output_arbiter (
   // outputs idle.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      covered[p] = (request_mask[p] & ~free_mask[p]) == '0;
-      blocked[p] = partition_full[p] || ((partition_outputs[p] & output_ready_low) != '0);
+      covered[p] = (request_mask[p] & ~free_seen[p]) == '0;
+      blocked[p] = partition_full[p] || ((partition_outputs[p] & ready_low_q) != '0);
     end
   end
 
@@ -69,7 +93,7 @@ module mcr_output_arbiter (
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      claim_live[p] = claim_valid[p] && !blocked[p] && ((claim_mask[p] & (output_stalled | output_stuck)) == '0);
+      claim_live[p] = claim_valid[p] && !blocked[p] && ((claim_mask[p] & (stalled_q | stuck_q)) == '0);
     end
   end
 
@@ -122,7 +146,7 @@ module mcr_output_arbiter (
   // A port that is not ready takes two queued passes, not three, which
   // limits the multicast passes that wait on it at the head of the queues of
   // their other outputs.
-  assign short_full = output_ready_low & output_filling;
+  assign short_full = ready_low_q & output_filling;
 
   // eligible: room in the queues on both sides, nothing withheld
   always_comb begin
@@ -156,32 +180,48 @@ module mcr_output_arbiter (
 
   // the pointer leaves the first waiting partition only when it is granted
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       pointer <= '0;
     end else if ((head & grant_fire) != '0) begin
       pointer <= head_index + 3'd1;
     end
   end
 
-  // an output whose queue a grant in this cycle may fill shows as taken, which keeps the crossbar update off this path
+  // An output whose queue a waiting request of another partition may fill
+  // in this cycle shows as taken to that partition. The waiting requests
+  // stand in for this cycle's grants, which come too late from the rotating
+  // pick, and a partition's own grant needs no term because it picks nothing
+  // in the cycle of its grant.
   always_comb begin
-    granted_outputs = '0;
     for (int p = 0; p < 8; p++) begin
-      granted_outputs = granted_outputs | (grant_fire[p] ? request_mask[p] : 8'h00);
+      others_waiting[p] = '0;
+      for (int a = 0; a < 8; a++) begin
+        if (a != p && waiting[a]) begin
+          others_waiting[p] = others_waiting[p] | request_mask[a];
+        end
+      end
     end
   end
 
-  assign taken_next = output_full | short_full | (granted_outputs & (output_filling | (output_ready_low & output_taken)));
+  assign fill_risk = output_filling | (ready_low_q & output_taken);
 
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      free_next[p] = ~(output_full | short_full | (others_waiting[p] & fill_risk) | withheld[p] | wanted_ahead[p]);
+    end
+  end
+
+  // Two equal free mask registers: free_mask stands by the partition's pins
+  // for its 20% budget, and free_seen by the grant logic.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       grant <= '0;
       free_mask <= '0;
+      free_seen <= '0;
     end else begin
       grant <= grant_fire;
-      for (int p = 0; p < 8; p++) begin
-        free_mask[p] <= ~(taken_next | withheld[p] | wanted_ahead[p]);
-      end
+      free_mask <= free_next;
+      free_seen <= free_next;
     end
   end
 

@@ -132,12 +132,11 @@ module mcr_tap (
 
   // fail and address read as zero until done is seen
   assign status_word = {last_accepted, bist_request, source_seen, held_seen, refused_seen, bist_pass && done_seen, done_seen, busy_seen};
+  // indexed select, so that synthesis builds a tree rather than a chain of 48
   always_comb begin
     result_word = '0;
-    for (int m = 0; m < 48; m++) begin
-      if (done_seen && int'(macro_index) == m) begin
-        result_word = {result_fail[m], result_addr[m]};
-      end
+    if (done_seen && macro_index < 6'd48) begin
+      result_word = {result_fail[macro_index], result_addr[macro_index]};
     end
   end
 

@@ -124,7 +124,7 @@ module mcr_top (
   logic [7:0]             output_valid;
   logic [7:0]             output_first;
   logic [7:0][127:0]      output_data;
-  logic [7:0]             output_ready;
+  logic [7:0]             output_room;
   logic [7:0]             output_stalled;
   logic [7:0]             output_stuck;
   logic [7:0]             output_ready_low;
@@ -530,7 +530,7 @@ module mcr_top (
     .out_valid              (output_valid),
     .out_first              (output_first),
     .out_data               (output_data),
-    .out_ready              (output_ready),
+    .out_room               (output_room),
     .output_full            (output_full),
     .output_filling         (output_filling),
     .output_taken           (output_taken),
@@ -545,7 +545,7 @@ module mcr_top (
     .beat_valid   (output_valid[0]),
     .beat_first   (output_first[0]),
     .beat_data    (output_data[0]),
-    .beat_ready   (output_ready[0]),
+    .room         (output_room[0]),
     .stalled      (output_stalled[0]),
     .ready_low    (output_ready_low[0]),
     .egress_valid (egress0_valid),
@@ -560,7 +560,7 @@ module mcr_top (
     .beat_valid   (output_valid[1]),
     .beat_first   (output_first[1]),
     .beat_data    (output_data[1]),
-    .beat_ready   (output_ready[1]),
+    .room         (output_room[1]),
     .stalled      (output_stalled[1]),
     .ready_low    (output_ready_low[1]),
     .egress_valid (egress1_valid),
@@ -575,7 +575,7 @@ module mcr_top (
     .beat_valid   (output_valid[2]),
     .beat_first   (output_first[2]),
     .beat_data    (output_data[2]),
-    .beat_ready   (output_ready[2]),
+    .room         (output_room[2]),
     .stalled      (output_stalled[2]),
     .ready_low    (output_ready_low[2]),
     .egress_valid (egress2_valid),
@@ -590,7 +590,7 @@ module mcr_top (
     .beat_valid   (output_valid[3]),
     .beat_first   (output_first[3]),
     .beat_data    (output_data[3]),
-    .beat_ready   (output_ready[3]),
+    .room         (output_room[3]),
     .stalled      (output_stalled[3]),
     .ready_low    (output_ready_low[3]),
     .egress_valid (egress3_valid),
@@ -605,7 +605,7 @@ module mcr_top (
     .beat_valid   (output_valid[4]),
     .beat_first   (output_first[4]),
     .beat_data    (output_data[4]),
-    .beat_ready   (output_ready[4]),
+    .room         (output_room[4]),
     .stalled      (output_stalled[4]),
     .ready_low    (output_ready_low[4]),
     .egress_valid (egress4_valid),
@@ -620,7 +620,7 @@ module mcr_top (
     .beat_valid   (output_valid[5]),
     .beat_first   (output_first[5]),
     .beat_data    (output_data[5]),
-    .beat_ready   (output_ready[5]),
+    .room         (output_room[5]),
     .stalled      (output_stalled[5]),
     .ready_low    (output_ready_low[5]),
     .egress_valid (egress5_valid),
@@ -635,7 +635,7 @@ module mcr_top (
     .beat_valid   (output_valid[6]),
     .beat_first   (output_first[6]),
     .beat_data    (output_data[6]),
-    .beat_ready   (output_ready[6]),
+    .room         (output_room[6]),
     .stalled      (output_stalled[6]),
     .ready_low    (output_ready_low[6]),
     .egress_valid (egress6_valid),
@@ -650,7 +650,7 @@ module mcr_top (
     .beat_valid   (output_valid[7]),
     .beat_first   (output_first[7]),
     .beat_data    (output_data[7]),
-    .beat_ready   (output_ready[7]),
+    .room         (output_room[7]),
     .stalled      (output_stalled[7]),
     .ready_low    (output_ready_low[7]),
     .egress_valid (egress7_valid),
