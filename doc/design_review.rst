@@ -3,7 +3,7 @@ Riverton-MCR design review
 
 The plan of Riverton-MCR was reviewed before design work by working concrete
 cases through it. Each row below is a case that failed in the plan as
-written, with the fix that the design follows. Findings R1 to R15 come from
+written, with the fix as the design is built. Findings R1 to R15 come from
 the first review of the plan and S1 to S5 from a second one. No requirement
 was eased by a fix.
 
@@ -27,8 +27,8 @@ the placement and route records in runs/ and by the sign-off checks named.
        registered value halves the rate.
      - serious
      - ``egress*_ready`` enables the egress output register in the cycle in
-       which it arrives. Only the ready toward the crossbar is registered, and
-       a second skid entry takes the beat in flight.
+       which it arrives. Each port has the output register and two spare
+       entries, and sends a registered promise of room toward the crossbar.
      - ``+test=stall`` (egress ready drawn at random in every cycle, each
        beat checked once and in order) and ``+test=linerate``
    * - R2
@@ -38,20 +38,23 @@ the placement and route records in runs/ and by the sign-off checks named.
        link fills and stops.
      - serious
      - The guard counts the cycles that a valid head waits. An aged head
-       claims its outputs as S1 describes, which replaces the forced pick of
-       the plan.
-     - ``+test=hotspot`` (that pattern, with a bound on the wait of the
-       0x03 cells)
+       claims its outputs, which makes its partition the reserver as S1
+       describes and puts the class first in the rotation once it is
+       eligible. The claim replaces the forced pick of the plan.
+     - ``+test=hotspot`` (bitmap 0x03 cells while unicast streams keep
+       outputs 0 and 1 busy, from two links and from seven, with a bound on
+       the wait of each)
    * - R3
      - A multicast pass started on the outputs it owned so far. With output 1
        still held by a stalled pass, beat 0 went to output 0 alone and output
        1 later received the cell without its first beat.
      - serious
-     - ``readout_ready`` is the AND, over the pass's outputs, of owning the
-       output and the output being ready. A pass starts only once it owns all
+     - A pass moves a beat from its head register on the spine only when its
+       partition heads the owner queue of every one of its outputs and all of
+       them can take the beat. A pass therefore starts only once it owns all
        its outputs.
-     - ``+test=stall`` (one output of a multicast pass stalled at the pass
-       boundary, whole cells checked at every output)
+     - ``+test=stall`` (a multicast cell to outputs 0 and 1 meeting output 1
+       stalled at random offsets, whole cells checked at every output)
    * - R4
      - A class list lost its head's successor. A second cell enqueued while
        a single head waits wrote a descriptor that was not read. Reading at
@@ -60,9 +63,13 @@ the placement and route records in runs/ and by the sign-off checks named.
      - serious
      - Each class keeps its successor in flops. An enqueue into a class whose
        head is its tail writes them directly, and that write wins over a
-       descriptor read in flight.
-     - ``+test=classlist`` (two and three cells arriving while the head
-       waits, and a cell arriving in the cycle of a pick)
+       descriptor read in flight. A picked cell stays at the head until its
+       grant. The pick reads the successor's descriptor, or the grant does if
+       a cell joined while the request waited, and a withdrawal cancels the
+       read.
+     - ``+test=classlist`` (output 0 stalled while a class gets one, two and
+       three cells behind its head, and a further cell timed so that one
+       arrives in the cycle of a pick)
    * - R5
      - Read slips became output bubbles. Two links sending only to output 0
        kept both buffers full, each bank A write met the next pass's first
@@ -70,9 +77,11 @@ the placement and route records in runs/ and by the sign-off checks named.
      - serious
      - The read wins at every beat and the write waits in a one-beat holding
        register, which is enough because reads alternate banks. Reads do not
-       slip.
+       slip. A grant takes longer to reach the spine than a cell takes to
+       stream, so the crossbar queues three passes per partition and per
+       output, and passes follow back to back.
      - ``+test=hotspot`` (two links to output 0, that output's beats per
-       cycle) and ``+test=linerate``
+       cycle) and ``+test=linerate`` (beats per cycle over all ports)
    * - R6
      - Either reset alone started a BIST run. A toggle request left at 1 on
        one side and cleared by a reset on the other looked like a new
@@ -81,8 +90,11 @@ the placement and route records in runs/ and by the sign-off checks named.
      - Request and acknowledge form a four-phase handshake that rests at 0,
        the acknowledge says accepted or refused, and busy returns to
        ``tck``. A request held through a fabric reset is answered as refused.
-     - ``+test=reset`` (each reset alone in mid-BIST and after a finished
-       run, and a TAP request held through a fabric reset)
+     - ``+test=reset`` (a fabric reset and a TAP reset each in mid-BIST and
+       after a finished run, a TAP request held through a fabric reset
+       answered as refused, no run starting unasked) and
+       ``+test=bist_traffic`` (TAP and AHB-Lite starts close together, one
+       taken and the other refused)
    * - R7
      - The TAP captured result words while they were cleared. An AHB-Lite
        start drops done, the TAP's synchronized done stays high for up to two
@@ -117,9 +129,11 @@ the placement and route records in runs/ and by the sign-off checks named.
        a link whose reset path is slower.
      - minor
      - The first credit comes at a stated edge, never earlier. S4 moves that
-       edge past the table clear.
-     - ``+test=reset``, and the start-up check of the credit edges in every
-       run
+       edge past the table clear. The partition registers the synchronized
+       reset once at its edge, and its credit count starts from the edge at
+       which it leaves reset.
+     - ``+test=reset`` (a fabric reset in mid-traffic), and the start-up
+       check of the credit edges in every run
    * - R11
      - The scan modes defined no ``tck``, so the TAP flops were unclocked
        there.
@@ -170,11 +184,17 @@ the placement and route records in runs/ and by the sign-off checks named.
        granted, and outputs 1 to 7 went idle with cells waiting. At fanout
        four the rule also overrode the free mask in most picks.
      - serious
-     - Only classes whose outputs are all free are picked. An aged head sends
-       a separate claim, which makes its partition the reserver unless one of
-       its outputs is stalled, and leaves the request register free.
-     - ``+test=hotspot`` (``egress0_ready`` held low with a cell for output
-       0 in each partition, outputs 1 to 7 measured) and ``+test=workload``
+     - Only classes whose outputs are all in the free mask are picked, and a
+       partition withdraws a request that its free mask no longer covers. An
+       aged head sends a separate claim and leaves the request register
+       free. A claim withholds nothing while one of its outputs is stuck
+       (interface specification, Egress ports), and a partition with a pass
+       queued for a port that is not ready neither reserves nor claims. The
+       scheduler moves its rotation on only at a grant, so partitions that
+       withdraw together pick different classes next.
+     - ``+test=hotspot`` (``egress0_ready`` low while every partition holds
+       a cell for output 0, outputs 1 to 7 held to a rate together and to a
+       count each) and ``+test=workload`` (every cell to four outputs)
    * - S2
      - The crossbar could not tell a partition's current pass from its next.
        A cell granted for idle output 1 while the previous cell streamed to
@@ -182,12 +202,12 @@ the placement and route records in runs/ and by the sign-off checks named.
        ``readout_ready``, now following the new mask, lost a beat when
        output 0 stalled.
      - serious
-     - The crossbar keeps an active and a next mask per partition. The next
-       mask is latched at grant and becomes active when the previous pass's
-       last beat transfers. Only the active mask feeds ``readout_ready`` and
-       the loading of outputs.
-     - ``+test=stall`` (passes of one partition back to back to different
-       outputs, the first output stalled at random)
+     - The crossbar keeps a pass queue of output masks per partition and an
+       owner queue per output, each three passes deep. A grant appends to
+       both, and the last beat of a pass pops both. Only the head of the pass
+       queue selects the outputs that take a beat.
+     - ``+test=stall`` (one partition alternating cells to outputs 4 and 5
+       with output 4 stalled at random)
    * - S3
      - A multicast request could lose its reservation for ever. Each grant
        to another partition moved the rotating priority on, and others took
@@ -195,9 +215,13 @@ the placement and route records in runs/ and by the sign-off checks named.
        end and stop the link.
      - serious
      - The rotating priority stays on the first partition with a waiting
-       request until that partition itself is granted.
-     - ``+test=hotspot`` (cells to outputs 0 and 1 against line-rate unicast
-       to both from the other links, with a bound on their wait)
+       request until that partition itself is granted. Outputs that a waiting
+       request ahead in rotating order wants are left out of the free masks
+       of the partitions behind it, and a grant is made only inside the free
+       mask sent with the request.
+     - ``+test=hotspot`` (bitmap 0x03 cells against unicast streams to
+       outputs 0 and 1 from two links and from seven, with a bound on their
+       wait)
    * - S4
      - Links got credit while the group tables held power-up contents, or
        the old bitmaps after a later reset, and cells were copied to
@@ -205,17 +229,21 @@ the placement and route records in runs/ and by the sign-off checks named.
      - serious
      - After each fabric reset every partition writes zero to all 256 table
        words before its first credit, whose edge moves later (interface
-       specification, Ingress links). Table accesses wait meanwhile.
-     - ``+test=reset`` (a cell sent on the first credit before any table
-       write, checked as dropped), and the credit edges in every run
+       specification, Ingress links). The clear starts at the edge at which
+       the partition's own reset register releases it. Table accesses wait
+       meanwhile.
+     - ``+test=reset`` (a cell sent right after the first credit with no
+       table written, checked as dropped), and the start-up check of the
+       credit edges in every run
    * - S5
      - An AHB-Lite write in the first cycle after reset was acknowledged and
        lost, because the slave in reset gave no defined
        ``ahb_hreadyout``.
      - serious
-     - ``ahb_hreadyout`` is low while the slave is in reset and until the
-       first edge at which a transfer is taken. The bus returns it as
+     - ``ahb_hreadyout`` comes from a flop of the slave. It is low while the
+       slave is in reset and until the first edge at which a transfer is
+       taken (interface specification, Fabric reset). The bus returns it as
        ``ahb_hready``, so that address phase is extended.
      - ``+test=reset`` (a table write presented in the first cycle after a
-       fabric reset), and the ``ahb_hreadyout`` check after reset in every
-       run
+       fabric reset in mid-traffic), and the start-up check of
+       ``ahb_hreadyout`` in every run

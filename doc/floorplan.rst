@@ -236,6 +236,79 @@ the V6 spacing rule. M7 straps repeat every 12.48, so every bump site of the
 (``MAX_ROUTING_LAYER = M7``). Static IR drop has not been analyzed on this
 grid yet.
 
+Clock trees
+-----------
+
+Both levels build their trees with the tree builder from ``clk``, with a
+``BUFx12f_ASAP7_75t_R`` at the root and ``BUFx12`` and ``BUFx12f`` below,
+and a bound of 25 ps on skew (``flow/cts/config.mk``). Clock wire is
+estimated on M5 (19 ohm/um), where the platform's default of 51 ohm/um is
+close to M2. The clock routes on M4 and above.
+
+Partition
+~~~~~~~~~
+
+The tree starts at ``clk`` in the middle of the north edge. The six SRAMs'
+clock pins are taken off the net before the tree is built and then each
+hangs on a buffer of its own, a copy of the nearest register leaf's buffer
+fed from the same net (``flow/cts/cts_pre.tcl`` and ``cts_post.tcl``).
+Left on the net, the SRAMs are balanced on a tree of their own and clocked
+well ahead of their registers. The routed partition's registers are clocked
+268 to 282 ps after ``clk`` at SS (mean 276 ps) and 144 to 155 ps at FF, and
+the SRAMs 7 to 23 ps after the register mean at SS.
+
+Top
+~~~
+
+The top's clock net has the 3,925 registers of the spine, the egress strip
+and the west strip, and the eight partition clock pins. The routed
+partition's timing view gives each partition pin its own tree as an
+insertion delay, and the tree builder balances the pins against the top's
+registers with that delay included. A partition pin is therefore reached
+earlier than the top's registers by the partition's insertion delay, and
+the partition's flops are clocked with the top's registers. The egress
+registers in the north strip are clocked at the mean arrival like the
+others, which the egress port budgets count from.
+
+The latency is set by the farthest partition pins. Those of column 3 lie
+about 480 um of wire from ``clk`` on the west edge, and at SS a repeated
+clock wire takes about 0.7 ps/um, so the partition pins are reached at
+about 350 ps and the registers at about 620 ps. A trunk placed by hand
+along the spine (a repeater every 100 um to the middle of the columns, then
+two splits to a tap at each column, every tap the same length of wire from
+the port) reached its taps no earlier, with ``BUFx12f`` or ``BUFx24``, and
+is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, extracted)
+     - SS
+     - FF
+   * - register insertion, min to max (ps)
+     - 606.5 to 644.9
+     - 338.7 to 368.3
+   * - register skew (ps)
+     - 38.4
+     - 29.6
+   * - most off the register mean (ps)
+     - 22.5
+     - 17.1
+   * - egress registers' mean against the register mean (ps)
+     - -3.1
+     - +0.6
+   * - partition pins (ps)
+     - 331.3 to 362.7
+     - 190.6 to 213.7
+   * - partition flops' mean against the register mean (ps)
+     - -15 to +16
+     - -15 to +8
+
+The tree has 16 levels and 251 buffers, and its largest slew at a register
+clock pin is 37 ps at SS, before routing. Sign-off allows registers on port
+paths 30 ps from the mean, so the skew of the routed tree leaves about
+8 ps.
+
 Flow
 ----
 
@@ -254,10 +327,9 @@ alongside, four threads a run.
      - Result
    * - ``make place-mcr_partition``
      - partition placed
-   * - ``make abstract-mcr_partition``
-     - partition LEF and one timing view a corner, each corner in its own session
    * - ``make place-mcr_top``
-     - top placed on the partition abstract
+     - top placed on the routed partition's views, which ``make
+       views-mcr_partition`` writes
    * - ``make stage-LEVEL STAGE=2_4_floorplan_pdn``
      - the named stage and those after it run again
    * - ``make check-LEVEL``
@@ -279,9 +351,10 @@ stay within M5 (partition) and M7 (top).
 
 After global placement, ``make route-LEVEL`` takes a level through the
 clock tree, routing, fill and the GDS merge, and ``make views-LEVEL`` writes
-its hand-off views. The clock tree stage repairs the at-speed modes. A
-session of its own then repairs hold in ``scan_capture`` and reads at-speed
-setup again (see the scan document, Hold in the scan modes). Global route
+its hand-off views. The clock tree stage repairs the at-speed modes and the
+``scan_en`` tree. A session of its own then repairs hold with
+``scan_capture`` loaded beside the at-speed modes (see the scan document,
+Hold in the scan modes). Global route
 must end with no gcell edge over capacity, and detailed route with no
 violation, or the run stops there. A change of a script under
 ``flow/cts/`` or ``flow/route/`` clears the databases from the clock tree

@@ -14,10 +14,16 @@ chip. Its documents are the following.
    * - `Riverton-MCR interface <interface.rst>`_
      - ports, registers and the behaviour seen at them, written to verify from
    * - `Floorplan and power grid <floorplan.rst>`_
-     - floorplan, pins and power grid of both levels
+     - outlines, macro and pin placement, power grid and clock trees of both levels, and the layout flow
+   * - `Scan <scan.rst>`_
+     - scan chains, their insertion and lockup latches, hold in the scan modes and the shift simulation
    * - `Riverton-MCR verification <verification.rst>`_
      - the reference model, the testbench runs and what each covers
+   * - `Riverton-MCR project checks <checks.rst>`_
+     - the checks that the project runs beside sign-off: flat timing, SLVT share, four-state and BIST simulation of the final netlists, and the outline
    * - `Riverton-MCR design review <design_review.rst>`_
      - the findings of the plan's reviews, their fixes and the tests that cover them
    * - `Riverton-MCR integration notes <integration.rst>`_
      - what chip integration must supply and may assume at the block's boundary, and the hand-off views
+   * - `Riverton-MCR run records <../runs/index.rst>`_
+     - the table of flow runs and the records of the runs that decided something

@@ -4,8 +4,10 @@ Riverton-MCR integration notes
 Riverton-MCR is delivered as one hard block, ``mcr_top``, with its eight
 replication partitions already placed and routed inside it. The fabric
 element places 24 copies, one for every eight of its 192 links. The block is
-a 540 um by 270 um rectangle in ASAP7 and uses M1 to M7 for signals and
-supply. M8, M9 and the bumps above it belong to the chip.
+a 2:1 rectangle in ASAP7, sized from its synthesized netlists at about
+572 um by 286 um (an estimate, see Riverton-MCR specification, Top outline),
+and uses M1 to M7 for signals and supply. M8, M9 and the bumps above it
+belong to the chip.
 
 The behaviour at the ports and the registers is specified in the
 Riverton-MCR interface specification. These notes give what the chip must
@@ -93,8 +95,14 @@ sampled outside on the next rising edge. The 40% output budget leaves the
 block 2 ns from the falling edge to the pin.
 
 ``rst_n`` and ``trst_n`` are asynchronous in the functional modes and enter
-only their reset synchronizers, so they carry no budget. ``test_mode`` is
-static. ``scan_en`` is timed as an input of ``clk`` outside the scan modes.
+only their reset synchronizers, so they carry no budget. ``test_mode`` and
+``scan_en`` are static in every mode of the block's timing. In ``func`` and
+``mbist`` both are held at 0. In the scan modes ``test_mode`` is held at 1
+and ``scan_en`` at 1 in ``scan_shift`` and 0 in ``scan_capture``. A change
+of ``scan_en`` between shift and capture is therefore not timed by the
+block, and the tester must let it settle before the next ``clk`` edge. Hold
+in the scan modes is repaired in a ``scan_capture`` pass after the clock
+tree.
 
 Drivers and loads
 -----------------
@@ -184,13 +192,16 @@ with the netlist give the order and the parity of each chain.
      - Length (flops)
    * - partition ``p``, chains 0 to 3
      - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
-     - to be filled from the scan step
+     - 1164, 1164, 1164, 1163
    * - top, chains 0 to 3
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - to be filled from the scan step
+     - 981, 980, 980, 980
 
-At each level the chains are within 2% of one another in length. The
-longest chain sets the shift cycles of a pattern.
+The lengths are those of the stitch that the Scan document gives, and they
+change with every netlist. The chain definitions handed off with the
+netlist are the reference. The chains of a level differ by one flop at
+most, inside the specification's 2%. The longest chain sets the shift cycles
+of a pattern.
 
 Power grid
 ----------

@@ -177,9 +177,12 @@ multicast cell is never overtaken for ever by unicast traffic. A cell that
 has waited 64 cycles at the head of its class claims its outputs in the same
 way. A claim on an output that is stuck withholds nothing. An output is stuck
 when its egress port is not ready with a beat waiting, or when a pass or a
-beat has waited at it for 16 cycles without a beat moving. A stalled port
-therefore stops only the cells that go to it and the passes queued behind
-them in their partitions, and traffic to the other ports goes on.
+beat has waited at it for 16 cycles without a beat moving. A partition that
+has a granted pass for a port that is not ready, or three granted passes not
+yet sent, is blocked. While it is blocked it is not granted, neither
+reserves nor claims, and may lose its place in the rotating order. A stalled
+port therefore stops only the cells that go to it and the passes queued
+behind them in their partitions, and traffic to the other ports goes on.
 
 Fabric reset
 ------------
@@ -428,10 +431,9 @@ Partition boundary
 ------------------
 
 ``mcr_partition`` has the following ports. Every input is registered at the
-partition's edge before use, except ``readout_ready`` and ``free_mask`` (used
-in the cycle they arrive, against the budgets written in its constraints), and
-every output comes from a flip-flop, except ``readout_ready``'s effect, which
-is none on any output in the same cycle.
+partition's edge before use, except ``readout_ready``, ``free_mask`` and
+``grant``, which are used in the cycle they arrive, against the budgets
+written in its constraints. Every output comes from a flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -541,13 +543,12 @@ comes only while ``request_valid`` is high.
 
 The arbiter computes ``grant`` for a request only while the ``free_mask`` that
 it sends to that partition in the same cycle covers ``request_mask``. When
-``free_mask`` no longer covers a waiting request, the partition may withdraw
-it: ``request_valid`` falls at the next edge without a grant, the cell goes
-back to the head of its class in its place, and the request register is free
-for a pick of another class. A request that waits behind a stalled output
-therefore never blocks the partition's other classes. The cells of a class
-still leave in order, because a withdrawn cell is the next to be picked from
-its class.
+``free_mask`` no longer covers a waiting request, the partition withdraws it.
+``request_valid`` falls at the next edge without a grant, the cell stays at
+the head of its class, and the request register is free for a pick of
+another class. A request that waits behind a stalled output therefore never
+blocks the partition's other classes. The cells of a class still leave in
+order, because a picked cell leaves its class only at its grant.
 
 In drop mode the beats of dropped cells touch no macro, so they do not hold
 ``bist_empty`` low. A link sending cells through a BIST start therefore does

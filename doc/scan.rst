@@ -164,18 +164,41 @@ The chain definitions are plain text, one chain after another:
    * - ``end``
      - the end of the chain at its ``scan_out``
 
+Scan enable tree
+----------------
+
+``scan_en`` reaches the ``SE`` pin of each of the partition's 4,655 scan
+flops and the test enable of every clock gate. The placement repair buffers
+it as it does any high-fanout net. Every mode then holds ``scan_en`` by case
+analysis, and a net that carries a constant is left alone by each later
+repair of slew and capacitance. In the routed partition one net of the tree
+drove ten loads at 0.338 ns against the limit of 0.32 ns.
+
+The clock tree stage therefore lifts the case analysis on ``scan_en``,
+repairs slew and capacitance with a margin of 20% of each limit and sets the
+case analysis again (``flow/cts/cts_post.tcl``). The margin covers the
+routed wire, which is not known at that point. The same step runs at the top.
+
 Hold in the scan modes
 ----------------------
 
 The flow times ``func`` and ``mbist`` together, and its repair after the
 clock tree works in that mode. Once that repair is done, a session of its
-own reads the constraints in ``scan_capture`` with the tree built, repairs
-hold with the flow's margin of 15 ps at both corners and legalizes the new
-cells (``flow/cts/scan_hold.tcl``). A second session then reads at-speed
-setup again and stops the flow if the worst slack now fails by more than
-1 ps beyond what the clock tree stage left, or the total negative slack
-grew by more than 1 ps (``flow/cts/setup_check.tcl``). The constraints are read once in
-each session, because a second read adds to what is already loaded.
+own loads two modes (``flow/cts/scan_hold.tcl``): the flow's at-speed
+constraints and ``scan_capture``, each at both corners. Hold is repaired
+there with the flow's margin of 15 ps, and the new cells are legalized.
+Because at-speed setup is loaded in the same session, the repair takes no
+hold buffer that costs setup. The session reads the worst slack and the
+total negative slack of the at-speed mode at the slow corner before and
+after the repair, and stops the flow if the worst slack now fails by more
+than 1 ps, or the total grew by more than 1 ps.
+
+Repaired in ``scan_capture`` alone, where setup has the 10 ns period, the
+pass had padded ``egress<e>_ready`` paths that the at-speed repair had left
+short of the margin on purpose, and at-speed setup at the top fell from
+-42.2 to -89.6 ps with seven buffers. The worst hold slack in
+``scan_capture`` equals that of the at-speed mode at both corners in these
+layouts, because the same flops and paths are timed.
 
 The pass uses ``scan_capture`` and not ``scan_shift``. In shift,
 ``scan_en`` is 1, which holds the clock gates' test enable, and the timer

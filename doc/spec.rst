@@ -29,10 +29,10 @@ its four beats out of the buffer to the crossbar, which copies each beat to
 all outputs of the cell in one pass. The egress ports pass the beats to the
 link logic through a valid and ready handshake.
 
-Control flows the other way. The arbiter broadcasts to each partition a
-registered free mask of the outputs that a new pick may use, and the
-crossbar returns to each partition the ready of its current pass. Credits
-return to the link as cell slots are freed.
+Control flows the other way. The arbiter sends each partition a registered
+free mask of the outputs that a new pick may use, and the crossbar returns to
+each partition a registered ready from the stage where its beats land on the
+spine. Credits return to the link as cell slots are freed.
 
 Partition
 ---------
@@ -56,9 +56,9 @@ the drop. A hash maps any other bitmap to one of ``NUM_CLASSES`` classes.
 The eight one-hot bitmaps map to eight different classes, so unicast streams
 to different outputs do not share a list.
 
-``NUM_CLASSES`` is the sizing parameter of the partition. It is planned at
-32, and any value from 16 to 48 is accepted. It is set after the first
-synthesis to bring the partition nearest 20,000 cells.
+``NUM_CLASSES`` is the sizing parameter of the partition, and any value
+from 16 to 48 is accepted. It is 40, the value that brings the partition
+nearest the planned 20,000 cells (see Sizes).
 
 The group table is written over the configuration bus, which waits for a
 cycle with no lookup. The table macro has no write mask, so the table takes
@@ -79,11 +79,12 @@ is two 256x64 single-port macros side by side, 128 bits wide, addressed by
 the slot and bit 1 of the beat number. Reads of a streaming cell alternate
 between the banks every cycle, and so do the writes of an arriving cell.
 
-When a write and a read want the same bank in one cycle, the read wins and
-the write waits in a one-beat holding register. The held beat goes to its
-bank in the next cycle, because the read has then moved to the other bank.
-One holding entry is therefore enough, and a read never slips. A read that
-is stalled by the read-out stage does not access the banks.
+Each bank has a one-beat holding register. An arriving beat is registered
+there and written to the macro in the next cycle that no read takes the
+bank. The read wins at every beat, and because reads move to the other bank
+every cycle, a held beat waits at most one cycle more. One holding entry is
+therefore enough, and a read never slips. A read that is stalled by the
+read-out stage does not access the banks.
 
 Class lists
 ~~~~~~~~~~~
@@ -95,48 +96,71 @@ queued cell the slot and bitmap of the cell behind it.
 
 An enqueue writes the descriptor at the tail. An enqueue into a class whose
 head is its tail writes the successor flops directly instead, and so does an
-enqueue in the cycle of a pick that leaves one cell. A pick moves the
-successor to the head and reads the descriptor of the new head for the next
-successor. A successor written by an enqueue takes priority over that read
-if the read is still in flight. A read and a write of the same entry in one
-cycle are bypassed in logic, because the macro's read-during-write result is
-not relied on.
+enqueue in the cycle of a grant that leaves one cell. A picked cell stays at
+the head of its class until its grant, and only the grant moves the
+successor to the head. The pick starts the read of the successor's
+descriptor, which gives the cell after it. The result waits in a holding
+register if it returns before the grant. If a cell joins the class while the
+request waits, so that the successor is no longer the tail, the read is made
+at the grant instead. A withdrawal cancels the read of its class.
+
+A successor written by an enqueue takes priority over a read in flight. A
+read and a write of the same entry in one cycle are bypassed in logic,
+because the macro's read-during-write result is not relied on.
 
 Scheduler
 ~~~~~~~~~
 
 The class-select loop is one cycle, so that every pick sees the current free
-mask. In that cycle it evaluates the eligibility of all classes, makes a
-rotating pick starting from the class after the last winner, and writes the
-winner's new head. A class is eligible when it is valid, its successor is
-known or it has none, and its head bitmap lies inside ``free_mask``. Only
-eligible classes are picked. Per-class flags that do not depend on
-``free_mask`` are computed in the cycle before, to keep the loop shallow.
+mask. It covers the eligibility of every class and the rotating pick, and
+ends at the request register and the descriptor read address. The head
+update is left to the grant, which keeps it out of the loop. A class is
+eligible when it is valid, its successor is known or it has none, and its
+head bitmap lies inside ``free_mask``. Only eligible classes are picked, and
+only while the request register is empty and the read-out stage has room
+for another granted cell. Per-class flags that do not depend on
+``free_mask`` are registered in the cycle before, to keep the loop shallow.
+
+The rotation starts from the class after the last one granted, and it moves
+on only at a grant. When several partitions withdraw requests for the same
+outputs in one cycle, their next picks therefore differ, because their last
+grants differ. A rotation that moved at every pick would have them pick the
+same class again together, cycle after cycle.
 
 Each class counts the cycles that its valid head waits. A head that has
 waited for the time given in the interface specification (Egress ports,
 Reservation and progress) raises a claim on ``claim_valid`` and
-``claim_mask`` with its bitmap. One claim stands at a time, from the first
-aged class in rotating order, and it is held until that class is picked.
-When the claimed class becomes eligible, it is picked ahead of the rotation.
-The claim does not use the request register, which stays free for other
-eligible classes.
+``claim_mask`` with its bitmap, unless it is the cell already waiting in the
+request register. One claim stands at a time, from the first aged class in
+rotating order, and it is held until that class is picked. When the claimed
+class becomes eligible, it is picked ahead of the rotation. The claim does
+not use the request register, which stays free for other eligible classes.
 
 Read-out
 ~~~~~~~~
 
 A picked cell is held as a request (``request_valid``, ``request_mask``)
-until ``grant``. The request register is free in the cycle after the grant,
-so the next cell can be picked, requested and granted while the current one
-streams. Granted cells stream their four beats in grant order to
-``readout_data`` with ``readout_first`` on beat 0, and the slot is freed
-after the last beat transfers.
+until ``grant``. The arbiter grants a request only while the free mask that
+it sends the partition in the same cycle covers it, and the partition
+withdraws a request that its free mask no longer covers. ``request_valid``
+then falls at the next edge, the cell stays at the head of its class, and
+the request register is free for a pick of another class. The request
+register is also free in the cycle after a grant, so the next cell can be
+picked, requested and granted while the current one streams.
 
-``readout_ready`` and ``free_mask`` arrive late in the cycle, after their
-trip from the spine. ``readout_ready`` therefore only advances a short beat
-queue at the partition's output, and the bank reads depend on registered
-state alone. ``free_mask`` feeds only the class-select loop. Neither signal
-reaches a macro pin or a clock gate enable.
+The read-out stage holds two granted cells, the one being read and the one
+after it. Granted cells stream their four beats in grant order to
+``readout_data`` with ``readout_first`` on beat 0, and the slot is freed
+after the last beat transfers. A read is issued only while the beats already
+read, queued and in the output register number three or fewer, so the bank
+reads depend on registered state alone. The beats pass a three-entry queue
+into the output register.
+
+``readout_ready`` comes from a flop at the spine, and ``free_mask`` arrives
+at 20% of the period from the arbiter's register beside the partition's
+pins. ``readout_ready`` reaches only the output register's load, the queue
+counts and the release of the slot, and ``free_mask`` only the class-select
+loop and the withdrawal. Neither reaches a macro pin or a clock gate enable.
 
 Drop mode and BIST collars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +180,8 @@ Ordering
 ~~~~~~~~
 
 Cells of one class leave in the order in which they entered, because a class
-list is served from its head. Order between classes and between links is
+list is served from its head and a picked cell leaves its class only at its
+grant. Order between classes and between links is
 free. The ordering rule as seen at the ports is that of the interface
 specification (Egress ports).
 
@@ -166,21 +191,33 @@ Top
 Crossbar
 ~~~~~~~~
 
-Each output has an owner, the partition whose pass it carries, and may have
-a next owner granted ahead of time. Ownership moves to the next owner when
-the owner's last beat transfers, so passes to one output follow back to
-back.
+Each partition's read-out beats land at its place on the spine in a head
+register with a skid entry behind it. ``readout_ready`` is the inverse of the
+skid entry's valid flag, so it comes from a flop, and a beat that the
+partition sends while the head waits is kept in the skid entry.
 
-For each partition the crossbar keeps an active mask, the outputs of the
-pass now streaming, and a next mask, latched from ``request_mask`` at grant.
-The next mask becomes active when the previous pass's last beat transfers.
-Only the active mask is used. ``readout_ready`` of a partition is the AND,
-over its active mask, of that partition owning the output and the output
-being able to take a beat. An output register loads the ``readout_data`` of
-its owner (a one-hot AND-OR select) when that beat transfers. A pass
-therefore starts only once it owns all its outputs and advances only when
-all of them take the beat, and each beat reaches only the outputs of its
-cell. A partition is granted again only while its next slot is empty.
+A grant registered at one edge brings the cell's first beat to the head
+register five edges later. A partition sends a cell every four cycles, so it
+needs three passes in flight for line rate: one streaming, one being read
+from the banks and one granted. The crossbar therefore keeps two queues,
+each three passes deep. Each partition has a pass queue of output masks,
+whose head is the pass now streaming. Each output has an owner queue of
+partitions, whose head is the owner of the output. A grant appends the pass
+to the partition's queue and to the owner queue of each of its outputs.
+
+A pass moves a beat from the head register only when its partition heads
+the owner queue of every one of its outputs and every one of those output
+registers can take the beat. The output register loads the head register of
+its owner through a one-hot AND-OR select. When the last beat moves, the pass
+leaves its partition's queue and each of its owner queues, so passes to one
+output follow back to back. A pass therefore starts only once it owns all its
+outputs and advances only when all of them take the beat, and each beat
+reaches only the outputs of its cell.
+
+The output registers send to the egress ports on a copy of each port's room
+taken again in the spine. An output counts as stuck when a pass or a beat has
+waited at it for 16 cycles without a beat moving, which the arbiter uses to
+void claims.
 
 Output arbiter
 ~~~~~~~~~~~~~~
@@ -188,39 +225,57 @@ Output arbiter
 The arbiter grants requests in rotating order over the partitions, several
 in one cycle when their masks are disjoint. Line rate needs two grants a
 cycle on average, because eight partitions each send one cell every four
-cycles. A grant needs all requested outputs to have no next owner. The grant
-logic has no serial chain over the partitions. A partition is granted when
-it is eligible and no eligible partition ahead of it in rotating order wants
-an overlapping output.
+cycles. The grant logic has no serial chain over the partitions. A partition
+is granted when it is eligible and no eligible partition ahead of it in
+rotating order wants an overlapping output.
+
+A request is waiting when it is valid, is not being granted in this cycle,
+lies inside the free mask sent with it, and its partition is not blocked. A
+partition is blocked while it has three passes queued, or a queued pass for
+a port that is not ready. A blocked partition takes no grant and neither
+reserves nor claims, so it never holds other outputs idle. A waiting request
+is eligible when none of its outputs has three passes queued (two if its
+port is not ready) and none is withheld.
 
 The reserver is the first partition in rotating order that has a request
-waiting or a claim that is not void. Its outputs are withheld from the other
+waiting or a claim that is live. A claim is live when its partition is not
+blocked and none of its outputs is stalled (the port not ready with a beat
+waiting) or stuck. The reserver's outputs are withheld from the other
 partitions, both in grants and in the free mask sent to them. The rotating
 priority stays on the first partition with a waiting request until that
 partition itself is granted, and grants to other partitions do not move it.
-A claim is void while any of its outputs is stalled, which is when that
-output's egress port holds a beat it cannot pass on. A stalled port
-therefore withholds nothing from the other partitions.
 
-``free_mask`` is registered and kept per partition. Bit ``o`` is high when
-output ``o`` has no next owner and is not withheld from that partition.
-``grant`` is a registered one-cycle pulse.
+``free_mask`` is registered and kept per partition. Bit ``o`` is low when
+output ``o`` has a full queue (three passes, or two if its port is not
+ready), is withheld from the partition, is wanted by a waiting request of a
+partition ahead of it in rotating order, or may be filled in this cycle by a
+waiting request of another partition. That last
+term is built from the other partitions' waiting requests, not from this
+cycle's grants, which settle too late in the cycle. Leaving out the outputs
+wanted ahead keeps the partitions from all picking the class that the first
+one picked and withdrawing together. ``grant`` is a registered one-cycle
+pulse. The free mask is kept in two equal registers, one beside the
+partition's pins for its input budget and one beside the grant logic.
 
 Egress ports
 ~~~~~~~~~~~~
 
-Each port has a two-entry skid buffer beside its pins at the north edge.
-``egress*_ready`` enables the output register in the cycle in which it
-arrives, through one level of multiplexing. Only the ready returned toward
-the crossbar is registered, and the second entry takes the beat that is in
-flight when the port stops. ``egress*_valid``, ``egress*_first`` and
-``egress*_data`` come straight from flops.
+Each port has three entries beside its pins at the north edge: the output
+register and two spares. ``egress*_ready`` enables the output register in
+the cycle in which it arrives, through one level of multiplexing, because
+the next beat is chosen from the spares and the arriving beat before ready
+arrives. The port sends a registered promise of room toward the crossbar.
+Because the crossbar sends on a copy of that promise taken one cycle later,
+room promises space for two more beats, the one in flight and the one sent
+on the older copy. ``egress*_valid``, ``egress*_first`` and ``egress*_data``
+come straight from flops. The port also registers its stall and ready flags
+by the pins for the arbiter.
 
 The input budget of ``egress*_ready`` and the output budget of the egress
 data each leave 35% of the period inside the block (Riverton-MCR integration
 notes, Port budgets). That is 411.6 ps, or 376.6 ps after the 35 ps setup
 uncertainty, for ready to reach about 130 register enables or for a register
-to drive its pin. The skid buffer exists to keep ready's path this short.
+to drive its pin. The spare entries exist to keep ready's path this short.
 
 AHB-Lite slave and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,10 +293,10 @@ would rewrite the other three groups of the word. Table accesses wait while
 the table clear after a reset runs, and are refused with ERROR while a BIST
 run is busy.
 
-``ahb_hreadyout`` is low while the slave is in reset and until the edge at
-which the interface specification first allows a transfer (Fabric reset).
-The bus returns it as ``ahb_hready``, so an address phase presented in the
-first cycle after reset is extended, not lost.
+``ahb_hreadyout`` comes from a flop. It is low while the slave is in reset
+and until the edge at which the interface specification first allows a
+transfer (Fabric reset). The bus returns it as ``ahb_hready``, so an address
+phase presented in the first cycle after reset is extended, not lost.
 
 TAP
 ~~~
@@ -301,9 +356,9 @@ partition live in the partition and are reached over the configuration bus.
 Pipeline and latency
 --------------------
 
-The table gives the planned stage of beat 0 of an isolated cell at each
-``clk`` edge, counted from the edge that samples beat 0 at the partition's
-input register. The ingress pins feed that register directly across the top.
+The table gives the stage of beat 0 of an isolated cell at each ``clk``
+edge, counted from the edge that samples beat 0 at the ingress pins. The
+ingress pins feed the partition's input register directly across the top.
 
 .. list-table::
    :header-rows: 1
@@ -313,37 +368,69 @@ input register. The ingress pins feed that register directly across the top.
    * - 0
      - beat 0 captured at the partition input
    * - 1
-     - group table address, beat 0 written to bank A
+     - group table read, beat 0 in bank A's holding register
    * - 2
-     - bitmap from the group table
+     - table word registered, beat 0 written to bank A
    * - 3
-     - hash to class
+     - bitmap selected and hashed to a class
    * - 4
      - enqueue
    * - 5
-     - pick
+     - pick into the request register
    * - 6
-     - request at the arbiter, grant registered
+     - grant registered, pass queued in the crossbar
    * - 7
-     - bank A address
+     - cell taken by the read-out stage
    * - 8
-     - read-out register
+     - bank A read
    * - 9
-     - crossbar output register
+     - read data registered
    * - 10
-     - egress register
+     - read-out output register
    * - 11
+     - head register on the spine
+   * - 12
+     - crossbar output register
+   * - 13
+     - egress output register
+   * - 14
      - beat 0 valid at the egress pins
 
-The planned pipeline takes 11 edges against the limit of the interface
-specification (Egress ports, Latency), a margin of five cycles. Stages added
-for timing, such as the read-out queue or extra flops along the spine, come
-out of that margin. The figure is measured by the testbench's latency run.
+The pipeline takes 14 edges against the limit of the interface
+specification (Egress ports, Latency), a margin of two cycles. The stages at
+edges 7 and 11 were added for timing. The register at edge 9 holds the read
+data, because the design does not rely on a macro holding its output (see
+Memories).
 
 Throughput follows from the same pipeline. A partition takes one cell every
 four cycles and an egress port sends one beat a cycle, so a link sending
-back to back to one output fills that port. Grant-ahead ownership and the
-next mask let a pass start on the edge after the previous one ends.
+back to back to one output fills that port. The three-deep pass and owner
+queues let a pass start on the edge after the previous one ends.
+
+The testbench measures these figures (Riverton-MCR verification, Runs) on
+seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Result
+   * - ``latency``
+     - ``latency_cycles``, worst of 32 isolated cells
+     - 14
+   * - ``linerate``
+     - ``linerate_beats_per_cycle``, all eight ports
+     - 8.00
+   * - ``hotspot``
+     - ``hotspot_beats_per_cycle``, two links to output 0
+     - 1.00
+   * - ``hotspot``
+     - ``stalled_port_others_beats_per_cycle``, outputs 1 to 7 with ``egress0_ready`` low
+     - 5.08
+   * - ``workload``
+     - ``workload_egress_utilization``, every cell to four outputs
+     - 0.59
 
 Memories
 --------
@@ -483,11 +570,21 @@ Resets
 ``rst_n`` is asynchronous at the port. The reset synchronizer in the top
 asserts its output at once and releases it after two ``clk`` edges. In
 ``test_mode`` it is bypassed, so that the tester controls the reset from the
-port. The synchronized reset reaches each partition through one register
-stage in the top, and the partition registers it once more at its edge. All
-``clk`` flops other than the synchronizers reset synchronously, because no
-ASAP7 scan flop has an asynchronous reset. ``trst_n`` resets the TAP through
-a separate synchronizer in the ``tck`` domain.
+port. All ``clk`` flops other than the synchronizers reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset. ``trst_n`` resets the
+TAP through a separate synchronizer in the ``tck`` domain.
+
+The top passes the synchronized reset straight to the partitions, and each
+partition registers it once at its edge. The crossbar, the arbiter and each
+egress port register it locally beside their logic, so that no reset net
+crosses the die within one cycle. The AHB-Lite slave, the configuration bus
+and the BIST sequencer in the west strip take it directly.
+
+The partitions leave reset at edge 2 after ``rst_n`` rises, and their table
+clear starts then. The edges at which the credits, ``egress*_valid`` and
+``ahb_hreadyout`` change are those of the interface specification (Fabric
+reset). ``ahb_hreadyout`` comes from a flop of the slave and is not gated by
+the synchronized reset.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -495,11 +592,12 @@ Fabric reset alone
 A fabric reset clears the partitions, the crossbar, the arbiter, the egress
 ports, the AHB-Lite slave and the BIST sequencer. In each partition the free
 map returns to all slots free, the class lists and the read-out queue are
-emptied, the counters and collar results are cleared and drop mode ends. The table clear
-then runs and the credits follow. Cells held and partial cells on either
-side are discarded. A BIST run in progress is abandoned, and its results are
-cleared. The outputs seen during and after the reset are those of the
-interface specification (Fabric reset).
+emptied, the counters and collar results are cleared and drop mode ends. The
+table clear then runs and the credits follow. In the top the pass and owner
+queues, the head and skid registers and the egress entries are emptied.
+Cells held and partial cells on either side are discarded. A BIST run in
+progress is abandoned, and its results are cleared. The outputs seen during
+and after the reset are those of the interface specification (Fabric reset).
 
 The TAP keeps its state and its instruction. If it holds a start request
 through the reset, the fabric side answers that request as refused once it
@@ -548,22 +646,23 @@ with the macros included. Its six macros take 3,441 um2.
      - 1
      - 281
 
-The cells are taken at about 0.10 um2 on average (about 12% scan flops of
-0.36 um2, the rest gates near 0.07 um2), so 20,000 cells need about 2,050
-um2. The core area is then (2,050 + 3,441) / 0.53 = 10,360 um2, a core side
-of about 102 um. The core sits inside the die by the margins that put the
-macros on the row and track grids (Floorplan and power grid, Outline), which
-makes the die about 105 um on a side. This is an estimate until the first
-synthesis, whose cell area sets the side.
+The cell area is taken from the synthesized netlist, with every flop at the
+size of the scan flop that replaces it. At 40 classes the 19,280 cells take
+about 3,000 um2, about 0.16 um2 a cell, of which the 4,239 flops take
+about half. The core area is then (3,000 + 3,441) / 0.53 = 12,150 um2. The core
+sits inside the die by the margins that put the macros on the row and track
+grids (Floorplan and power grid, Outline), which makes the die about 114 um
+on a side. This figure is an estimate, and the side that the floorplan
+derives from the netlist in use is the reference.
 
 Bank A stands as a column of two macros against the west edge and bank B
 against the east edge, 84 um tall, with their pin edges facing inward. The
 group table and the descriptor RAM stand back to back in the middle of the
-south edge. Between the columns 69.4 um remain, and beside the middle pair
-two logic regions of 26.3 um each, so each macro pin edge faces rows wide
-enough to get taps. A row of all six macros would have taken 83.6 um and
-left pin channels of about 7 um, too narrow for the 278 signal nets of one
-bank column.
+south edge. Between the columns about 78 um remain, and beside the middle
+pair two logic regions of about 31 um each, so each macro pin edge faces
+rows wide enough to get taps. A row of all six macros would have taken 83.6
+um and left pin channels of about 7 um, too narrow for the 278 signal nets
+of one bank column.
 
 All 446 signal pins of the partition are on its north edge, the one that
 faces the spine, in the order of the data flow. Signals and supply use M1 to
@@ -584,8 +683,8 @@ the north row.
      - Derivation
      - um
    * - Rows and spine
-     - 2 partitions of 105 and the spine of 45
-     - 255
+     - 2 partitions of 114 and the spine of 45
+     - 273
    * - North strip
      - egress registers
      - about 10
@@ -594,18 +693,19 @@ the north row.
      - 4.3
    * - Height
      - rounded up to a whole row
-     - about 270
+     - about 286
    * - Width
      - twice the height
-     - about 540
+     - about 572
    * - Columns
-     - 4 partitions of 105 and 3 channels of 10
-     - 450
+     - 4 partitions of 114 and 3 channels of 10
+     - 486
    * - End strips
      - west (AHB-Lite, TAP, BIST sequencer, reset synchronizer) 45, east (scan port buffers) the rest
-     - about 90
+     - about 86
 
-The outline is a 2:1 rectangle of about 540 um by 270 um. Rows shorter than
+The outline is a 2:1 rectangle of about 572 um by 286 um, an estimate that
+follows the partition's side. Rows shorter than
 14 um get no taps, so the channels and the narrow margins carry hard
 placement blockages and hold no cells. The scan ports sit on the east edge
 at spine height, beside their buffers, so that no scan wire needs a cell in
@@ -625,10 +725,11 @@ carried about 680. M6 over the partitions adds room for the return data of
 the configuration and BIST buses, which is not counted in the cut.
 
 Ingress reaches the partition pins on the spine edge over the partitions on
-M7, about 110 um for the south row and 155 um for the north row. The ingress
+M7, about 118 um for the south row and 163 um for the north row. The ingress
 budget leaves 55% of the period inside, 611.8 ps after uncertainty, for that
 wire and its repeaters. Egress data crosses the north row from the crossbar
-in the spine to the north strip in one cycle, about 130 um.
+output registers in the spine to the north strip in one cycle, about
+140 um.
 
 Test
 ----
@@ -670,14 +771,12 @@ is covered by the same sweep.
    * - March C-, 10 x 256
      - 2,560
    * - Command bus and compare pipeline, result collection
-     - about 20
-   * - Start to done
-     - about 2,650
+     - 35
+   * - Start to done, measured by the ``mbist`` run
+     - 2,662
 
 The run is well inside the bound of the interface specification (BIST) and
-the specification's limit of 50,000 cycles. The pipeline figures are
-estimates until the RTL is complete, and the testbench's mbist run measures
-the count from start to done.
+the specification's limit of 50,000 cycles.
 
 Power
 -----
@@ -705,28 +804,62 @@ The drops of the two levels add, and the budget is divided between them.
      - 1.8%
 
 The top takes the larger share because its mesh carries the current of the
-whole unit from the bump sites, while a partition's grid spans only 105 um.
+whole unit from the bump sites, while a partition's grid spans only about
+114 um.
 The layer limits bind supply as well as signals, so the partition's grid
 ends on M5 and the top's on M7. M8, M9 and the bumps belong to the chip.
 
 Sizes
 -----
 
+The cell counts below are those of synthesis, before scan, clock tree and
+repair buffers.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned cells
+     - Synthesized cells
+     - Limit
      - Macros
    * - ``mcr_partition``
-     - about 20,000 each, 160,000 in all
-     - 6 each, 48 in all
+     - about 20,000 each
+     - 19,280 each
+     - 40,000
+     - 6 each
    * - ``mcr_top``
      - about 16,000
+     - 31,464
+     - 32,000
      - none
    * - Unit
      - about 176,000
+     - 185,704
+     -
      - 48
 
-The top's count includes the egress registers and their skid buffers. SLVT
-cells may make up at most 28% of the cells at each level.
+``NUM_CLASSES`` sets the partition's size. Synthesis of the present RTL at
+four values gave the counts below, and 40 is the value nearest the planned
+20,000 cells. The first synthesis, of an earlier RTL, gave 14,948 cells at
+32 classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CLASSES``
+     - Partition cells
+   * - 24
+     - 14,443
+   * - 32
+     - 16,774
+   * - 40
+     - 19,280
+   * - 48
+     - 21,943
+
+The top has about 3,100 more registers than planned, for the head and skid
+registers of the read-out landing stage and the spare entries of the egress
+ports. This leaves it about 540 cells under its limit, so later changes to
+the top's logic have little room. SLVT cells may make up at most 28% of the
+cells at each level.

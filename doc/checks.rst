@@ -1,0 +1,238 @@
+Riverton-MCR project checks
+===========================
+
+The sign-off command judges each level on its own. Five scripts of the
+project cover what it leaves out: timing across the partition boundary, the
+SLVT share, a four-state simulation through reset, the BIST run on the final
+netlists and the final outline. Each reads the files that the flow writes for
+both levels and fails, with a one-line reason, when an input is missing or a
+step ends without its result. The scan shift simulation is described in Scan.
+
+The make targets are in ``scripts/checks.mk``. They read the final results of
+``build/LEVEL/results/asap7/LEVEL/base`` under ``CHECK_BUILD`` (``build`` by
+default) and keep their work in ``build/checks``. ``CHECK_TOP_NETLIST`` and
+``CHECK_PARTITION_NETLIST`` point a check at another netlist of a level. The
+timer and the simulator are named in ``tools/`` (``STATIC_TIMER`` and
+``SCAN_SIMULATOR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Inputs
+   * - ``make check-flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - ``6_final.v`` and ``6_final.spef`` of both levels, ``constraints/mcr_top.sdc``
+   * - ``make check-slvt``
+     - ``scripts/slvt_share.py``
+     - ``6_final.v`` of both levels
+   * - ``make check-xprop``
+     - ``scripts/xprop_sim.py``
+     - ``6_final.v`` of both levels, the RTL
+   * - ``make check-bist-netlist``
+     - ``scripts/bist_netlist_sim.py``
+     - ``6_final.v`` of both levels, ``tb/``
+   * - ``make check-outline``
+     - ``scripts/outline_check.py``
+     - ``6_final.def`` and ``floorplan.mk`` of both levels
+   * - ``make check-own``
+     - all five
+     -
+   * - ``make check-cases``
+     - each check on its failing case
+     -
+
+Flat timing
+-----------
+
+The top's netlist is linked with the partition's netlist in all eight
+places. The top's SPEF is read for the top, and the partition's SPEF at each
+instance (``read_spef -path u_partition<p>``). ASAP7 has one set of
+extraction rules, so one routed SPEF of a level serves both corners. Every
+session reads one corner and one mode, which reaches
+``constraints/mcr_top.sdc`` as ``SIGNOFF_MODE`` as in sign-off. The four
+modes at SS and FF make eight sessions.
+
+The cells are timed with the platform's NLDM views of the three threshold
+flavours at SS or FF, and the macros with their typical views. The derates
+are those of the top's constraints (5% early and late on cells and nets), and
+the macros keep the 10% that the partition's constraints give them, so every
+slack through a macro is an estimate. Clocks are propagated through both
+trees, and the port budgets count from the mean arrival as in sign-off.
+
+Each session writes setup and hold WNS and TNS for all path groups, and the
+five worst setup and hold paths through a pin of any partition. The check
+fails on a negative slack and on any loaded net without parasitics. Drivers
+whose net has no load are left out of that count, because they need none. A
+session that ends without its result line fails as well.
+
+The check does not judge slew, capacitance, fanout, clock skew or the port
+budgets, which sign-off checks at each level.
+
+SLVT share
+----------
+
+The specification allows at most 28% SLVT cells (``*_ASAP7_75t_SL``) at
+each level. The cells counted are those of the level's own module in its
+final netlist, with every standard cell counted once. Fill, tap and decap
+cells are left out, as in the specification's cell counts, and so are the
+macros and, at the top, the partition instances. The final netlists hold no
+fill or decap cells. The placed ones hold taps, which the script reports as
+left out.
+
+Four-state simulation
+---------------------
+
+The simulator starts the level with every register and memory unknown.
+``rst_n`` and ``trst_n`` are low from the start for 100 ``clk`` edges and
+then high for 500 more, which covers the initial credits (interface, Ingress
+links). Every other input is held at 0, except ``tms``, ``ahb_hready`` and
+``ahb_hsize`` (1, 1 and 2). The testbench is written by the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control signals checked
+   * - ``mcr_top``
+     - ``ingress<i>_credit``, ``egress<e>_valid``, ``egress<e>_first``, ``ahb_hreadyout``, ``ahb_hresp``, ``tdo_en``, and ``request_valid``, ``readout_valid`` and ``grant`` at the pins of each partition
+   * - ``mcr_partition``
+     - ``ingress_credit``, ``request_valid``, ``claim_valid``, ``readout_valid``, ``readout_first``, ``config_done``, ``bist_empty``, ``bist_fail``
+
+Each signal is sampled at the falling edge of ``clk`` in every cycle from the
+8th edge of the reset on, which leaves the reset synchronizer, the register
+stage in the top and the partition's input register time to act. ``tdo_en``
+is checked from the 4th rising edge of ``tck`` after ``trst_n`` falls. A 0 or
+1 passes and X or Z fails. 592 edges are checked at each signal.
+
+The netlists run on the kit's RVT cell models for every flavour, with the
+timing checks removed, and the clock gate and SRAMs on the models in
+``models/``, as in the scan shift simulation. ``XPROP_LEVELS`` selects the
+runs: ``top`` (the top's netlist with the partition's netlist), ``partition``
+(the partition's netlist alone) and ``rtl`` (the top's RTL). The simulation
+has no delays, so it shows the reset's reach, not its timing.
+
+BIST on the final netlist
+-------------------------
+
+The testbench's ``mbist`` run (Riverton-MCR verification) runs on the top's
+netlist with the partition's netlist in all eight places, on the same cell
+and macro models. It starts March C- on all 48 macros from the TAP and over
+AHB-Lite and checks every result register. The check runs it twice: clean,
+and with a bit stuck at 1 at address 201 of bank B's upper macro in
+``u_partition3`` (``+sram_fault``), where the testbench requires exactly that
+macro's fail flag and first failing address. Each run must end with
+``BENCH PASS``.
+
+Outline and utilization
+-----------------------
+
+The die is read from the final DEF and the core from the level's
+``floorplan.mk``, whose die must match the DEF's. The utilization counts
+standard cells and macros over the core, taps included and fill and decap
+left out, as in the floorplan check of the placed level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Checked as
+   * - ``mcr_partition``
+     - square, 53% utilization
+     - sides equal within 0.005 um, utilization 51% to 55%
+   * - ``mcr_top``
+     - 2:1 rectangle, channels at most 10 um
+     - width over height within 1% of 2, eight partitions, every gap between neighbours in a row above 0 and at most 10 um
+
+Failing cases
+-------------
+
+``make check-cases`` runs each check on one bad input and requires the
+check to refuse it with the named reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Required reason
+   * - flat timing
+     - ``tests/cases/flat_timing_tight.sdc``, the top's constraints with a 20 ps bound through ``u_partition0/request_valid`` (func, SS)
+     - a negative slack
+   * - SLVT share
+     - ``tests/cases/slvt_heavy.v``, three SLVT cells among five and eight taps
+     - 60.0% SLVT cells
+   * - four-state simulation
+     - the partition's final netlist with the ``D`` pin of the ``request_valid`` flop joined to its own ``QN`` by ``tests/cases/rewire_pin.py``, so that no reset sets it
+     - ``request_valid`` unknown at edge 8
+   * - BIST on the netlist
+     - the partition's final netlist with the fail flag of bank B's upper macro fed from ``scan_en`` (never set), and the stuck bit of the clean run's fault
+     - a testbench error on ``BIST_FAIL_LO``
+   * - outline
+     - ``tests/cases/top_wrong_aspect.def``, a top of 602.64 x 320.76 um
+     - aspect 1.8788
+
+Each case has been seen refused with its reason: the SLVT and outline cases
+in under a second, the four-state case in 5 s, the flat timing case in 11 s
+on the earlier routed pair (setup WNS -1,106.6 ps) and the BIST case in 533 s
+on the placed top, where ``BIST_FAIL_LO`` read 0 where bit 21 was expected.
+
+A flat timing session with a missing SPEF is refused on its unannotated nets
+in the same way, which the top's placed netlist shows (33,270 loaded nets
+without parasitics).
+
+Results
+-------
+
+The routed top does not exist yet, so every check that needs it fails on
+that input. The table gives the runs that could be made. Runs on the
+partition's final netlist are on the present database. The runs of the flat
+timing and the outline marked as earlier used a complete routed pair of an
+earlier netlist, and only show that the scripts work. The runs with the
+placed top use its netlist after global placement in place of the final one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Inputs
+     - Result
+     - Time
+   * - flat timing
+     - present partition, top placed only
+     - fails: no top netlist or SPEF
+     -
+   * - flat timing
+     - earlier routed pair
+     - setup -39.3 ps at SS in func and mbist (``u_crossbar.next_owner``), hold 13.7 ps (SS) and 10.2 ps (FF), all nets annotated
+     - 80 s
+   * - SLVT share
+     - present partition
+     - 1.3% (385 of 29,343), top: no final netlist
+     - 1 s
+   * - four-state
+     - present partition, top RTL
+     - no unknown in 4,736 and 30,140 checks
+     - 3 s, 1 s
+   * - four-state
+     - present partition with the placed top
+     - no unknown in 30,140 checks
+     - 37 s
+   * - BIST, clean
+     - present partition with the placed top
+     - ``BENCH PASS``, 2,662 cycles from start to done
+     - 605 s
+   * - BIST, stuck bit
+     - present partition with the placed top
+     - ``BENCH PASS``, macro 21 failing at address 201 from the TAP and over AHB-Lite
+     - 534 s
+   * - outline
+     - present partition
+     - fails: utilization 55.7% (square 120.42 um), top: no final DEF
+     - 2 s
+   * - outline
+     - earlier routed pair
+     - top 543.78 x 271.89 um, aspect 2.0000, widest channel 9.666 um
+     - 6 s
