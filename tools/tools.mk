@@ -36,3 +36,7 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 # scan shift simulation
 # The script fills in {top} and {files}.
 SCAN_SIMULATOR = poppy sim --threads 4 --build-threads 4 --top {top} -f {files}
+
+# static timer for the flat timing across the hierarchy
+# sta took over 7 minutes and 12 GB a session on the whole design; this one takes about 10 s.
+STATIC_TIMER = laypnr -exit -no_init -threads 4
