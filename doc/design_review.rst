@@ -4,8 +4,10 @@ Riverton-MCR design review
 The plan of Riverton-MCR was reviewed before design work by working concrete
 cases through it. Each row below is a case that failed in the plan as
 written, with the fix as the design is built. Findings R1 to R15 come from
-the first review of the plan and S1 to S5 from a second one. No requirement
-was eased by a fix.
+the first review of the plan and S1 to S5 from a second one. C1 to C4 come
+from a review of the architecture changes made since, which worked cases
+through the specification and the interface specification alone. No
+requirement was eased by a fix.
 
 A serious finding breaks a stated requirement in normal use. A minor one
 breaks it only at a boundary or leaves a check unable to run. Testbench runs
@@ -247,3 +249,42 @@ the placement and route records in runs/ and by the sign-off checks named.
      - ``+test=reset`` (a table write presented in the first cycle after a
        fabric reset in mid-traffic), and the start-up check of
        ``ahb_hreadyout`` in every run
+   * - C1
+     - A claim was void whenever one of its outputs was not ready with a beat
+       waiting. With ``egress0_ready`` high on even cycles and
+       ``egress1_ready`` on odd ones, and both ports oversubscribed by
+       unicast cells, one of them is stalled in every cycle, so a claim for
+       a 0x03 cell never withholds anything and the cell starves.
+     - serious
+     - A claim is void only on an output that has had a pass or a beat
+       waiting for 16 cycles without a beat moving (interface
+       specification, Reservation and progress).
+     - to be covered by an alternating-ready case in ``+test=stall``; the
+       fix was checked by a directed simulation outside the bench
+   * - C2
+     - A grant pulse arrives one cycle after it was computed, when the free
+       mask that the partition sees may no longer cover the request, and
+       neither document said whether the grant or the withdrawal wins.
+     - minor
+     - The grant always wins and the cell is sent; a request is withdrawn
+       only in a cycle with no grant (interface specification, Partition
+       boundary).
+     - ``+test=hotspot`` (two links alternating on one output, where this
+       meets at every grant)
+   * - C3
+     - The outcome of an AHB-Lite transfer whose data phase spans a fabric
+       reset was not given, and an ERROR response cut by the reset breaks
+       the two-cycle rule.
+     - minor
+     - Specified: the transfer completes at edge 3 with OKAY and no effect,
+       a read returns 0, and the master must be reset with the fabric or be
+       idle (interface specification, Fabric reset).
+     - not covered by a run
+   * - C4
+     - A stalled port also stops later cells of a partition that has a pass
+       queued for it, which the interface's wording on stalled ports denied.
+     - minor
+     - The wording now states it. Granting no pass onto a port that is not
+       ready was not taken, since a port that drops ready for a cycle would
+       then lose its turn.
+     - ``+test=hotspot`` (outputs 1 to 7 while egress0 is stalled)

@@ -176,13 +176,14 @@ granted, and the outputs it waits for are withheld from the others, so a
 multicast cell is never overtaken for ever by unicast traffic. A cell that
 has waited 64 cycles at the head of its class claims its outputs in the same
 way. A claim on an output that is stuck withholds nothing. An output is stuck
-when its egress port is not ready with a beat waiting, or when a pass or a
-beat has waited at it for 16 cycles without a beat moving. A partition that
-has a granted pass for a port that is not ready, or three granted passes not
-yet sent, is blocked. While it is blocked it is not granted, neither
-reserves nor claims, and may lose its place in the rotating order. A stalled
-port therefore stops only the cells that go to it and the passes queued
-behind them in their partitions, and traffic to the other ports goes on.
+when a pass or a beat has waited at it for 16 cycles without a beat moving,
+so a port that drops ready now and then never voids a claim. A partition
+that has a granted pass for a port that is not ready, or three granted
+passes not yet sent, is blocked. While it is blocked it is not granted,
+neither reserves nor claims, and may lose its place in the rotating order.
+A stalled port therefore stops the cells that go to it and every later cell
+of a partition that has a pass queued for it, and traffic from the other
+partitions to the other ports goes on.
 
 Fabric reset
 ------------
@@ -201,6 +202,12 @@ idle. A transfer whose address phase is presented in the first cycle after
 ``rst_n`` rises is therefore extended, not lost. The master must feed
 ``ahb_hreadyout`` back as ``ahb_hready``. Group table accesses are further
 held with ``ahb_hreadyout`` low until the table clear has ended.
+
+A transfer whose data phase is in progress when ``rst_n`` falls is discarded:
+it completes at edge 3 with OKAY, a write has no effect and a read returns 0.
+An ERROR response cut by the reset is not finished. The bus master must
+therefore be reset with the fabric, or be idle when ``rst_n`` falls, for its
+transfers to keep AHB-Lite's response rules.
 
 An egress port takes no cell before edge 280, because no cell can enter
 earlier.
@@ -542,8 +549,11 @@ Exactly one outstanding config access is allowed per partition. ``grant``
 comes only while ``request_valid`` is high.
 
 The arbiter computes ``grant`` for a request only while the ``free_mask`` that
-it sends to that partition in the same cycle covers ``request_mask``. When
-``free_mask`` no longer covers a waiting request, the partition withdraws it.
+it sends to that partition in the same cycle covers ``request_mask``. The
+``grant`` pulse is seen one cycle later, and by then the ``free_mask`` of that
+cycle may no longer cover the request: the grant always wins, and the cell is
+sent. When ``free_mask`` no longer covers a waiting request and no ``grant``
+arrives in that cycle, the partition withdraws it.
 ``request_valid`` falls at the next edge without a grant, the cell stays at
 the head of its class, and the request register is free for a pick of
 another class. A request that waits behind a stalled output therefore never
