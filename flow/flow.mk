@@ -72,23 +72,16 @@ clean-$(1):
 		$(MCR_BUILD)/$(1)/objects $(MCR_BUILD)/$(1)/floorplan
 endef
 
-PARTITION_ABSTRACT = $(PARTITION_RESULTS)/mcr_partition.lef
-$(eval $(call level_rules,mcr_partition,partition,))
-$(eval $(call level_rules,mcr_top,top,$(PARTITION_ABSTRACT)))
-
-# partition abstract
-# Each corner's timing view is written in a session of its own, from the SDC without its
-# input drivers, so that the fast view does not take the slow clock-to-output.
-.PHONY: abstract-mcr_partition
-abstract-mcr_partition: $(PARTITION_ABSTRACT)
-$(PARTITION_ABSTRACT): $(PARTITION_RESULTS)/3_3_place_gp.odb $(MCR_FLOW)/abstract.tcl
-	rm -f $(PARTITION_RESULTS)/mcr_partition.lef $(PARTITION_RESULTS)/mcr_partition_*.lib
-	for corner in WC BC; do \
-		MCR_VIEW=1 $(call orfs,mcr_partition) run CORNERS=$$corner RUN_SCRIPT=$(MCR_FLOW)/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$$corner; \
-		test -s $(PARTITION_RESULTS)/mcr_partition_$$corner.lib || exit 1; \
-	done
+# partition views
+# The top is placed and its tree built on the routed partition's views, whose clock pin carries the partition's
+# own tree as its insertion delay. A placed partition has no tree behind its clock pin, and its views would give
+# the top's tree eight loads of 1.8 pF with no insertion delay.
+PARTITION_VIEWS = $(MCR_BUILD)/mcr_partition/views
+PARTITION_LEF = $(PARTITION_VIEWS)/mcr_partition.lef
+$(PARTITION_LEF): $(PARTITION_VIEWS)/mcr_partition.gds
 	test -s $@
+$(eval $(call level_rules,mcr_partition,partition,))
+$(eval $(call level_rules,mcr_top,top,$(PARTITION_LEF)))
 
 # the floorplan check must refuse a partition whose bank A is not turned to face the logic
 .PHONY: check-floorplan-case
@@ -106,7 +99,7 @@ define image_rule
 $(MCR_ROOT)/doc/images/$(1)_placed.png: $(call results,$(1))/3_3_place_gp.def $(MCR_FLOW)/image.py
 	mkdir -p $$(dir $$@)
 	$(KLAYOUT) -zz -r $(MCR_FLOW)/image.py -rd layout_file=$$< -rd out=$$@ \
-		-rd lefs="$(ORFS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF_FILES) $(PARTITION_ABSTRACT)"
+		-rd lefs="$(ORFS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF_FILES) $(PARTITION_LEF)"
 	test -s $$@
 endef
 $(foreach level,mcr_partition mcr_top,$(eval $(call image_rule,$(level))))

@@ -122,20 +122,50 @@ table give the failing paths, the cause and the fix.
      - 3
      -
      - 585.9 x 293.0
+   * - r07
+     - partition
+     - b32c09a + tree
+     - GDS
+     - +46.6
+     - 0
+     - +9.4
+     - 0
+     - 0 (router)
+     - 116.6 x 116.6
+   * - r08
+     - top
+     - b32c09a + tree
+     - GDS
+     - -2.5
+     - -0.003
+     - +4.2
+     - 0
+     - 0 (router)
+     - 586.4 x 293.2
+   * - r09
+     - top
+     - b32c09a + tree
+     - GDS
+     - -9.1
+     - -0.029
+     - +13.5
+     - 0
+     - 0 (router)
+     - 586.4 x 293.2
 
 The source column gives the commit whose flow and constraints were run. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
 tree (+ tree), which was being changed for timing, and r06 left out the
-scan hold pass to reach global route.
+scan hold pass to reach global route. Runs r07 to r09 did the same on the
+flow of the clock tree record. The partition views of r08 came from a run
+whose ``scan_en`` tree was still over the slew limit.
 
 Records
 -------
 
-.. toctree::
-   :maxdepth: 1
-
-   first-placement
-   first-route
-   second-route
+- `first-placement <first-placement.rst>`_
+- `first-route <first-route.rst>`_
+- `second-route <second-route.rst>`_
+- `clock-tree <clock-tree.rst>`_

@@ -7,8 +7,8 @@ export PRE_CTS_TCL = $(MCR_FLOW)/cts/cts_pre.tcl
 export POST_CTS_TCL = $(MCR_FLOW)/cts/cts_post.tcl
 export MCR_CONSTRAINTS = $(SDC_FILE)
 
-# A bound on skew keeps the tree builder from spending skew on timing. At 25 ps every register stays well inside
-# the 30 ps from the mean arrival that sign-off allows on port paths.
+# A bound on skew keeps the tree builder from spending skew on timing. Sign-off allows port registers 30 ps from
+# the mean arrival, and routing took the top's registers from 7 ps of skew after the tree to 23 ps off the mean.
 export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 25 \
 	-sink_clustering_enable -repair_clock_nets
 export SRAM_MASTERS = fakeram* fakeregfile*

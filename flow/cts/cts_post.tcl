@@ -100,11 +100,36 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# scan_en tree
+# Every mode holds scan_en by case analysis, which hides the nets of its buffer tree from each repair of slew. The
+# tree is repaired here with the port free and a margin for the routed wire, then kept from later repairs. Repaired
+# ahead of the timing repair, it was over the slew limit again when the stage ended.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+set_case_analysis 0 [get_ports scan_en]
+
+set queue [list [[$block findBTerm scan_en] getNet]]
+set kept 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr kept
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+puts "scan_en tree: $kept buffers and inverters kept"
+
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
-
-# at-speed setup, for the check after the scan hold pass
-set stream [open $::env(REPORTS_DIR)/4_1_cts_setup.txt w]
-puts $stream "[sta::worst_slack -max] [sta::total_negative_slack -max]"
-close $stream

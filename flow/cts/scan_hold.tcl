@@ -5,15 +5,37 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
-# scan capture constraints
-# The session reads the constraints once, with SIGNOFF_MODE at scan_capture, because a second read adds to what
-# is loaded. Capture clocks every register, the reset bypass included, and keeps the chain hold checks. Shift
-# would set the clock gates' test enable, which the timer reads as stopping the clock behind them.
+# scan capture beside the at-speed modes
+# Hold is repaired with scan_capture and the flow's at-speed constraints loaded as two modes, each at both
+# corners, so that no hold buffer takes at-speed setup. Repaired in scan_capture alone, where setup has 10 ns,
+# the pass padded the egress_ready paths that the at-speed repair had left short of the margin, and at-speed
+# setup fell by 47 ps. Capture clocks every register, the reset bypass included, and keeps the chain hold
+# checks. Shift would set the clock gates' test enable, which the timer reads as stopping the clock behind them.
 set ::clock_tree_built 1
-read_sdc $::env(MCR_CONSTRAINTS)
-set_propagated_clock [all_clocks]
+set ::env(SIGNOFF_MODE) scan_capture
+read_sdc -mode scan_capture $::env(MCR_CONSTRAINTS)
+unset ::env(SIGNOFF_MODE)
+read_sdc -mode flow $::env(MCR_CONSTRAINTS)
+set scenes {}
+foreach mode {flow scan_capture} {
+  foreach corner $::env(CORNERS) {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(${corner}_LIB_FILES)
+    lappend scenes ${mode}_$corner
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
-report_worst_slack -min
+proc at_speed_setup {} {
+  set worst [sta::worst_slack -max -scene flow_WC]
+  set total [sta::total_negative_slack -max -scene flow_WC]
+  return [list $worst $total]
+}
+lassign [at_speed_setup] before before_total
+foreach scene $scenes {
+  puts [format "%s before: setup %.1f ps, hold %.1f ps" $scene [sta::worst_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
 
 # hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -24,5 +46,16 @@ global_connect
 check_placement
 
 estimate_parasitics -placement
-report_worst_slack -min
+foreach scene $scenes {
+  puts [format "%s after: setup %.1f ps, hold %.1f ps" $scene [sta::worst_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
+
+# at-speed setup must not fall
+lassign [at_speed_setup] after after_total
+puts [format "at-speed setup before the pass: worst %.1f ps, tns %.1f ps" $before $before_total]
+puts [format "at-speed setup after the pass: worst %.1f ps, tns %.1f ps" $after $after_total]
+if {$after < min($before, 0.0) - 1.0 || $after_total < $before_total - 1.0} {
+  error "the scan hold pass made at-speed setup worse"
+}
 write_db $::env(RESULTS_DIR)/4_2_scan_hold.odb

@@ -4,10 +4,10 @@ export DESIGN_NICKNAME = mcr_top
 include $(MCR_FLOW)/asap7.mk
 
 # inputs
-# The partition enters as the abstract of its placed layout, with a timing view for each corner.
+# The partition enters as its routed hand-off views, with a timing view for each corner.
 export SYNTH_NETLIST_FILES = $(MCR_BUILD)/mcr_top/synth/mcr_top.v
 export SDC_FILE = $(MCR_ROOT)/constraints/mcr_top.sdc
-PARTITION_VIEWS = $(MCR_BUILD)/mcr_partition/results/asap7/mcr_partition/base
+PARTITION_VIEWS = $(MCR_BUILD)/mcr_partition/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/mcr_partition.lef
 export WC_BLOCK_LIBS = $(PARTITION_VIEWS)/mcr_partition_WC.lib
 export BC_BLOCK_LIBS = $(PARTITION_VIEWS)/mcr_partition_BC.lib

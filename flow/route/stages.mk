@@ -6,14 +6,13 @@ ROUTE_STAGES = 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc 4_1_cts 4_cts 
 	5_route 5_route.sdc 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
 
 # scan hold pass
-# After the clock tree and its at-speed repair, hold is repaired once more in a session of its own with the
-# constraints of scan_capture, and at-speed setup is then read again. Its database stands in for the stock flow's
-# copy of the clock tree stage.
+# After the clock tree and its at-speed repair, hold is repaired once more in a session of its own that loads the
+# constraints of scan_capture beside the at-speed ones. The pass stops if at-speed setup falls. Its database stands
+# in for the stock flow's copy of the clock tree stage.
 define scan_hold_rules
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/4_1_cts.odb
 	rm -f $(call results,$(1))/4_2_scan_hold.odb
-	SIGNOFF_MODE=scan_capture $(call orfs,$(1)) run RUN_SCRIPT=$(MCR_FLOW)/cts/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold
-	$(call orfs,$(1)) run RUN_SCRIPT=$(MCR_FLOW)/cts/setup_check.tcl RUN_LOG_NAME_STEM=4_3_setup_check
+	$(call orfs,$(1)) run RUN_SCRIPT=$(MCR_FLOW)/cts/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold
 	cp $(call results,$(1))/4_2_scan_hold.odb $$@
 endef
 
