@@ -6,7 +6,6 @@ module mcr_egress (
   input  logic         beat_first,
   input  logic [127:0] beat_data,
   output logic         room,
-  output logic         stalled,
   output logic         ready_low,
 
   output logic         egress_valid,
@@ -29,7 +28,6 @@ module mcr_egress (
   logic [1:0]   count_next;
   logic         valid_next;
   logic [2:0]   occupancy_next;
-  logic         stall_q;
   logic         ready_low_q;
 
   // local copy of the synchronized reset
@@ -112,18 +110,15 @@ module mcr_egress (
     end
   end
 
-  // port stall and ready, registered by the pin
+  // port ready, registered by the pin
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      stall_q <= 1'b0;
       ready_low_q <= 1'b0;
     end else begin
-      stall_q <= egress_valid && !egress_ready;
       ready_low_q <= !egress_ready;
     end
   end
 
-  assign stalled = stall_q;
   assign ready_low = ready_low_q;
 
 endmodule

@@ -9,7 +9,6 @@ module mcr_output_arbiter (
   output logic [7:0]      grant,
   output logic [7:0][7:0] free_mask,
 
-  input  logic [7:0]      output_stalled,
   input  logic [7:0]      output_stuck,
   input  logic [7:0]      output_ready_low,
   input  logic [7:0]      output_full,
@@ -21,7 +20,6 @@ module mcr_output_arbiter (
 );
 
   logic            reset_q;
-  logic [7:0]      stalled_q;
   logic [7:0]      ready_low_q;
   logic [7:0]      stuck_q;
   logic [7:0][7:0] free_next;
@@ -54,11 +52,9 @@ module mcr_output_arbiter (
   // port flags, taken again in the spine one cycle after the pins
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      stalled_q <= '0;
       ready_low_q <= '0;
       stuck_q <= '0;
     end else begin
-      stalled_q <= output_stalled;
       ready_low_q <= output_ready_low;
       stuck_q <= output_stuck;
     end
@@ -91,9 +87,12 @@ module mcr_output_arbiter (
   // a request is still waiting in the cycle of its grant pulse
   assign waiting = request_valid & ~grant & covered & ~blocked;
 
+  // Only the 16-cycle stuck flag voids a claim, never a port that is not
+  // ready for a cycle. Ready may toggle every cycle, and two ports that take
+  // turns would otherwise void a claim on both of them for ever.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      claim_live[p] = claim_valid[p] && !blocked[p] && ((claim_mask[p] & (stalled_q | stuck_q)) == '0);
+      claim_live[p] = claim_valid[p] && !blocked[p] && ((claim_mask[p] & stuck_q) == '0);
     end
   end
 

@@ -125,7 +125,6 @@ module mcr_top (
   logic [7:0]             output_first;
   logic [7:0][127:0]      output_data;
   logic [7:0]             output_room;
-  logic [7:0]             output_stalled;
   logic [7:0]             output_stuck;
   logic [7:0]             output_ready_low;
   logic [7:0]             output_full;
@@ -507,7 +506,6 @@ module mcr_top (
     .claim_mask             (claim_mask),
     .grant                  (grant),
     .free_mask              (free_mask),
-    .output_stalled         (output_stalled),
     .output_stuck           (output_stuck),
     .output_ready_low       (output_ready_low),
     .output_full            (output_full),
@@ -546,7 +544,6 @@ module mcr_top (
     .beat_first   (output_first[0]),
     .beat_data    (output_data[0]),
     .room         (output_room[0]),
-    .stalled      (output_stalled[0]),
     .ready_low    (output_ready_low[0]),
     .egress_valid (egress0_valid),
     .egress_first (egress0_first),
@@ -561,7 +558,6 @@ module mcr_top (
     .beat_first   (output_first[1]),
     .beat_data    (output_data[1]),
     .room         (output_room[1]),
-    .stalled      (output_stalled[1]),
     .ready_low    (output_ready_low[1]),
     .egress_valid (egress1_valid),
     .egress_first (egress1_first),
@@ -576,7 +572,6 @@ module mcr_top (
     .beat_first   (output_first[2]),
     .beat_data    (output_data[2]),
     .room         (output_room[2]),
-    .stalled      (output_stalled[2]),
     .ready_low    (output_ready_low[2]),
     .egress_valid (egress2_valid),
     .egress_first (egress2_first),
@@ -591,7 +586,6 @@ module mcr_top (
     .beat_first   (output_first[3]),
     .beat_data    (output_data[3]),
     .room         (output_room[3]),
-    .stalled      (output_stalled[3]),
     .ready_low    (output_ready_low[3]),
     .egress_valid (egress3_valid),
     .egress_first (egress3_first),
@@ -606,7 +600,6 @@ module mcr_top (
     .beat_first   (output_first[4]),
     .beat_data    (output_data[4]),
     .room         (output_room[4]),
-    .stalled      (output_stalled[4]),
     .ready_low    (output_ready_low[4]),
     .egress_valid (egress4_valid),
     .egress_first (egress4_first),
@@ -621,7 +614,6 @@ module mcr_top (
     .beat_first   (output_first[5]),
     .beat_data    (output_data[5]),
     .room         (output_room[5]),
-    .stalled      (output_stalled[5]),
     .ready_low    (output_ready_low[5]),
     .egress_valid (egress5_valid),
     .egress_first (egress5_first),
@@ -636,7 +628,6 @@ module mcr_top (
     .beat_first   (output_first[6]),
     .beat_data    (output_data[6]),
     .room         (output_room[6]),
-    .stalled      (output_stalled[6]),
     .ready_low    (output_ready_low[6]),
     .egress_valid (egress6_valid),
     .egress_first (egress6_first),
@@ -651,7 +642,6 @@ module mcr_top (
     .beat_first   (output_first[7]),
     .beat_data    (output_data[7]),
     .room         (output_room[7]),
-    .stalled      (output_stalled[7]),
     .ready_low    (output_ready_low[7]),
     .egress_valid (egress7_valid),
     .egress_first (egress7_first),
