@@ -156,15 +156,20 @@ both rows face the spine between them. With a partition side ``s``:
      - 4.32
      - ingress wiring only
    * - spine
-     - 45
-     - crossbar, arbiter, configuration and BIST buses
+     - 50
+     - crossbar with its landing and skid registers, arbiter, configuration and BIST buses
    * - north strip
      - about 10
      - egress registers
 
-The height is ``2 s + 45 + 10 + 4.32``, rounded up to a whole row, and the
+The height is ``2 s + 50 + 10 + 4.32``, rounded up to a whole row, and the
 width is twice the height, so the east strip takes what is left. For
-``s = 105`` the outline is about 540 x 270. Partition origins are snapped
+``s = 113.7`` (the partition at 40 classes) the outline is 584.8 x 292.4.
+The plan's spine of 45 was derived from the cut at its middle, about 1,200
+nets against 27.3 usable tracks a micron. Since then the crossbar's landing
+and skid registers, some 2,000 flops, stand in the spine as well, and a top
+with a 44 spine left two gcell edges over capacity on M2 where a channel
+meets the spine, so the spine is 50. Partition origins are snapped
 to 0.432 in x (the least common step of sites and M5 tracks) and 2.16 in y,
 and the column pitch is rounded down, so that channels never exceed 10.
 

@@ -135,3 +135,11 @@ scan-sim-case:
 
 # stages after global placement
 -include $(MCR_FLOW)/route/stages.mk
+
+# pictures of the routed levels for the documents
+.PHONY: pictures
+pictures: $(MCR_ROOT)/doc/images/mcr_partition.png $(MCR_ROOT)/doc/images/mcr_top.png
+$(MCR_ROOT)/doc/images/%.png: $(MCR_BUILD)/%/views/%.gds $(MCR_FLOW)/picture.py
+	mkdir -p $(dir $@)
+	$(KLAYOUT) -zz -r $(MCR_FLOW)/picture.py -rd gds=$< -rd lyp=$(ORFS_PLATFORM)/KLayout/asap7.lyp -rd out=$@ -rd width=800
+	test -s $@

@@ -16,7 +16,7 @@ TOP_TOP_LAYER = "M7"
 MACRO_HALO = 1.0
 MIN_ROW_WIDTH = 14.0
 TOP_CHANNEL_MAX = 10.0
-TOP_SPINE = (40.0, 50.0)
+TOP_SPINE = (40.0, 55.0)
 CHAINS_PER_LEVEL = 4
 
 # partition pin groups along the north edge, west to east
