@@ -13,17 +13,20 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is square. Its core is sized for 53% utilization, counting
-standard cells and macros over the core, from the cell area of the
-synthesized netlist. The core sits 1.08 inside the die on the west and east
+The partition is square. Its routed core stands at 53% utilization,
+counting standard cells and macros over the core. The side is computed from
+the cell area of the synthesized netlist for 50.2%, because the taps, the
+clock tree and the timing and hold repairs add about 5.5% of cell area by
+the routed layout: a die sized for 52.8% read 55.7% once routed. The core sits 1.08 inside the die on the west and east
 and 2.16 on the south and north, so that a macro flush with the south core
 edge lands on both the row grid (0.27) and the M4 track grid (0.048), and
 the side is rounded up to a whole row.
 
 With a cell area ``A`` and the macro area ``M``, the side ``s`` solves
-``(s - 2.16)(s - 4.32) = (A + M) / 0.53``. The six macros take
-``M = 4 x 16.72 x 42.0 + 8.36 x 42.0 + 8.36 x 33.6 = 3,441 um2``. A netlist
-with about 2,050 um2 of cells (near 20,000 cells) gives a side of 105.
+``(s - 2.16)(s - 4.32) = (A + M) / 0.502``. The six macros take
+``M = 4 x 16.72 x 42.0 + 8.36 x 42.0 + 8.36 x 33.6 = 3,441 um2``. The
+synthesized partition at 40 classes has about 3,000 um2 of cells once its
+flops are counted as scan flops.
 
 Macros
 ~~~~~~

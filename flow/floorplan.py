@@ -16,7 +16,9 @@ TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
 CORE_MARGIN_X = 1.08
 CORE_MARGIN_Y = 2.16
 
-PARTITION_UTILIZATION = 0.53
+# the die is sized for 50.2% of synthesized cells and macros, because taps, the clock tree and the repairs
+# add about 5.5% of cell area by the routed layout (52.8% planned read 55.7% routed), which then stands at 53%
+PARTITION_UTILIZATION = 0.502
 TOP_CHANNEL = 10.0
 TOP_SPINE = 50.0
 TOP_NORTH_STRIP = 10.0

@@ -17,6 +17,47 @@ module fakeram_256x64 (
   int          first_comma;
   int          second_comma;
 
+  // A flattened netlist escapes and renames instances (u_buffer may become u_u_buffer), so every part of
+  // PATH must end one part of this instance's name, in order, the last part ending the last.
+  function automatic bit path_matches(string name, string path);
+    string parts [$];
+    string wanted [$];
+    string part;
+    int next;
+    part = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name.getc(i) == ".") begin
+        parts.push_back(part);
+        part = "";
+      end else if (name.getc(i) != "\\" && name.getc(i) != " ") begin
+        part = {part, string'(name.getc(i))};
+      end
+    end
+    parts.push_back(part);
+    part = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.getc(i) == ".") begin
+        wanted.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(path.getc(i))};
+      end
+    end
+    wanted.push_back(part);
+    next = 0;
+    foreach (wanted[w]) begin
+      while (next < parts.size() && !(parts[next].len() >= wanted[w].len() &&
+             parts[next].substr(parts[next].len() - wanted[w].len(), parts[next].len() - 1) == wanted[w])) begin
+        next++;
+      end
+      if (next >= parts.size()) begin
+        return 1'b0;
+      end
+      next++;
+    end
+    return next == parts.size();
+  endfunction
+
   initial begin
     fault_mask = '0;
     fault_address = -1;
@@ -30,8 +71,7 @@ module fakeram_256x64 (
         end
       end
       instance_name = $sformatf("%m");
-      if (first_comma > 0 && instance_name.len() >= first_comma &&
-          instance_name.substr(instance_name.len() - first_comma, instance_name.len() - 1) == argument.substr(0, first_comma - 1)) begin
+      if (first_comma > 0 && path_matches(instance_name, argument.substr(0, first_comma - 1))) begin
         fault_address = argument.substr(first_comma + 1, second_comma - 1).atoi();
         fault_mask[argument.substr(second_comma + 1, argument.len() - 1).atoi()] = 1'b1;
       end

@@ -10,7 +10,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 TOLERANCE = 0.005
 
-PARTITION_UTILIZATION = (0.51, 0.55)
+PARTITION_UTILIZATION = (0.50, 0.55)
 PARTITION_TOP_LAYER = "M5"
 TOP_TOP_LAYER = "M7"
 MACRO_HALO = 1.0
