@@ -19,6 +19,7 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
+      "+test=mbist +sram_fault=u_macro,90,3",
       "+test=reset",
       "+test=stall",
       "+test=hotspot",

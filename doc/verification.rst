@@ -91,11 +91,13 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
      - latency
    * - ``mbist``
      - March C- started from the TAP, then twice over AHB-Lite; pass, fail
-       flags and first failing address over both ports against
-       ``+sram_fault``; the TAP captures ``BIST_RESULT`` just after an AHB-Lite
-       start while ``BIST_RESULT`` is read over AHB-Lite for 64 cycles; a
-       group table is zero after a run; ``mbist_cycles`` from start to done, at
-       most 3,000
+       flags and first failing address against ``+sram_fault``, all 48
+       ``BIST_RESULT`` registers over AHB-Lite and, over the TAP, the first
+       failing macro, every index one bit away from it and both ends; the TAP
+       captures ``BIST_RESULT`` just after an AHB-Lite start while
+       ``BIST_RESULT`` is read over AHB-Lite for 64 cycles; a group table is
+       zero after a run; ``mbist_cycles`` from start to done, at most 3,000.
+       It runs twice, with one failing macro and with all 48 failing.
      - BIST, R7
    * - ``reset``
      - a cell right after the first credit with no table written is dropped;
@@ -117,7 +119,10 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
      - two links to output 0 only, at least 0.99 beats per cycle there
        (``hotspot_beats_per_cycle``); bitmap 0x03 cells while unicast streams
        keep outputs 0 and 1 busy, from two links and from seven, each leaving
-       within 2,000 cycles of arriving; ``egress0_ready`` low while every
+       within 2,000 cycles of arriving; from each link in turn, bitmap 0x07
+       cells one at a time while two other links stream to outputs 0 and 1
+       two cycles apart, each leaving within 1,000 cycles
+       (``claim_wait_cycles``, the worst); ``egress0_ready`` low while every
        partition holds a cell for output 0, outputs 1 to 7 moving at least
        3.5 beats per cycle together and 100 beats each in 2,000 cycles
        (``stalled_port_others_beats_per_cycle``)
@@ -125,7 +130,9 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
    * - ``classlist``
      - output 0 stalled while a class gets one, two and three more cells
        behind its head, and a further cell 0 to 11 cycles after the output is
-       released, so that one arrives in the cycle of a pick
+       released, so that one arrives in the cycle of a pick; then 200 cells
+       from every link over all 256 bitmap values, in runs of one group, with
+       every port ready 70% of cycles
      - R4
    * - ``table``
      - register reads and writes, word writes read back with their
@@ -147,20 +154,74 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        filled every slot behind a stalled port
      - ingress protocol errors
 
-The ``mbist`` run takes a fault as
-``+sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37``, which
-the macro models read. The testbench reads the same argument, finds the macro
-number from the instance path, and expects that macro alone to fail with first
-failing address 201. Without the argument it expects every macro to pass.
+The ``mbist`` runs take a fault as ``+sram_fault=PATH,ADDR,BIT``, which the
+macro models read. It makes bit BIT read as 1 at address ADDR in every macro
+that PATH names: each part of PATH must end one part of the macro's instance
+path, in order, and the last part must end the last, so that the same
+argument works on a flattened netlist. The testbench finds the macro numbers
+by the same rule and expects exactly those macros to fail with first failing
+address ADDR, because the first r0 read of March C- meets the fault there. A
+descriptor RAM fails only for ADDR below 128 and a group table only for BIT
+below 32. The runs use these faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Argument
+     - Failing macros
+   * - ``u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37``
+     - 21 alone, address 201
+   * - ``u_macro,90,3``
+     - all 48, address 90
+
+The first shows that each result register is read from its own macro, and
+the second that every collar compares. Without the argument every macro must
+pass.
 
 Limits that the specification does not give
 -------------------------------------------
 
-The bench holds three figures to limits of its own. The hot-spot output is
+The bench holds four figures to limits of its own. The hot-spot output is
 held to 0.99 beats per cycle, the margin of the line-rate goal (7.92 of 8).
 Outputs 1 to 7 are held to 3.5 beats per cycle while output 0 is stalled,
 half of what seven links can supply. A cell whose bitmap waits behind unicast
-traffic must leave within 2,000 cycles.
+traffic must leave within 2,000 cycles, and one that waits alone behind two
+line-rate streams within 1,000. The claim after 64 cycles brings the second
+case to about 90 cycles.
+
+Mutants
+-------
+
+The sign-off mutants check catches 26 of 30 mutants drawn over all modules
+(86.7%, at least 85%) and 18 of 20 in control logic (90%, at least 70%). The
+survivors change nothing that the interface specification states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - the slave's ready held low for one more cycle after a register access
+       (``mcr_ahb_slave``)
+     - it adds one wait state, and the wait states of a register access are
+       not specified
+   * - bit 31 of a protocol error counter stuck at 0 (``mcr_config``)
+     - a run would need 2\ :sup:`31` errors
+   * - bit 4 of a bitmap ignored by the class hash of partition 0
+       (``mcr_header``)
+     - the eight one-hot bitmaps still get eight classes, and which other
+       bitmaps share a list is free
+   * - a class tail slot bit inverted after a pick that refills the
+       successor at its grant (``mcr_lists``)
+     - it needs a class at least three cells deep whose grant comes after
+       the successor read returns, with no cell joining in that cycle, which
+       the runs reach only a few times in each partition and not for this
+       class
+   * - the age count of a class running 1.3 and 2 times too fast
+       (``mcr_lists``, control)
+     - a head then claims before 64 cycles, and an earlier claim is not seen
+       as a failure at the ports, because a cell may also leave as soon as
+       its outputs are free
 
 Reference model
 ---------------

@@ -12,6 +12,7 @@ package mcr_bench_pkg;
   localparam int BIST_CYCLE_LIMIT = 3000;
   localparam int RESULT_HOLD_CYCLES = 64;
   localparam int TABLE_ACCESS_LIMIT = 24;
+  localparam int CLAIM_WAIT_LIMIT = 1000;
   localparam logic [31:0] IDCODE_VALUE = 32'h14D43001;
 
   // register map

@@ -152,6 +152,8 @@ module mcr_tb;
   int link_budget [LINKS];
   int link_group_base [LINKS];
   int link_group_count [LINKS];
+  int link_repeat [LINKS];
+  int link_last_group [LINKS];
   bit link_next_group_valid [LINKS];
   int link_next_group [LINKS];
   int link_fault [LINKS];
@@ -559,9 +561,13 @@ module mcr_tb;
     if (link_next_group_valid[link]) begin
       group = link_next_group[link];
       link_next_group_valid[link] = 1'b0;
+    end else if (link_last_group[link] >= link_group_base[link] &&
+                 link_last_group[link] < link_group_base[link] + link_group_count[link] && chance(link_repeat[link])) begin
+      group = link_last_group[link];
     end else begin
       group = link_group_base[link] + random_below(link_group_count[link]);
     end
+    link_last_group[link] = group;
     if (no_credit) begin
       if (verbose) $display("cycle %0d: link %0d starts cell %0d without a credit", cycle + 1, link, cells.size());
       link_fault[link] = FAULT_NONE;
@@ -910,14 +916,6 @@ module mcr_tb;
     if (status[STATUS_WAITING]) fail("TAP BIST start request never answered");
   endtask
 
-  task automatic tap_result(input int macro, output logic [15:0] result);
-    logic [31:0] data;
-    tap_instruction(IR_BIST_RESULT);
-    tap_data(16, 32'(macro), data);
-    tap_data(16, 32'(macro), data);
-    result = data[15:0];
-  endtask
-
   // common steps
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -1189,21 +1187,62 @@ module mcr_tb;
     final_checks();
   endtask
 
-  // +sram_fault=PATH,ADDR,BIT names the macro by its instance path
-  task automatic parse_fault(output int macro, output int address);
+  // split a hierarchical name at its dots
+  function automatic void name_parts(input string name, output string parts [$]);
+    string part;
+    parts.delete();
+    part = "";
+    for (int index = 0; index < name.len(); index++) begin
+      if (name.getc(index) == 8'h2e) begin
+        parts.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(name.getc(index))};
+      end
+    end
+    parts.push_back(part);
+  endfunction
+
+  // The macro models take PATH as they do in a flattened netlist: each part
+  // of PATH ends one part of the instance path, in order, and the last part
+  // ends the last.
+  function automatic bit path_matches(input string name, input string path);
+    string parts [$];
+    string wanted [$];
+    int next;
+    name_parts(name, parts);
+    name_parts(path, wanted);
+    next = 0;
+    foreach (wanted[index]) begin
+      while (next < parts.size() && !(parts[next].len() >= wanted[index].len() &&
+             parts[next].substr(parts[next].len() - wanted[index].len(), parts[next].len() - 1) == wanted[index])) begin
+        next++;
+      end
+      if (next >= parts.size()) return 1'b0;
+      next++;
+    end
+    return next == parts.size();
+  endfunction
+
+  // +sram_fault=PATH,ADDR,BIT makes a bit read as 1 in every macro that PATH
+  // names, so one argument can name several macros.
+  task automatic parse_fault(output logic [47:0] failing, output int address);
     string fault;
     string path;
+    string instance_path;
     string names [6];
+    int widths [6];
     int first_comma;
     int second_comma;
-    int partition;
+    int bit_index;
     names[0] = "u_buffer.u_bank_a.u_ram_lo.u_macro";
     names[1] = "u_buffer.u_bank_a.u_ram_hi.u_macro";
     names[2] = "u_buffer.u_bank_b.u_ram_lo.u_macro";
     names[3] = "u_buffer.u_bank_b.u_ram_hi.u_macro";
     names[4] = "u_lists.u_descriptor_ram.u_macro";
     names[5] = "u_header.u_group_table.u_macro";
-    macro = -1;
+    widths = '{64, 64, 64, 64, 64, 32};
+    failing = 48'h0;
     address = 0;
     if (!$value$plusargs("sram_fault=%s", fault)) return;
     first_comma = -1;
@@ -1214,71 +1253,89 @@ module mcr_tb;
         else if (second_comma < 0) second_comma = index;
       end
     end
-    if (first_comma < 0 || second_comma < 0) begin
+    if (first_comma < 1 || second_comma < 0) begin
       fail($sformatf("cannot read +sram_fault=%s", fault));
       return;
     end
     path = fault.substr(0, first_comma - 1);
     address = fault.substr(first_comma + 1, second_comma - 1).atoi();
-    partition = -1;
-    for (int index = 0; index + 11 < path.len(); index++) begin
-      if (path.substr(index, index + 10) == "u_partition") partition = int'(path.getc(index + 11)) - 48;
-    end
-    for (int kind = 0; kind < 6; kind++) begin
-      if (path.len() >= names[kind].len() && path.substr(path.len() - names[kind].len(), path.len() - 1) == names[kind]) begin
-        macro = 6 * partition + kind;
+    bit_index = fault.substr(second_comma + 1, fault.len() - 1).atoi();
+
+    // the descriptor RAM has 128 words and the group table 32 bits
+    for (int partition = 0; partition < LINKS; partition++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        instance_path = $sformatf("mcr_tb.dut.u_partition%0d.%s", partition, names[kind]);
+        if (path_matches(instance_path, path) && address >= 0 && address < (kind == 4 ? 128 : 256) &&
+            bit_index >= 0 && bit_index < widths[kind]) begin
+          failing[6 * partition + kind] = 1'b1;
+        end
       end
     end
-    if (partition < 0 || partition >= LINKS || macro < 0) fail($sformatf("no macro matches +sram_fault path %s", path));
+    if (failing == 48'h0) fail($sformatf("+sram_fault=%s makes no macro fail", fault));
   endtask
 
-  task automatic check_results_ahb(input int fault_macro, input int fault_address, input bit source_tap);
+  task automatic check_results_ahb(input logic [47:0] failing, input int fault_address, input bit source_tap);
     logic [31:0] data;
-    logic [47:0] fail_flags;
     logic [31:0] expected;
-    fail_flags = 48'h0;
-    if (fault_macro >= 0) fail_flags[fault_macro] = 1'b1;
     bist_status(data);
     expected = 32'h0;
     expected[STATUS_DONE] = 1'b1;
-    expected[STATUS_PASS] = fault_macro < 0;
+    expected[STATUS_PASS] = failing == 48'h0;
     expected[STATUS_SOURCE] = source_tap;
     if (data[5:0] !== expected[5:0]) fail($sformatf("BIST_STATUS %h after the run, expected %h", data[5:0], expected[5:0]));
-    ahb_expect(BIST_FAIL_LO, fail_flags[31:0], "BIST_FAIL_LO");
-    ahb_expect(BIST_FAIL_HI, {16'h0, fail_flags[47:32]}, "BIST_FAIL_HI");
+    ahb_expect(BIST_FAIL_LO, failing[31:0], "BIST_FAIL_LO");
+    ahb_expect(BIST_FAIL_HI, {16'h0, failing[47:32]}, "BIST_FAIL_HI");
     for (int macro = 0; macro < MACROS; macro++) begin
-      expected = (macro == fault_macro) ? 32'h100 | 32'(fault_address) : 32'h0;
+      expected = failing[macro] ? 32'h100 | 32'(fault_address) : 32'h0;
       ahb_expect(16'(BIST_RESULT_BASE + 4 * macro), expected, $sformatf("BIST_RESULT[%0d]", macro));
     end
   endtask
 
-  function automatic logic [15:0] tap_result_expected(input int macro, input int fault_macro, input int fault_address);
+  function automatic logic [15:0] tap_result_expected(input int macro, input logic [47:0] failing, input int fault_address);
     logic [15:0] expected;
     expected = 16'(macro);
     expected[15] = 1'b1;
-    if (macro == fault_macro) begin
+    if (failing[macro]) begin
       expected[14] = 1'b1;
       expected[13:6] = 8'(fault_address);
     end
     return expected;
   endfunction
 
+  // Each scan captures the macro named by the previous one, so every index
+  // after the first costs one scan.
+  task automatic tap_check_results(input int macros [$], input logic [47:0] failing, input int fault_address);
+    logic [31:0] data;
+    logic [15:0] expected;
+    tap_instruction(IR_BIST_RESULT);
+    tap_data(16, 32'(macros[0]), data);
+    for (int index = 0; index < macros.size(); index++) begin
+      tap_data(16, index + 1 < macros.size() ? 32'(macros[index + 1]) : 32'h0, data);
+      expected = tap_result_expected(macros[index], failing, fault_address);
+      if (data[15:0] !== expected) begin
+        fail($sformatf("TAP BIST_RESULT of macro %0d is %h, expected %h", macros[index], data[15:0], expected));
+      end
+    end
+  endtask
+
   task automatic test_mbist();
-    int fault_macro;
+    logic [47:0] failing;
     int fault_address;
-    int other_macro;
     int start_cycle;
     int done_cycle;
     int target;
     int worst_cycles;
+    int indexes [$];
     logic [7:0] tap_answer;
-    logic [15:0] result;
     logic [31:0] status;
     logic [31:0] old_result;
     logic [31:0] data;
     bit started;
-    parse_fault(fault_macro, fault_address);
-    other_macro = (fault_macro == 47) ? 0 : 47;
+    parse_fault(failing, fault_address);
+    target = 3;
+    for (int macro = MACROS - 1; macro >= 0; macro--) begin
+      if (failing[macro]) target = macro;
+    end
     table_write(2, 5, 32'h01020304);
 
     // run started from the TAP
@@ -1286,22 +1343,20 @@ module mcr_tb;
     tap_start_request(tap_answer);
     if (!tap_answer[STATUS_ACCEPTED]) fail("TAP BIST start refused with no run busy");
     bist_follow(1'b1, -1, status, done_cycle);
-    check_results_ahb(fault_macro, fault_address, 1'b1);
+    check_results_ahb(failing, fault_address, 1'b1);
     tap_status(tap_answer);
-    if (!tap_answer[STATUS_DONE] || tap_answer[STATUS_BUSY] || tap_answer[STATUS_PASS] != (fault_macro < 0)) begin
+    if (!tap_answer[STATUS_DONE] || tap_answer[STATUS_BUSY] || tap_answer[STATUS_PASS] != (failing == 48'h0)) begin
       fail($sformatf("TAP BIST_STATUS %b after the run", tap_answer));
     end
-    target = fault_macro >= 0 ? fault_macro : 3;
-    tap_result(target, result);
-    if (result !== tap_result_expected(target, fault_macro, fault_address)) begin
-      fail($sformatf("TAP BIST_RESULT of macro %0d is %h, expected %h", target, result,
-                     tap_result_expected(target, fault_macro, fault_address)));
+
+    // the first failing macro, every index one bit away from it, and both ends
+    indexes.push_back(target);
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if ((target ^ (1 << bit_index)) < MACROS) indexes.push_back(target ^ (1 << bit_index));
     end
-    tap_result(other_macro, result);
-    if (result !== tap_result_expected(other_macro, fault_macro, fault_address)) begin
-      fail($sformatf("TAP BIST_RESULT of macro %0d is %h, expected %h", other_macro, result,
-                     tap_result_expected(other_macro, fault_macro, fault_address)));
-    end
+    indexes.push_back(0);
+    indexes.push_back(MACROS - 1);
+    tap_check_results(indexes, failing, fault_address);
     table_check(2, 5);
 
     // Runs started over AHB-Lite while the TAP captures BIST_RESULT. The
@@ -1351,7 +1406,7 @@ module mcr_tb;
         end
       join
       if (done_cycle - start_cycle > worst_cycles) worst_cycles = done_cycle - start_cycle;
-      check_results_ahb(fault_macro, fault_address, 1'b0);
+      check_results_ahb(failing, fault_address, 1'b0);
     end
     $display("FIGURE mbist_cycles %0d", worst_cycles);
   endtask
@@ -1531,6 +1586,9 @@ module mcr_tb;
 
   task automatic test_hotspot();
     int beats;
+    int id;
+    int first_cell;
+    int worst_wait;
     int start;
     real rate;
     int port_beats [PORTS];
@@ -1574,6 +1632,42 @@ module mcr_tb;
       link_wait_limit[0] = 0;
       final_checks();
     end
+
+    // Three-output cells from each link in turn, one at a time, while two
+    // other links stream to outputs 0 and 1 at line rate. The streams start
+    // two cycles apart, so that outputs 0 and 1 are not free together and
+    // each cell has to claim them.
+    for (int partition = 0; partition < LINKS; partition++) begin
+      table_write(partition, 5, {8'h00, 8'h00, 8'h00, 8'h07});
+      table_write(partition, 6, {8'h00, 8'h04, 8'h02, 8'h01});
+    end
+    first_cell = cells.size();
+    for (int link = 0; link < LINKS; link++) begin
+      for (int count = 0; count < 2; count++) begin
+        links_run((link + 1) % LINKS, (link + 1) % LINKS, 100, 24, 1);
+        wait_cycles(2);
+        links_run((link + 2) % LINKS, (link + 2) % LINKS, 100, 25, 1);
+        wait_cycles(40);
+        id = cells.size();
+        send_cell(link, 20);
+        start = cycle;
+        while (!cells[id].complete && cycle - start < CLAIM_WAIT_LIMIT) @(negedge clk);
+        if (!cells[id].complete) begin
+          fail($sformatf("cell %0d of link %0d to outputs 0 to 2 still held after %0d cycles", id, link,
+                         CLAIM_WAIT_LIMIT));
+        end
+        stop_links();
+        wait_outstanding(CLAIM_WAIT_LIMIT);
+      end
+    end
+    final_checks();
+    worst_wait = 0;
+    for (id = first_cell; id < cells.size(); id++) begin
+      if (cells[id].expected == 8'h07 && cells[id].done_cycle - cells[id].start_cycle > worst_wait) begin
+        worst_wait = cells[id].done_cycle - cells[id].start_cycle;
+      end
+    end
+    $display("FIGURE claim_wait_cycles %0d", worst_wait);
 
     // output 0 stalled while every partition holds a cell for it
     @(posedge clk);
@@ -1622,6 +1716,24 @@ module mcr_tb;
         send_cell(0, 1);
         wait_outstanding(3000);
       end
+    end
+    final_checks();
+
+    // Every bitmap value from every link, in runs of one group, with the
+    // links far ahead of the outputs so that the class lists stay deep.
+    for (int partition = 0; partition < LINKS; partition++) begin
+      for (int word = 0; word < 64; word++) begin
+        table_write(partition, 64 + word, {8'(4 * word + 3), 8'(4 * word + 2), 8'(4 * word + 1), 8'(4 * word)});
+      end
+    end
+    all_ready(70);
+    links_run(0, LINKS - 1, 100, 256, 256);
+    for (int link = 0; link < LINKS; link++) begin
+      link_repeat[link] = 60;
+      link_budget[link] = 200;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      while (link_budget[link] != 0) @(negedge clk);
     end
     final_checks();
   endtask
@@ -1882,6 +1994,8 @@ module mcr_tb;
       link_budget[link] = -1;
       link_group_base[link] = 0;
       link_group_count[link] = 1;
+      link_repeat[link] = 0;
+      link_last_group[link] = -1;
       link_next_group_valid[link] = 1'b0;
       link_next_group[link] = 0;
       link_fault[link] = FAULT_NONE;
