@@ -139,7 +139,13 @@ scan-sim-case:
 # pictures of the routed levels for the documents
 .PHONY: pictures
 pictures: $(MCR_ROOT)/doc/images/mcr_partition.png $(MCR_ROOT)/doc/images/mcr_top.png
-$(MCR_ROOT)/doc/images/%.png: $(MCR_BUILD)/%/views/%.gds $(MCR_FLOW)/picture.py
-	mkdir -p $(dir $@)
-	$(KLAYOUT) -zz -r $(MCR_FLOW)/picture.py -rd gds=$< -rd lyp=$(ORFS_PLATFORM)/KLayout/asap7.lyp -rd out=$@ -rd width=800
-	test -s $@
+define picture_rule
+$(MCR_ROOT)/doc/images/$(1).png: $(MCR_BUILD)/$(1)/views/$(1).gds $(MCR_FLOW)/picture.py
+	mkdir -p $$(dir $$@)
+	$(KLAYOUT) -zz -r $(MCR_FLOW)/picture.py -rd gds=$$< -rd lyp=$(ORFS_PLATFORM)/KLayout/asap7.lyp -rd out=$$@ -rd width=800 \
+		-rd metals="$(2)"
+	test -s $$@
+endef
+# the top's M6 and M7 cover the partitions, so its picture shows the lower metal, where the blocks and the spine stand out
+$(eval $(call picture_rule,mcr_partition,M2 M3 M4 M5))
+$(eval $(call picture_rule,mcr_top,M2 M3 M4))

@@ -1,6 +1,6 @@
 import pya
 
-# klayout -zz -r picture.py -rd gds=LEVEL.gds -rd lyp=LAYERS.lyp -rd out=IMAGE.png -rd width=PIXELS
+# klayout -zz -r picture.py -rd gds=LEVEL.gds -rd lyp=LAYERS.lyp -rd out=IMAGE.png -rd width=PIXELS -rd metals="M2 M3 M4"
 view = pya.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(lyp)
@@ -13,7 +13,7 @@ view.set_config("text-visible", "false")
 colours = {"M2": 0x4a90d9, "M3": 0x3aa655, "M4": 0xd94a4a, "M5": 0xe0a020, "M6": 0x9b59b6, "M7": 0x17a2b8}
 for layer in view.each_layer():
     metal = layer.name.split()[-2] if len(layer.name.split()) >= 2 else ""
-    layer.visible = layer.name.endswith("drawing") and metal in colours
+    layer.visible = layer.name.endswith("drawing") and metal in metals.split()
     if layer.visible:
         layer.fill_color = colours[metal]
         layer.frame_color = colours[metal]
