@@ -106,3 +106,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched by placement after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only ahb_htrans[1] decides whether a transfer is taken"
