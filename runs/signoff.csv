@@ -1,0 +1,20 @@
+name,figure,value
+mcr_partition,bench_claim_wait_cycles,85
+mcr_partition,bench_hotspot_beats_per_cycle,1
+mcr_partition,bench_latency_cycles,14
+mcr_partition,bench_linerate_beats_per_cycle,8
+mcr_partition,bench_mbist_cycles,2662
+mcr_partition,bench_stalled_port_others_beats_per_cycle,4.68
+mcr_partition,bench_workload_egress_utilization,0.59
+mcr_partition,cell_area_um2,3324.34
+mcr_partition,core_area_um2,12858.4
+mcr_partition,die_area_um2,13604.9
+mcr_partition,excepted_endpoints,16
+mcr_partition,exceptions,7
+mcr_partition,hold_slack_ns,0.012933
+mcr_partition,period_ns,1.176
+mcr_partition,power_mw,37.2857
+mcr_partition,setup_slack_ns,0.049315
+mcr_partition,synth_cells,19280
+mcr_partition,timed_endpoints,36619
+mcr_partition,wire_length_um,165120
