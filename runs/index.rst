@@ -152,6 +152,26 @@ table give the failing paths, the cause and the fix.
      - 0
      - 0 (router)
      - 586.4 x 293.2
+   * - r10
+     - partition
+     - 9c702fc
+     - GDS, sign-off s02
+     - +49
+     - 0
+     - +13
+     - 0
+     - 0 (router and deck)
+     - 116.6 x 116.6
+   * - r11
+     - top
+     - 9c702fc
+     - GDS, sign-off s03
+     - -8.0
+     - -0.121
+     - -2.5
+     - 0
+     - 0 (router)
+     - 595.1 x 297.5
 
 The source column gives the commit whose flow and constraints were run. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
@@ -169,3 +189,4 @@ Records
 - `first-route <first-route.rst>`_
 - `second-route <second-route.rst>`_
 - `clock-tree <clock-tree.rst>`_
+- `full-runs <full-runs.rst>`_
