@@ -85,7 +85,7 @@ function-partition:
 
 # The mutants are drawn over every module, the partition's included, so they run once, at the top.
 function-top:
-	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,mutants -j 8 --out $(MCR_BUILD)/signoff/mcr_top.function
+	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(MCR_BUILD)/signoff/mcr_top.function
 
 early: early-partition early-top
 
