@@ -93,8 +93,15 @@ reason = "the answer to a start, busy and done, returned to the TAP; the answer 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_sequencer.pass$*", "u_bist_sequencer.result_fail*", "u_bist_sequencer.result_addr*"]
-reason = "result words that the TAP reads only while its synchronized done is high, and that hold for 64 clk cycles after done falls"
+from = ["u_bist_sequencer.pass$*", "u_partition*.bist_fail", "u_partition*.bist_fail_addr"]
+to = ["u_tap.dr_shift"]
+reason = "result words that the TAP captures only while its synchronized done is high, and that hold for 64 clk cycles after done falls"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "held low in functional use; the partitions' scan inputs change only in the scan modes"
 
 [[crossing]]
 scheme = "static"
