@@ -81,3 +81,31 @@ not listed, and gatesim, since the gate-level runs flatten the partition and
 rename its macros (``u_buffer`` becomes ``u_u_buffer``), so the macro
 models never matched the injected fault's path and the BIST run saw no
 failure. Both were mended before s02.
+
+The top's whole sign-off (s03, started on r11 beside the last part of s02)
+passed lock, size, design, equiv, bench (16 items), rtl, coverage, gatesim
+(24 items), placement, mutants (26 of 30, 18 of 20) and lvs. It failed
+structure, on the unread ``ahb_htrans[0]`` (the slave takes SEQ as NONSEQ and
+BUSY as IDLE; now listed), and crossings::
+
+    fail unlisted/func: 464 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to
+      u_partition7.scan_in[3] (clk), u_partition0.bist_fail[5] (clk) to u_tap.dr_shift[14] (tck) ...
+    fail reset/rst_n: rst_n reaches u_partition0.rst_n, which is no flip-flop ... and 255 more
+    fail reset/trst_n: trst_n to u_tap.bist_request: stage 1 of 2 (u_tap.bist_request) must feed one
+      flip-flop of its own clock and nothing else ...
+
+The result words now come straight from the partitions' collars, and the
+configuration still named the sequencer's old copy; the entry is mended and
+the scan inputs are listed as static in the at-speed modes, neither yet
+rerun. The reset findings come from the synchronizers' asynchronous clears,
+through which the raw resets reach the partitions' reset pins and the TAP's
+flops; they are open. Its hold reports in scan_shift showed misses of up to
+13 ps at FF from ``egress*_ready`` into the egress flags::
+
+    Startpoint: egress5_ready (input port clocked by clk)
+    Endpoint: u_egress5.room$_DFF_P_
+                                           -0.0132   slack (VIOLATED)
+
+The flow's scan hold pass repairs scan_capture alone, so these are open too.
+s03 was still in its DRC windows when the session's work was committed, so its
+timing, power, IR drop and DRC verdicts are not recorded.
