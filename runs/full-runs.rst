@@ -107,5 +107,6 @@ flops; they are open. Its hold reports in scan_shift showed misses of up to
                                            -0.0132   slack (VIOLATED)
 
 The flow's scan hold pass repairs scan_capture alone, so these are open too.
-s03 was still in its DRC windows when the session's work was committed, so its
-timing, power, IR drop and DRC verdicts are not recorded.
+By the time the work was committed s03 had also passed grid, macros and power
+(each partition counted with the 37.29 mW of its own run); its timing, IR
+drop and DRC verdicts are not recorded.

@@ -48,8 +48,8 @@ levels routed to GDS with hand-off views; the scan shift simulation on the parti
   `trst_n` reach the partitions' reset pins and the TAP's flops through the synchronizers' asynchronous
   clears. s03 also found hold in scan_shift short by up to 13 ps from `egress*_ready` into the egress
   flags, since the flow's scan hold pass repairs scan_capture only. s03 had passed lock, size, design, equiv,
-  bench, rtl, coverage, gatesim, placement, mutants and lvs, and was still in its DRC windows when this
-  revision was written, so its timing, power, IR drop and DRC verdicts are not known;
+  bench, rtl, coverage, gatesim, placement, mutants, lvs, grid, macros and power when this revision was
+  written, and its timing, IR drop and DRC verdicts were not yet known;
 - the top misses setup by up to 8 ps on the output paths of the westmost egress port, and there is no ECO stage
   yet;
 - the flat timing across the hierarchy, the four-state simulation and the BIST run have not been run on the
