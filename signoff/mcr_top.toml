@@ -80,6 +80,13 @@ from = ["trst_n"]
 modes = ["func", "mbist"]
 reason = "TAP reset, asynchronous at the pin, through a synchronizer of its own in the tck domain"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["scan_shift", "scan_capture"]
+reason = "in the scan modes test_mode selects the port past the synchronizer, whose two flops then drive nothing"
+
 # tck and clk
 [[crossing]]
 scheme = "synchroniser"
