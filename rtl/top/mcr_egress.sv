@@ -25,9 +25,12 @@ module mcr_egress (
   logic         next_valid;
   logic         next_first;
   logic [127:0] next_data;
+  logic [1:0]   count_hold;
+  logic [1:0]   count_take;
   logic [1:0]   count_next;
-  logic         valid_next;
-  logic [2:0]   occupancy_next;
+  logic         room_hold;
+  logic         room_take;
+  logic         room_next;
   logic         ready_low_q;
 
   // local copy of the synchronized reset
@@ -74,9 +77,15 @@ module mcr_egress (
   // egress_ready arrives late, so it only selects between holding and the prepared beat
   assign take = !egress_valid || egress_ready;
 
-  assign count_next = count + 2'(arrive) - 2'(take && next_valid);
-  assign valid_next = take ? next_valid : egress_valid;
-  assign occupancy_next = 3'(valid_next) + 3'(count_next);
+  // The count and room are prepared for both outcomes and take selects between them, so that egress_ready
+  // meets only a mux on its way to the flags. Through the sums it had left no setup slack for the hold
+  // buffers that the flags need at the fast corner.
+  assign count_hold = count + 2'(arrive);
+  assign count_take = count + 2'(arrive) - 2'(next_valid);
+  assign room_hold = 3'(egress_valid) + 3'(count_hold) < 3'd2;
+  assign room_take = 3'(next_valid) + 3'(count_take) < 3'd2;
+  assign count_next = take ? count_take : count_hold;
+  assign room_next = take ? room_take : room_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -99,7 +108,7 @@ module mcr_egress (
       if (take && next_valid) begin
         read_pointer <= !read_pointer;
       end
-      room <= occupancy_next < 3'd2;
+      room <= room_next;
       room_q <= room;
     end
   end
