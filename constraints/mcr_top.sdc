@@ -3,7 +3,7 @@ set mcr_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mcr_mode $::env(SIGNOFF_MODE)
 }
-set scan_mode [expr {$mcr_mode in {scan_shift scan_capture}}]
+set scan_mode [expr {$mcr_mode in {scan scan_shift scan_capture}}]
 
 # clocks
 set clk_period [expr {$scan_mode ? 10000.0 : 1176.0}]
@@ -15,7 +15,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
 # The flow times func and mbist together at 850 MHz. The scan modes run at 10 ns, where setup is no concern, so
-# their hold is repaired in a scan_capture pass after the clock tree.
+# their hold is repaired after the clock tree in a pass of its own, in a flow mode (scan) that leaves scan_en
+# free. The timer then keeps both the shift and the capture arcs of every scan flop, and the clock gates pass
+# the clock, which a held test enable would stop.
 if {$mcr_mode in {flow func mbist}} {
     # functional use holds test_mode low, so the reset synchronizer is in the path
     set_case_analysis 0 [get_ports test_mode]
@@ -30,7 +32,9 @@ if {$scan_mode} {
     # test_mode is high for a whole scan session, which bypasses the reset synchronizer
     set_case_analysis 1 [get_ports test_mode]
     # scan_en is high through shift and low through capture
-    set_case_analysis [expr {$mcr_mode eq "scan_shift"}] [get_ports scan_en]
+    if {$mcr_mode ne "scan"} {
+        set_case_analysis [expr {$mcr_mode eq "scan_shift"}] [get_ports scan_en]
+    }
     # the tester holds the TAP in reset during scan, since its flops are not on a chain
     set_case_analysis 0 [get_ports trst_n]
 }

@@ -5,19 +5,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
-# scan capture beside the at-speed modes
-# Hold is repaired with scan_capture and the flow's at-speed constraints loaded as two modes, each at both
-# corners, so that no hold buffer takes at-speed setup. Repaired in scan_capture alone, where setup has 10 ns,
+# scan beside the at-speed modes
+# Hold is repaired with the flow's scan mode and its at-speed constraints loaded as two modes, each at both
+# corners, so that no hold buffer takes at-speed setup. Repaired in a scan mode alone, where setup has 10 ns,
 # the pass padded the egress_ready paths that the at-speed repair had left short of the margin, and at-speed
-# setup fell by 47 ps. Capture clocks every register, the reset bypass included, and keeps the chain hold
-# checks. Shift would set the clock gates' test enable, which the timer reads as stopping the clock behind them.
+# setup fell by 47 ps. The scan mode leaves scan_en free, so the timer keeps the shift arcs of the scan flops,
+# whose hold on D is longer than in capture, and the clock gates pass the clock. It clocks every register, the
+# reset bypass included, and keeps the chain hold checks.
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) scan_capture
-read_sdc -mode scan_capture $::env(MCR_CONSTRAINTS)
+set ::env(SIGNOFF_MODE) scan
+read_sdc -mode scan $::env(MCR_CONSTRAINTS)
 unset ::env(SIGNOFF_MODE)
 read_sdc -mode flow $::env(MCR_CONSTRAINTS)
 set scenes {}
-foreach mode {flow scan_capture} {
+foreach mode {flow scan} {
   foreach corner $::env(CORNERS) {
     define_scene ${mode}_$corner -mode $mode -liberty $::env(${corner}_LIB_FILES)
     lappend scenes ${mode}_$corner
