@@ -360,11 +360,18 @@ stay within M5 (partition) and M7 (top).
 After global placement, ``make route-LEVEL`` takes a level through the
 clock tree, routing, fill and the GDS merge, and ``make views-LEVEL`` writes
 its hand-off views. The clock tree stage repairs the at-speed modes and the
-``scan_en`` tree. A session of its own then repairs hold with
-``scan_capture`` loaded beside the at-speed modes (see the scan document,
-Hold in the scan modes). Global route
-must end with no gcell edge over capacity, and detailed route with no
-violation, or the run stops there. A change of a script under
+``scan_en`` tree. A session of its own then repairs hold with the flow's
+``scan`` mode loaded beside the at-speed modes (see the scan document,
+Hold in the scan modes). Global route must end with no gcell edge over
+capacity, and detailed route with no violation, or the run stops there.
+
+After fill, a repair stage (``flow/route/eco.tcl``) works on the routed
+database. It loads the at-speed and ``scan`` modes at both corners, extracts
+the wires, and repairs setup to a margin of 5 ps and hold to 12 ps, routing
+each round again and keeping a round only if it gained. It then places the
+fill again, and stops the flow on any router violation. Its database stands
+in for ``5_route.odb``. Sign-off read hold at the top's egress flags about
+6 ps worse than this extraction does, hence the larger hold margin. A change of a script under
 ``flow/cts/`` or ``flow/route/`` clears the databases from the clock tree
 on.
 

@@ -101,8 +101,8 @@ only their reset synchronizers, so they carry no budget. ``test_mode`` and
 and ``scan_en`` at 1 in ``scan_shift`` and 0 in ``scan_capture``. A change
 of ``scan_en`` between shift and capture is therefore not timed by the
 block, and the tester must let it settle before the next ``clk`` edge. Hold
-in the scan modes is repaired in a ``scan_capture`` pass after the clock
-tree.
+in the scan modes is repaired after the clock tree in a pass that leaves
+``scan_en`` free, so that both shift and capture are covered.
 
 Drivers and loads
 -----------------

@@ -185,27 +185,29 @@ Hold in the scan modes
 The flow times ``func`` and ``mbist`` together, and its repair after the
 clock tree works in that mode. Once that repair is done, a session of its
 own loads two modes (``flow/cts/scan_hold.tcl``): the flow's at-speed
-constraints and ``scan_capture``, each at both corners. Hold is repaired
-there with the flow's margin of 15 ps, and the new cells are legalized.
-Because at-speed setup is loaded in the same session, the repair takes no
-hold buffer that costs setup. The session reads the worst slack and the
-total negative slack of the at-speed mode at the slow corner before and
+constraints and the flow's own ``scan`` mode, each at both corners. Hold is
+repaired there with the flow's margin of 15 ps, and the new cells are
+legalized. Because at-speed setup is loaded in the same session, the repair
+takes no hold buffer that costs setup. The session reads the worst slack and
+the total negative slack of the at-speed mode at the slow corner before and
 after the repair, and stops the flow if the worst slack now fails by more
 than 1 ps, or the total grew by more than 1 ps.
 
-Repaired in ``scan_capture`` alone, where setup has the 10 ns period, the
-pass had padded ``egress<e>_ready`` paths that the at-speed repair had left
-short of the margin on purpose, and at-speed setup at the top fell from
--42.2 to -89.6 ps with seven buffers. The worst hold slack in
-``scan_capture`` equals that of the at-speed mode at both corners in these
-layouts, because the same flops and paths are timed.
+The ``scan`` mode is the scan modes' constraints with ``scan_en`` left free.
+The timer then keeps every hold arc of a scan flop's D pin. Those that hold
+in capture need ``SE`` low, and the one left in shift asks up to 5 ps more,
+so a pass in ``scan_capture`` alone had left the top's ``egress<e>_ready``
+paths into the egress flags 13 ps short in ``scan_shift`` at sign-off (run
+s03). With ``scan_en`` free the clock gates also pass the clock, which a
+held test enable would stop, so the registers behind them are timed too.
 
-The pass uses ``scan_capture`` and not ``scan_shift``. In shift,
-``scan_en`` is 1, which holds the clock gates' test enable, and the timer
-passes no clock edge through a gate whose enable is held, so the registers
-behind gates would go untimed. Capture clocks every register, exposes the
-reset bypass of ``test_mode`` and keeps the hold checks of the chains.
-``scan_shift`` itself is judged by sign-off.
+Repaired in a scan mode alone, where setup has the 10 ns period, the pass
+had padded ``egress<e>_ready`` paths that the at-speed repair had left
+short of the margin on purpose, and at-speed setup at the top fell from
+-42.2 to -89.6 ps with seven buffers.
+
+The misses left after routing are repaired on the routed database by the
+flow's repair stage (see the floorplan document, Flow).
 
 Shift simulation
 ----------------
