@@ -570,7 +570,10 @@ Resets
 ``rst_n`` is asynchronous at the port. The reset synchronizer in the top
 asserts its output at once and releases it after two ``clk`` edges. In
 ``test_mode`` it is bypassed, so that the tester controls the reset from the
-port. All ``clk`` flops other than the synchronizers reset synchronously,
+port. The bypass select is an AO22 cell with its inverter, instantiated in
+the RTL, because a select that synthesis builds may carry a consensus term
+through which the raw reset reaches the reset tree while ``test_mode`` is
+low. All ``clk`` flops other than the synchronizers reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset. ``trst_n`` resets the
 TAP through a separate synchronizer in the ``tck`` domain.
 
