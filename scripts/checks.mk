@@ -110,7 +110,7 @@ check-outline:
 	$(PYTHON) $(MCR_ROOT)/scripts/outline_check.py partition --def $(CHECK_PARTITION)/6_final.def \
 		--floorplan $(CHECK_BUILD)/mcr_partition/floorplan/floorplan.mk --lef $(CHECK_LEFS) || failed=1; \
 	$(PYTHON) $(MCR_ROOT)/scripts/outline_check.py top --def $(CHECK_TOP)/6_final.def \
-		--floorplan $(CHECK_BUILD)/mcr_top/floorplan/floorplan.mk --lef $(CHECK_LEFS) $(CHECK_PARTITION)/mcr_partition.lef \
+		--floorplan $(CHECK_BUILD)/mcr_top/floorplan/floorplan.mk --lef $(CHECK_LEFS) $(CHECK_BUILD)/mcr_partition/views/mcr_partition.lef \
 		|| failed=1; \
 	echo "outline: $$(( $$(date +%s) - start )) s"; exit $$failed
 
@@ -171,7 +171,7 @@ check-case-bist:
 check-case-outline:
 	@mkdir -p $(CASE_WORK)
 	! $(PYTHON) $(MCR_ROOT)/scripts/outline_check.py top --def $(MCR_ROOT)/tests/cases/top_wrong_aspect.def \
-		--floorplan $(MCR_ROOT)/tests/cases/top_wrong_aspect.mk --lef $(CHECK_PARTITION)/mcr_partition.lef \
+		--floorplan $(MCR_ROOT)/tests/cases/top_wrong_aspect.mk --lef $(CHECK_BUILD)/mcr_partition/views/mcr_partition.lef \
 		> $(CASE_WORK)/outline.out
 	cat $(CASE_WORK)/outline.out
 	grep -q "outline: FAIL aspect 1.8788 is not 2:1" $(CASE_WORK)/outline.out

@@ -164,7 +164,7 @@ def main():
         text = netlists[0].read_text()
         kind = "netlist"
     else:
-        cells, models = cell_library([], work)
+        cells, models = cell_library(args.rtl, work)
         design = [cells, *models, *[Path(path).resolve() for path in args.rtl]]
         source = next((path for path in args.rtl if re.search(rf"^module\s+{args.top}\b", Path(path).read_text(), re.M)), None)
         if source is None:
