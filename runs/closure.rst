@@ -1,0 +1,90 @@
+Closing the top
+===============
+
+Runs r12 to r14 rebuilt both levels after the top's incomplete sign-off s03,
+whose open items were the reset crossings and hold in ``scan_shift``. Runs
+x1 and t1 are sign-off runs of single checks (``signoff run --only``) on
+r11, and t2 on r14.
+
+Reset crossings
+---------------
+
+x1 ran the crossings check alone on r11 and failed it as s03 had::
+
+    fail reset/rst_n: rst_n reaches u_partition0.rst_n, which is no flip-flop ... and 255 more
+    fail reset/trst_n: trst_n to u_tap.bist_request: stage 1 of 2 (u_tap.bist_request) must feed
+      one flip-flop of its own clock and nothing else ...
+    fail unlisted/scan_capture: rst_n (asynchronous) to u_reset_sync.stage2 (clk)
+
+Synthesis had built the ``test_mode`` select of each reset synchronizer as
+one OA222 gate, ``(!tm | !rst)(tm | q)(!rst | q)``. Its third term is the
+consensus of the other two and carries ``rst_n`` to the output however
+``test_mode`` is held, so case analysis leaves the raw reset reaching every
+flop behind the synchronizer. The select is now an AO22 and an inverter
+instantiated in the RTL, and in the scan modes the two synchronizer flops,
+which ``rst_n`` reaches past the bypass, have an entry of scheme other.
+
+Hold at the egress flags
+------------------------
+
+t1 ran the timing checks on r11 and was stopped once the paths were clear.
+Setup passed at SS with +26 ps; hold failed at FF in ``func`` and both scan
+modes::
+
+    Startpoint: egress5_ready (input port clocked by clk)
+    Endpoint: u_egress5.room$_DFF_P_
+                                        -0.0132   slack (VIOLATED)
+
+The egress flags sit in the north strip, whose clock arrives about 50 ps
+after the mean at FF and 100 ps before it at SS, so a path from
+``egress<e>_ready`` needs delay at FF and has little room at SS. In r11 the
+ready signal reached ``count`` and ``room`` through the two sums of the
+occupancy, which left 2 to 12 ps of setup at SS, and the repair could not
+pad them. In r13 the routed database was repaired by the new stage, which
+reached only +2.5 ps of hold for that reason.
+
+The RTL now prepares both flags for a taken and a held beat, and
+``egress<e>_ready`` only selects between them (r14). The function is the
+same. The top synthesizes to 28,646 cells (31,435 in r13), and the flags'
+setup slack rose far enough for the repair to take hold to its margin.
+
+Two flow changes go with it. The scan hold pass loads the flow's ``scan``
+mode, in which ``scan_en`` is free, so that the longer hold of a scan flop's
+D pin in shift is repaired too. A repair stage on the routed database
+(``flow/route/eco.tcl``) repairs the misses left after routing on extracted
+wires, at a hold margin of 12 ps, since sign-off read hold at these flags
+about 6 ps worse than the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r11 (s03, t1)
+     - r13
+     - r14
+   * - Top cells after synthesis
+     - 31,026
+     - 31,435
+     - 28,646
+   * - Scan hold pass, hold at the fast corner after it
+     - +4.0 ps
+     - -33.4 ps
+     - -13.0 ps
+   * - Routed, before the repair stage (setup, hold)
+     - -8.0, -2.5 ps (final report)
+     - -26.9, -23.5 ps
+     - +10.7, -2.7 ps
+   * - After the repair stage
+     - no stage
+     - +1.9, +2.5 ps
+     - +9.8, +12.3 ps
+   * - Final report (setup, hold)
+     - -8.0, -2.5 ps
+     - +21.8, -4.4 ps
+     - +17.8, +11.7 ps
+
+The partition (r12) was built again from the same sources with the new scan
+mode and repair stage. Neither changed it: the scan hold pass and the repair
+found nothing to mend, and its final report again reads +44.2 ps setup and
++12.6 ps hold. r12 ran an earlier copy of the repair script that printed
+one more report before the repair.
