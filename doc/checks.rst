@@ -186,53 +186,37 @@ without parasitics).
 Results
 -------
 
-The routed top does not exist yet, so every check that needs it fails on
-that input. The table gives the runs that could be made. Runs on the
-partition's final netlist are on the present database. The runs of the flat
-timing and the outline marked as earlier used a complete routed pair of an
-earlier netlist, and only show that the scripts work. The runs with the
-placed top use its netlist after global placement in place of the final one.
+All five checks ran on the final netlists of r12 (partition) and r14 (top)
+with ``make check-own`` and passed, after two fixes to the checks
+themselves: the RTL run of the four-state check had no model for the kit
+cells that the reset synchronizer now instantiates, and the top's outline
+check looked for the partition's LEF where the flow no longer writes it.
+Both were run again alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Inputs
      - Result
      - Time
    * - flat timing
-     - present partition, top placed only
-     - fails: no top netlist or SPEF
-     -
-   * - flat timing
-     - earlier routed pair
-     - setup -39.3 ps at SS in func and mbist (``u_crossbar.next_owner``), hold 13.7 ps (SS) and 10.2 ps (FF), all nets annotated
-     - 80 s
+     - setup +7.6 ps (SS) and +181.4 ps (FF) in func and mbist, hold +16.1 ps (SS) and +2.8 ps (FF) in every mode, all nets annotated
+     - 126 s
    * - SLVT share
-     - present partition
-     - 1.3% (385 of 29,343), top: no final netlist
+     - partition 0.4% (90 of 22,541), top 9.7% (4,763 of 49,343)
      - 1 s
    * - four-state
-     - present partition, top RTL
-     - no unknown in 4,736 and 30,140 checks
-     - 3 s, 1 s
-   * - four-state
-     - present partition with the placed top
-     - no unknown in 30,140 checks
-     - 37 s
+     - no unknown in 30,140 checks (top with the partition), 4,736 (partition) and 30,140 (top RTL)
+     - 54 s, 6 s, 1 s
    * - BIST, clean
-     - present partition with the placed top
      - ``BENCH PASS``, 2,662 cycles from start to done
-     - 605 s
+     - 1,009 s
    * - BIST, stuck bit
-     - present partition with the placed top
-     - ``BENCH PASS``, macro 21 failing at address 201 from the TAP and over AHB-Lite
-     - 534 s
+     - ``BENCH PASS``, the named macro failing at address 201 from the TAP and over AHB-Lite
+     - 974 s
    * - outline
-     - present partition
-     - fails: utilization 55.7% (square 120.42 um), top: no final DEF
-     - 2 s
-   * - outline
-     - earlier routed pair
-     - top 543.78 x 271.89 um, aspect 2.0000, widest channel 9.666 um
-     - 6 s
+     - partition 116.64 um square at 53.0%, top 595.08 x 297.54 um, aspect 2.0000, widest channel 9.936 um
+     - 10 s
+
+The scan shift simulation passed on the same final netlists (``make
+scan-sim-final``, Scan).

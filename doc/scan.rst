@@ -252,11 +252,11 @@ places. ``SCAN_SIMULATOR`` names the simulator's command (``tools/``).
      - 10 s
 
 ``SCAN_PARTITION_NETLIST`` and ``SCAN_TOP_NETLIST`` point the simulation at a
-later netlist of a level, such as the final one. The chain definitions stay
-valid as long as no later step reorders the chains. The partition's netlist
-after the clock tree, with its tree, the buffered ``scan_en`` and the hold
-buffers, has passed in the same way. No routed netlist has been simulated
-yet.
+later netlist of a level. The chain definitions stay valid as long as no
+later step reorders the chains. ``make scan-sim-final`` runs both levels on
+their routed netlists, with the clock trees, the buffered ``scan_en``, the
+hold buffers and the repair stage's changes. On r12 and r14 the partition's
+four chains passed in 29 s and all 36 chains of the top in 488 s.
 
 The failing case is made by ``tests/cases/scan_skipped_flop.tcl``, which
 joins the scan input of the 501st flop of chain 1 to the output of the

@@ -175,3 +175,9 @@ check-case-outline:
 		> $(CASE_WORK)/outline.out
 	cat $(CASE_WORK)/outline.out
 	grep -q "outline: FAIL aspect 1.8788 is not 2:1" $(CASE_WORK)/outline.out
+
+# scan shift simulation on the routed netlists of both levels
+.PHONY: scan-sim-final
+scan-sim-final:
+	$(CHECK_MAKE) scan-sim-mcr_partition SCAN_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST)
+	$(CHECK_MAKE) scan-sim-mcr_top SCAN_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) SCAN_TOP_NETLIST=$(CHECK_TOP_NETLIST)
