@@ -172,8 +172,40 @@ table give the failing paths, the cause and the fix.
      - 0
      - 0 (router)
      - 595.1 x 297.5
+   * - r12
+     - partition
+     - 6cefb15
+     - GDS, sign-off s04
+     - +44.2
+     - 0
+     - +12.6
+     - 0
+     - 0 (router)
+     - 116.6 x 116.6
+   * - r13
+     - top
+     - a18d91b, flow of 20e7f4f
+     - GDS
+     - +21.8
+     - 0
+     - -4.4
+     - 0
+     - 0 (router)
+     - 595.1 x 297.5
+   * - r14
+     - top
+     - 6cefb15
+     - GDS, sign-off t2, s05
+     - +17.8
+     - 0
+     - +11.7
+     - 0
+     - 0 (router)
+     - 595.1 x 297.5
 
-The source column gives the commit whose flow and constraints were run. The
+The source column gives the commit whose flow and constraints were run. r12
+to r14 give the flow's final report, and ``runs/closure.rst`` holds their
+record. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
@@ -190,3 +222,4 @@ Records
 - `second-route <second-route.rst>`_
 - `clock-tree <clock-tree.rst>`_
 - `full-runs <full-runs.rst>`_
+- `closure <closure.rst>`_
