@@ -16,47 +16,52 @@ The picture shows M2 to M4 of the routed top with the partitions' GDS merged (`m
 Status
 ------
 
-**Not signed off.** No level has given SIGNOFF PASS yet. The RTL passes its testbench (twelve runs), both levels
-are routed to GDS with no overflow and no router violation, the partition's whole sign-off run fails only its
-own mutant draw, and the top's whole sign-off run (s03) was not completed. RTL freeze has not been declared. The figures below come from commit
-9c702fc (runs r10, r11 and the partition's sign-off s02; `runs/full-runs.rst`) unless a row says otherwise; `runs/index.rst` holds every run and its record.
+**Not signed off.** No level has given SIGNOFF PASS yet. Both levels are routed to GDS with no overflow and no
+router violation, and meet timing in every mode and corner at sign-off. The partition's whole sign-off run (s04)
+fails only its own mutant draw, which catches 23 of 30 against a bar of 85%. The top's whole sign-off run (s05)
+has passed every check that it reached by this revision; its clock, constraint and exception checks and the
+levels check were still to come, and the levels check must fail while the partition's run is not PASS. RTL
+freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a reason from a
+report, a review or a failing test, stated in its commit message.
+
+The figures below come from commit 6cefb15, whose RTL, constraints and flow built runs r12 (partition) and r14
+(top), judged by s04, s05 and the single-check runs t2 and top-ir (`runs/closure.rst`); `runs/index.rst`
+holds every run and its record.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fabric | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | partition +49 ps setup, +13 ps hold at sign-off; top -8.0 ps setup (flow's report) | s02, r11 |
+| Clock, fabric | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | partition +49.3 ps setup, +12.9 ps hold; top passes setup and hold in every mode and corner | s04, t2 |
 | Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | bench `linerate` |
 | Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | bench `latency` |
 | March C- on all 48 macros | at most 50,000 cycles | 2,662 | bench `mbist` |
-| Partition cells (synthesis) | planned 20,000, limit 40,000 | 19,280 at 40 classes | r10 |
-| Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 31,026 | r11 |
-| Partition outline | square, 53% utilization | 116.64 um square, 53.0% routed | r10, own outline check |
-| Top outline | 2:1, channels at most 10 um | 595.08 x 297.54 um, channels 9.94 um | r11, own outline check |
-| SLVT share | at most 28% of cells | partition 0.4%, top 10.3% | own SLVT check |
-| Static IR drop, partition share | 0.6% at full load | 0.17% | s02 |
-| Static IR drop, top share | 1.8% at full load | not known (s03 not completed) | |
-| Coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.0% of branches | s02 |
-| Mutants | 85% of 30, 70% of 20 in control | top draw 26 of 30 and 18 of 20; partition draw 22 of 30 and 12 of 20 | s03, s02 |
-| Scan chains | 36, within 2% at each level | 1,059 to 1,060 flops a chain in the partition with 11 lockup latches, 1,794 to 1,795 at the top | r10, r11 |
+| Partition cells (synthesis) | planned 20,000, limit 40,000 | 19,274 at 40 classes | s04 |
+| Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 28,646 | r14 |
+| Partition outline | square, 53% utilization | 116.64 um square, 53.0% routed | r12, own outline check |
+| Top outline | 2:1, channels at most 10 um | 595.08 x 297.54 um, channels 9.94 um | r14, own outline check |
+| SLVT share | at most 28% of cells | partition 0.4%, top 9.7% | own SLVT check |
+| Static IR drop, partition share | 0.6% at full load | 0.17% | s04 |
+| Static IR drop, top share | 1.8% at full load | 0.16% with the supplies fed at the top's M7 pins | top-ir |
+| Coverage of the RTL | 90% of lines and branches | partition 99.7% and 99.0% | s04 |
+| Mutants | 85% of 30, 70% of 20 in control | top draw passes; partition draw 23 of 30 and 14 of 20 | s05, s04 |
+| Scan chains | 36, within 2% at each level | 1,059 to 1,060 flops a chain in the partition with 11 lockup latches, 1,794 to 1,795 at the top; all 36 shift on the routed netlists | r12, r14 |
 
-Closed: the testbench with its twelve runs and the mutants at the top; the partition's placement, routing,
-timing, electrical, clock, constraint, crossing, equivalence, DRC and LVS checks in its whole sign-off run; both
-levels routed to GDS with hand-off views; the scan shift simulation on the partition. Open:
+Closed: the testbench and the mutants at the top; the partition's placement, routing, timing, power, IR
+drop, electrical, clock, constraint, crossing, equivalence, gate-level, DRC and LVS checks in its whole run;
+at the top, the crossings (the reset bypass is now built from cells, so no consensus term carries the raw
+reset past the synchronizer), setup and hold in every mode after the egress flags were restructured and the
+routed repair stage was added, the electrical, parasitics, corners and IR drop checks, and in s05 lock, size,
+structure, design, bench, equivalence, RTL, coverage, gate-level simulation, grid and mutants; the project's
+own checks on the final netlists (flat timing, SLVT share, four-state simulation, BIST through the TAP and over
+AHB-Lite, outline) and the scan shift simulation of all 36 chains on the routed netlists. Open:
 
-- the partition's own mutant draw catches 22 of 30 and 12 of 20, below the bars (in `signoff/pending`);
-- the top's whole sign-off run (s03) failed its crossings check: the BIST result words read by the TAP and the
-  scan inputs had no entry (entries added since, not yet run), and the reset scheme sees the raw `rst_n` and
-  `trst_n` reach the partitions' reset pins and the TAP's flops through the synchronizers' asynchronous
-  clears. s03 also found hold in scan_shift short by up to 13 ps from `egress*_ready` into the egress
-  flags, since the flow's scan hold pass repairs scan_capture only. s03 had passed lock, size, design, equiv,
-  bench, rtl, coverage, gatesim, placement, mutants, lvs, grid, macros and power when this revision was
-  written, and its timing, IR drop and DRC verdicts were not yet known;
-- the top misses setup by up to 8 ps on the output paths of the westmost egress port, and there is no ECO stage
-  yet;
-- the flat timing across the hierarchy, the four-state simulation and the BIST run have not been run on the
-  final netlists of the top (they ran on its placed netlist);
+- the partition's own mutant draw catches 23 of 30, below the bar of 85% (in `signoff/pending`), so its whole
+  run is not PASS and the top's levels check stays open;
+- s05's timing audits (clocks, sdc, constrained, exceptions) run one mode and corner after another and take
+  about ten minutes each at the top, so s05 had not reached them when this revision was written; t2 had
+  passed crossings, slack, electrical, parasitics and corners on the same layout;
 - a claim voided by a one-cycle stall (review case C1) is fixed and was shown by a directed simulation, but the
-  bench has no alternating-ready case yet;
-- RTL freeze is not declared.
+  bench has no alternating-ready case yet; an AHB-Lite transfer cut by a fabric reset (review case C3) has no
+  run.
 
 Building and testing
 --------------------
@@ -76,7 +81,8 @@ simulation (and its failing case), and `signoff run --early` on both levels. It 
 failures, in about 15 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS and hand-off views and runs the sign-off command
-on each; `make check-own` runs the project's own checks (`doc/checks.rst`). `build/` may be a link to a folder
+on each; `make check-own` runs the project's own checks (`doc/checks.rst`), and `make scan-sim-final` the scan
+shift simulation on both levels' routed netlists. `build/` may be a link to a folder
 elsewhere; a stage is redone when the content of its inputs changes.
 
 | Folder | Content |
