@@ -89,6 +89,54 @@ found nothing to mend, and its final report again reads +44.2 ps setup and
 +12.6 ps hold. r12 ran an earlier copy of the repair script that printed
 one more report before the repair.
 
+Timing and crossings at sign-off (t2)
+-------------------------------------
+
+t2 is ``signoff run --only crossings,slack,electrical,clocks,corners,parasitics,sdc,constrained,exceptions``
+on r14. It passed crossings, slack, electrical, parasitics and corners, each
+failing only on its own pending row, which sign-off asked to remove::
+
+    FAIL  crossings    14 of 15 items passed, 3186 s
+            fail pending/*: nothing fails under the pending row mcr_top:crossings: remove the row
+    FAIL  slack        84 of 85 items passed, 4315 s
+            fail pending/*: nothing fails under the pending row mcr_top:slack: remove the row
+
+The run was stopped after 2 hours 15 minutes, in the audit of the timing
+sessions that serves clocks, sdc, constrained and exceptions, which takes
+about ten minutes for each mode and corner at the top and runs one at a
+time. The worst slacks of its timing sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func, mbist
+     - +20.2 ps
+     - +126.5 ps
+     - +178.2 ps
+     - +23.2 ps
+     - +12.9 ps
+     - +5.6 ps
+   * - scan_shift, scan_capture
+     - +1,686.8 ps
+     - +1,780.4 ps
+     - +1,831.7 ps
+     - +23.2 ps
+     - +12.9 ps
+     - +5.6 ps
+
+Both worst paths start at an egress ready pin and end at the port's output
+data register (``egress0_ready`` to ``u_egress0.egress_data[100]`` for setup,
+``egress5_ready`` to ``u_egress5.egress_data[76]`` for hold). The flow's
+repair stage had left that hold at +12.3 ps on its extraction, 6.7 ps above
+what sign-off reads.
+
 Whole sign-off of the partition (s04)
 -------------------------------------
 

@@ -30,7 +30,7 @@ holds every run and its record.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fabric | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | partition +49.3 ps setup, +12.9 ps hold; top passes setup and hold in every mode and corner | s04, t2 |
+| Clock, fabric | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | partition +49.3 ps setup, +12.9 ps hold; top +20.2 ps setup, +5.6 ps hold | s04, t2 |
 | Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | bench `linerate` |
 | Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | bench `latency` |
 | March C- on all 48 macros | at most 50,000 cycles | 2,662 | bench `mbist` |
