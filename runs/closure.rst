@@ -174,3 +174,24 @@ ingress discard.
      - 99.7%, 99.0%
    * - DRC, LVS, equivalence, RTL, crossings
      - pass
+
+Whole sign-off of the top (s05) and layout checks (l1)
+------------------------------------------------------
+
+s05 is ``signoff run signoff/mcr_top.toml -j 8 --record`` on r14, from a
+clean clone of 449837b (the RTL, constraints and flow of 6cefb15), started
+after s04. By the end of the session it had passed lock, size, structure,
+design, bench, equiv, rtl, coverage, gatesim, grid, mutants, crossings,
+macros, placement and lvs, and was in its timing sessions, which run one
+mode and corner at a time. Its clocks, sdc, constrained and exceptions
+verdicts, the routing, power, IR drop and DRC checks, and the levels check
+were not reached before the session ended, which stopped the run. The
+levels check must fail while the partition's s04 is not PASS.
+
+l1 ran placement, macros, routing, power, drc and lvs on the same layout
+beside s05, with ``-j 8``, to reach the layout checks sooner. It passed
+placement, power, macros and lvs. DRC reads the top in 360 windows, and had
+finished about one in seven when the session ended, so it has no verdict;
+neither has routing. top-ir ran the IR drop check alone on r14 and passed it
+at 0.16% (limit 1.8%), with the supplies fed at all 47 VDD and 48 VSS pin
+shapes of the top on M7, as sign-off models a block.

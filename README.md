@@ -19,13 +19,13 @@ Status
 **Not signed off.** No level has given SIGNOFF PASS yet. Both levels are routed to GDS with no overflow and no
 router violation, and meet timing in every mode and corner at sign-off. The partition's whole sign-off run (s04)
 fails only its own mutant draw, which catches 23 of 30 against a bar of 85%. The top's whole sign-off run (s05)
-has passed every check that it reached by this revision; its clock, constraint and exception checks and the
-levels check were still to come, and the levels check must fail while the partition's run is not PASS. RTL
-freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a reason from a
+passed every check it reached and did not finish: its timing audits, routing, IR drop, DRC and levels checks were
+still to come when the session ended, and the levels check must fail while the partition's run is not PASS.
+RTL freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a reason from a
 report, a review or a failing test, stated in its commit message.
 
 The figures below come from commit 6cefb15, whose RTL, constraints and flow built runs r12 (partition) and r14
-(top), judged by s04, s05 and the single-check runs t2 and top-ir (`runs/closure.rst`); `runs/index.rst`
+(top), judged by s04, s05 and the single-check runs t2, l1 and top-ir (`runs/closure.rst`); `runs/index.rst`
 holds every run and its record.
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -49,16 +49,18 @@ Closed: the testbench and the mutants at the top; the partition's placement, rou
 drop, electrical, clock, constraint, crossing, equivalence, gate-level, DRC and LVS checks in its whole run;
 at the top, the crossings (the reset bypass is now built from cells, so no consensus term carries the raw
 reset past the synchronizer), setup and hold in every mode after the egress flags were restructured and the
-routed repair stage was added, the electrical, parasitics, corners and IR drop checks, and in s05 lock, size,
-structure, design, bench, equivalence, RTL, coverage, gate-level simulation, grid and mutants; the project's
+routed repair stage was added, and every check that s05, t2, l1 and top-ir reached (listed below); the project's
 own checks on the final netlists (flat timing, SLVT share, four-state simulation, BIST through the TAP and over
 AHB-Lite, outline) and the scan shift simulation of all 36 chains on the routed netlists. Open:
 
 - the partition's own mutant draw catches 23 of 30, below the bar of 85% (in `signoff/pending`), so its whole
   run is not PASS and the top's levels check stays open;
-- s05's timing audits (clocks, sdc, constrained, exceptions) run one mode and corner after another and take
-  about ten minutes each at the top, so s05 had not reached them when this revision was written; t2 had
-  passed crossings, slack, electrical, parasitics and corners on the same layout;
+- the top's whole run s05 passed lock, size, structure, design, bench, equiv, rtl, coverage, gatesim, grid,
+  mutants, crossings, macros, placement and lvs, and was stopped with the session. Its timing audits (clocks,
+  sdc, constrained, exceptions) run one mode and corner after another at about ten minutes each, and its DRC
+  reads 360 windows, so a whole top run takes well over three hours. Beside it, t2 passed slack, electrical,
+  parasitics and corners, l1 passed power, and top-ir passed the IR drop on the same layout; routing, DRC and
+  the four audit checks have no verdict at the top yet;
 - a claim voided by a one-cycle stall (review case C1) is fixed and was shown by a directed simulation, but the
   bench has no alternating-ready case yet; an AHB-Lite transfer cut by a fabric reset (review case C3) has no
   run.
