@@ -190,8 +190,8 @@ levels check must fail while the partition's s04 is not PASS.
 
 l1 ran placement, macros, routing, power, drc and lvs on the same layout
 beside s05, with ``-j 8``, to reach the layout checks sooner. It passed
-placement, power, macros and lvs. DRC reads the top in 360 windows, and had
-finished about one in seven when the session ended, so it has no verdict;
-neither has routing. top-ir ran the IR drop check alone on r14 and passed it
+placement, power, macros, lvs and routing. DRC reads the top in 360 windows,
+and had finished about one in seven when this record was written, so it has
+no verdict. top-ir ran the IR drop check alone on r14 and passed it
 at 0.16% (limit 1.8%), with the supplies fed at all 47 VDD and 48 VSS pin
 shapes of the top on M7, as sign-off models a block.

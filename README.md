@@ -20,7 +20,7 @@ Status
 router violation, and meet timing in every mode and corner at sign-off. The partition's whole sign-off run (s04)
 fails only its own mutant draw, which catches 23 of 30 against a bar of 85%. The top's whole sign-off run (s05)
 passed every check it reached and did not finish: its timing audits, routing, IR drop, DRC and levels checks were
-still to come when the session ended, and the levels check must fail while the partition's run is not PASS.
+still to come when this revision was written, and the levels check must fail while the partition's run is not PASS.
 RTL freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a reason from a
 report, a review or a failing test, stated in its commit message.
 
@@ -59,8 +59,8 @@ AHB-Lite, outline) and the scan shift simulation of all 36 chains on the routed 
   mutants, crossings, macros, placement and lvs, and was stopped with the session. Its timing audits (clocks,
   sdc, constrained, exceptions) run one mode and corner after another at about ten minutes each, and its DRC
   reads 360 windows, so a whole top run takes well over three hours. Beside it, t2 passed slack, electrical,
-  parasitics and corners, l1 passed power, and top-ir passed the IR drop on the same layout; routing, DRC and
-  the four audit checks have no verdict at the top yet;
+  parasitics and corners, l1 passed power and routing, and top-ir passed the IR drop on the same layout; DRC
+  and the four audit checks have no verdict at the top yet;
 - a claim voided by a one-cycle stall (review case C1) is fixed and was shown by a directed simulation, but the
   bench has no alternating-ready case yet; an AHB-Lite transfer cut by a fabric reset (review case C3) has no
   run.
