@@ -259,8 +259,8 @@ the placement and route records in runs/ and by the sign-off checks named.
      - A claim is void only on an output that has had a pass or a beat
        waiting for 16 cycles without a beat moving (interface
        specification, Reservation and progress).
-     - to be covered by an alternating-ready case in ``+test=stall``; the
-       fix was checked by a directed simulation outside the bench
+     - ``+test=stall`` (``egress0_ready`` and ``egress1_ready`` high on
+       alternate edges with both ports oversubscribed)
    * - C2
      - A grant pulse arrives one cycle after it was computed, when the free
        mask that the partition sees may no longer cover the request, and
@@ -279,7 +279,8 @@ the placement and route records in runs/ and by the sign-off checks named.
      - Specified: the transfer completes at edge 3 with OKAY and no effect,
        a read returns 0, and the master must be reset with the fabric or be
        idle (interface specification, Fabric reset).
-     - not covered by a run
+     - ``+test=reset`` (table writes, a BIST start and reads cut by a fabric
+       reset in their data phase)
    * - C4
      - A stalled port also stops later cells of a partition that has a pass
        queued for it, which the interface's wording on stalled ports denied.

@@ -107,14 +107,21 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        once by an IDCODE read; a fabric reset in mid-BIST; a TAP reset in
        mid-BIST, the run finishing; either reset after a finished run; a TAP
        request held through a fabric reset answered as refused; no run starts
-       unasked
-     - fabric and TAP reset, R6, R10, S4, S5
+       unasked; AHB-Lite transfers cut by a fabric reset in a wait state of
+       their data phase (table writes 0 to 5 edges into it, a ``BIST_CTRL``
+       start, a table read and a ``UNIT_STATUS`` read), each ending at edge 3
+       with OKAY, a read returning 0, the table word and ``BIST_STATUS``
+       unchanged by it, and the bus taking accesses at once
+     - fabric and TAP reset, R6, R10, S4, S5, C3
    * - ``stall``
      - mixed bitmaps with every port ready at random in every cycle; a
        multicast cell to outputs 0 and 1 meeting output 1 stalled, 24 times
        at random offsets; one partition alternating cells to outputs 4 and 5
-       with output 4 stalled at random
-     - R1, R3, S2
+       with output 4 stalled at random; ``egress0_ready`` high on even edges
+       and ``egress1_ready`` on odd ones for about 1,700 cycles, both ports
+       oversubscribed by two unicast streams each, and twelve cells from link
+       0 to both outputs, each leaving within 1,000 cycles
+     - R1, R3, S2, C1
    * - ``hotspot``
      - two links to output 0 only, at least 0.99 beats per cycle there
        (``hotspot_beats_per_cycle``); bitmap 0x03 cells while unicast streams
@@ -122,17 +129,25 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        within 2,000 cycles of arriving; from each link in turn, bitmap 0x07
        cells one at a time while two other links stream to outputs 0 and 1
        two cycles apart, each leaving within 1,000 cycles
-       (``claim_wait_cycles``, the worst); ``egress0_ready`` low while every
-       partition holds a cell for output 0, outputs 1 to 7 moving at least
-       3.5 beats per cycle together and 100 beats each in 2,000 cycles
-       (``stalled_port_others_beats_per_cycle``)
+       (``claim_wait_cycles``, the worst); from each link in turn, a bitmap
+       0x42 cell against one stream to output 1 and five to output 6, each
+       leaving within 100 cycles; a bitmap 0x26 cell held 140 to 180 cycles
+       behind two cells of its own link for a stalled output 7 while outputs
+       1 and 2 are kept busy, leaving within 40 cycles of the release;
+       ``egress0_ready`` low while every partition holds a cell for output 0,
+       outputs 1 to 7 moving at least 3.5 beats per cycle together and 100
+       beats each in 2,000 cycles (``stalled_port_others_beats_per_cycle``)
      - R2, R5, S1, S3
    * - ``classlist``
      - output 0 stalled while a class gets one, two and three more cells
        behind its head, and a further cell 0 to 11 cycles after the output is
        released, so that one arrives in the cycle of a pick; then 200 cells
        from every link over all 256 bitmap values, in runs of one group, with
-       every port ready 70% of cycles
+       every port ready 70% of cycles; each partition in turn blocked by two
+       cells for a stalled port while a cell for its own output waits as a
+       request and two to four cells of its class join behind it; 200 cells
+       from link 0 over four bitmaps in each of three class lists, in random
+       order, with cells for output 7 whose ready is high in 25% of cycles
      - R4
    * - ``table``
      - register reads and writes, word writes read back with their
@@ -181,7 +196,7 @@ pass.
 Limits that the specification does not give
 -------------------------------------------
 
-The bench holds four figures to limits of its own. The hot-spot output is
+The bench holds six figures to limits of its own. The hot-spot output is
 held to 0.99 beats per cycle, the margin of the line-rate goal (7.92 of 8).
 Outputs 1 to 7 are held to 3.5 beats per cycle while output 0 is stalled,
 half of what seven links can supply. A cell whose bitmap waits behind unicast
@@ -189,12 +204,30 @@ traffic must leave within 2,000 cycles, and one that waits alone behind two
 line-rate streams within 1,000. The claim after 64 cycles brings the second
 case to about 90 cycles.
 
+Two limits hold the claim to its timing. With every port ready, a claim
+withholds all of its outputs, so the claimed cell waits only for the passes
+already queued there, at most three of four beats, and for the 14-edge
+pipeline. The bitmap 0x42 cell that meets five streams on output 6 is
+therefore held to 100 cycles from its arrival, and leaves after 86. A cell
+that has waited longer than 64 cycles in a blocked partition claims in the
+first cycle after the partition is unblocked, and is held to 40 cycles from
+the release (18 measured).
+
+The runs cut AHB-Lite transfers only while ``ahb_hreadyout`` is low. A
+transfer whose last data cycle, with ``ahb_hreadyout`` already high, meets
+``rst_n`` falling ends at the next edge as usual, which the two-edge rule of
+the interface specification (Fabric reset) allows.
+
 Mutants
 -------
 
-The sign-off mutants check catches 26 of 30 mutants drawn over all modules
-(86.7%, at least 85%) and 18 of 20 in control logic (90%, at least 70%). The
-survivors change nothing that the interface specification states:
+Each level draws its own mutants. The top's draw takes them from every module
+of the unit, and the partition's from ``mcr_partition`` alone, through the
+same testbench. A mutant of the partition is present in all eight copies.
+
+The top's draw catches 26 of 30 mutants (86.7%, at least 85%) and 18 of 20 in
+control logic (90%, at least 70%). The survivors change nothing that the
+interface specification states:
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +255,60 @@ survivors change nothing that the interface specification states:
      - a head then claims before 64 cycles, and an earlier claim is not seen
        as a failure at the ports, because a cell may also leave as soon as
        its outputs are free
+
+The partition's draw catches 25 of 30 (83.3%, at least 85%) and 16 of 20 in
+control logic (80%, at least 70%), so it misses the first bar. Four of the
+five survivors change no output of the partition under any input, and the
+fifth changes only its claim pins, in a way that the arbiter does not pass on
+to the top's ports. The four survivors in control logic change no output
+either. All lines are in ``mcr_lists`` and ``mcr_ingress``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - bit 3 of ``fetch_slot`` from classes 0 to 20 stuck at 0 where class 21
+       is added (line 104)
+     - the winner is one-hot, so the bits of the classes before 21 are zero
+       whenever class 21 wins
+   * - bit 5 of the tail slot stuck at 0 when class 33 is granted with one
+       cell (line 307)
+     - the tail of a class with one cell is read neither by a descriptor
+       write, which needs two cells, nor by a successor read, which needs
+       three, and the next cell to join writes it again
+   * - ``~next_valid_q`` stuck at 0 in the ingress discard (line 77)
+     - the term is never high with a cell accepted: a freed slot enters the
+       free map, and the next slot is chosen from it, before its credit
+       reaches the link
+   * - ``enqueue_behind`` stuck at 0 (line 131)
+     - ``enqueue_behind_pick`` matches the same enqueue one cycle later and
+       stores the same slot, and the read at the grant that uses it needs a
+       second cell behind, which arrives at least four cycles later
+   * - a head of class 37 claims while its own request waits (line 60)
+     - the claim names the outputs that the waiting request already
+       reserves, so only in the cycle of the grant or of a withdrawal are
+       they withheld from other partitions for one more cycle, and another
+       aged class of the partition claims a cycle or two later
+   * - a withdrawal no longer cancels the successor read in its second
+       stage (line 221, control)
+     - the read returns the descriptor of a cell that is still queued, which
+       no write changes, so it fills nothing or fills the same successor
+   * - the head of class 36 loaded at a grant that leaves the class empty
+       (line 307, control)
+     - the head of an empty class is not read, and the next arrival writes it
+   * - the late read of classes 0 to 32 forced low where class 33 is added
+       (line 151, control)
+     - ``picked`` is one-hot, as the winner above
+   * - the head slots loaded during reset (line 295, control)
+     - every class is empty after the reset, and the first arrival writes its
+       head
+
+The runs that catch the rest reach the class lists in three ways: a
+partition blocked by its own pass to a stalled port, so that a request waits
+while cells join its class; bitmaps that share a class list, so that a
+successor taken at a grant has another bitmap than the cell before it; and
+claims whose outputs are withheld only by the claim.
 
 Reference model
 ---------------

@@ -13,6 +13,8 @@ package mcr_bench_pkg;
   localparam int RESULT_HOLD_CYCLES = 64;
   localparam int TABLE_ACCESS_LIMIT = 24;
   localparam int CLAIM_WAIT_LIMIT = 1000;
+  localparam int CLAIMED_CELL_LIMIT = 100;
+  localparam int BLOCKED_CLAIM_LIMIT = 40;
   localparam logic [31:0] IDCODE_VALUE = 32'h14D43001;
 
   // register map

@@ -147,6 +147,8 @@ module mcr_tb;
   bit hold_reset;
   bit junk_in_reset;
   int ready_percent [PORTS];
+  bit ready_alternate [PORTS];
+  bit ready_phase [PORTS];
   bit link_enable [LINKS];
   int link_rate [LINKS];
   int link_budget [LINKS];
@@ -630,7 +632,8 @@ module mcr_tb;
 
     // egress ports
     for (int port = 0; port < PORTS; port++) begin
-      ready_next = chance(ready_percent[port]);
+      if (ready_alternate[port]) ready_next = (cycle + 1) % 2 == int'(ready_phase[port]);
+      else ready_next = chance(ready_percent[port]);
       egress_ready[port] <= ready_next;
       if (live) begin
         if (previous_live[port] && previous_valid[port] && !previous_ready[port]) begin
@@ -939,7 +942,10 @@ module mcr_tb;
   endtask
 
   task automatic all_ready(input int percent);
-    for (int port = 0; port < PORTS; port++) ready_percent[port] = percent;
+    for (int port = 0; port < PORTS; port++) begin
+      ready_percent[port] = percent;
+      ready_alternate[port] = 1'b0;
+    end
   endtask
 
   task automatic links_run(input int first_link, input int last_link, input int rate, input int group_base,
@@ -1425,6 +1431,36 @@ module mcr_tb;
     end
   endtask
 
+  // An AHB-Lite transfer whose data phase is cut by a fabric reset DELAY
+  // edges after its address phase. It must end at edge 3 with OKAY, and a
+  // read must return 0.
+  task automatic cut_transfer(input bit write, input logic [15:0] address, input logic [31:0] value, input int delay);
+    logic [31:0] data;
+    bit error;
+    int address_cycle;
+    int done_edge;
+    address_cycle = ahb_address_cycle;
+    fork
+      ahb_transfer(write, address, 3'd2, value, data, error);
+      begin
+        do @(posedge clk); while (ahb_address_cycle == address_cycle);
+        repeat (delay) @(posedge clk);
+        hold_reset = 1'b1;
+        @(negedge clk);
+        if (ahb_hreadyout !== 1'b0) fail($sformatf("transfer at %h was not in a wait state when rst_n fell", address));
+        repeat (9) @(posedge clk);
+        hold_reset = 1'b0;
+      end
+    join
+    done_edge = since_reset + 1;
+    if (done_edge != 3) begin
+      fail($sformatf("%s at %h cut by a fabric reset %0d edges into its data phase ended at edge %0d, expected 3",
+                     write ? "write" : "read", address, delay, done_edge));
+    end
+    if (error) fail($sformatf("transfer at %h cut by a fabric reset ended with ERROR", address));
+    if (!write && data !== 32'h0) fail($sformatf("read of %h cut by a fabric reset returned %h", address, data));
+  endtask
+
   task automatic test_reset();
     logic [31:0] data;
     logic [31:0] status;
@@ -1545,9 +1581,42 @@ module mcr_tb;
     links_run(0, LINKS - 1, 60, 0, 16);
     wait_cycles(400);
     final_checks();
+
+    // transfers cut by a fabric reset in their data phase, each followed by a
+    // check that it changed nothing and that the bus works at once
+    for (int delay = 0; delay < 6; delay++) begin
+      table_write(0, 9, 32'h5A5A5A5A);
+      cut_transfer(1'b1, table_address(0, 9), 32'hC0DE0000 | 32'(delay), delay);
+      table_check(0, 9);
+      table_write(0, 9, 32'h01020408);
+      table_check(0, 9);
+    end
+    cut_transfer(1'b1, BIST_CTRL, 32'h1, 0);
+    ahb_expect(BIST_STATUS, 32'h0, "BIST_STATUS after a BIST start cut by a fabric reset");
+    wait_credits_loaded();
+    expect_no_run(300);
+    table_write(5, 2, 32'h11111111);
+    cut_transfer(1'b0, table_address(5, 2), 32'h0, 3);
+    ahb_write(16'h3000, 32'h1);
+    ahb_expect(UNIT_STATUS, 32'h0, "UNIT_STATUS in the table clear after a fabric reset");
+    table_check(5, 2);
+    wait_credits_loaded();
+    ahb_expect(UNIT_STATUS, 32'h1, "UNIT_STATUS before a read cut by a fabric reset");
+    cut_transfer(1'b0, UNIT_STATUS, 32'h0, 0);
+    wait_credits_loaded();
+    ahb_expect(UNIT_STATUS, 32'h1, "UNIT_STATUS after a transfer cut by a fabric reset");
+    own_output_tables();
+    links_run(0, LINKS - 1, 60, 0, 16);
+    wait_cycles(400);
+    final_checks();
   endtask
 
   task automatic test_stall();
+    int id;
+    int start;
+    int worst_wait;
+    int stretch_start;
+    int stretch_beats [2];
     mixed_tables(4);
     links_run(0, LINKS - 1, 60, 0, 16);
     all_ready(50);
@@ -1581,6 +1650,40 @@ module mcr_tb;
     links_run(2, 2, 100, 21, 2);
     ready_percent[4] = 30;
     wait_cycles(2000);
+    final_checks();
+
+    // Outputs 0 and 1 ready on alternate edges, each oversubscribed by two
+    // unicast streams. One of them is not ready in every cycle, and neither
+    // is ever stuck, so a claim for both must still withhold them.
+    for (int partition = 0; partition < LINKS; partition++) table_write(partition, 12, {8'h00, 8'h03, 8'h02, 8'h01});
+    @(posedge clk);
+    ready_alternate[0] = 1'b1;
+    ready_phase[0] = 1'b0;
+    ready_alternate[1] = 1'b1;
+    ready_phase[1] = 1'b1;
+    links_run(1, 2, 100, 48, 1);
+    links_run(3, 4, 100, 49, 1);
+    links_run(5, LINKS - 1, 30, 0, 16);
+    wait_cycles(200);
+    stretch_start = cycle;
+    for (int port = 0; port < 2; port++) stretch_beats[port] = port_transfers[port];
+    worst_wait = 0;
+    for (int count = 0; count < 12; count++) begin
+      send_cell(0, 50);
+      id = link_cell[0];
+      start = cycle;
+      while (!cells[id].complete && cycle - start < CLAIM_WAIT_LIMIT) @(negedge clk);
+      if (!cells[id].complete) begin
+        fail($sformatf("cell %0d to outputs 0 and 1 still held after %0d cycles with their ready alternating", id,
+                       CLAIM_WAIT_LIMIT));
+      end else if (cells[id].done_cycle - cells[id].start_cycle > worst_wait) begin
+        worst_wait = cells[id].done_cycle - cells[id].start_cycle;
+      end
+      wait_cycles(random_below(40));
+    end
+    for (int port = 0; port < 2; port++) stretch_beats[port] = port_transfers[port] - stretch_beats[port];
+    $display("alternating ready: %0d and %0d beats on outputs 0 and 1 in %0d cycles, worst wait of a cell to both %0d cycles",
+             stretch_beats[0], stretch_beats[1], cycle - stretch_start, worst_wait);
     final_checks();
   endtask
 
@@ -1648,8 +1751,8 @@ module mcr_tb;
         wait_cycles(2);
         links_run((link + 2) % LINKS, (link + 2) % LINKS, 100, 25, 1);
         wait_cycles(40);
-        id = cells.size();
         send_cell(link, 20);
+        id = link_cell[link];
         start = cycle;
         while (!cells[id].complete && cycle - start < CLAIM_WAIT_LIMIT) @(negedge clk);
         if (!cells[id].complete) begin
@@ -1668,6 +1771,71 @@ module mcr_tb;
       end
     end
     $display("FIGURE claim_wait_cycles %0d", worst_wait);
+
+    // Cells to outputs 1 and 6, against one stream to output 1 and five to
+    // output 6, a cycle apart, so that output 6 is free only when the claim
+    // withholds it. From its claim the cell waits only for the passes queued
+    // at its outputs.
+    for (int partition = 0; partition < LINKS; partition++) table_write(partition, 7, {8'h00, 8'h40, 8'h02, 8'h42});
+    worst_wait = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      links_run((link + 1) % LINKS, (link + 1) % LINKS, 100, 29, 1);
+      wait_cycles(2);
+      for (int stream = 2; stream <= 6; stream++) begin
+        links_run((link + stream) % LINKS, (link + stream) % LINKS, 100, 30, 1);
+        wait_cycles(1);
+      end
+      wait_cycles(40);
+      send_cell(link, 28);
+      id = link_cell[link];
+      start = cycle;
+      while (!cells[id].complete && cycle - start < CLAIM_WAIT_LIMIT) @(negedge clk);
+      if (!cells[id].complete) begin
+        fail($sformatf("cell %0d of link %0d to outputs 1 and 6 still held after %0d cycles", id, link, CLAIM_WAIT_LIMIT));
+      end else if (cells[id].done_cycle - cells[id].start_cycle > CLAIMED_CELL_LIMIT) begin
+        fail($sformatf("cell %0d of link %0d to outputs 1 and 6 left after %0d cycles, limit %0d", id, link,
+                       cells[id].done_cycle - cells[id].start_cycle, CLAIMED_CELL_LIMIT));
+      end else if (cells[id].done_cycle - cells[id].start_cycle > worst_wait) begin
+        worst_wait = cells[id].done_cycle - cells[id].start_cycle;
+      end
+      stop_links();
+      wait_outstanding(CLAIM_WAIT_LIMIT);
+    end
+    $display("cells to outputs 1 and 6: worst wait %0d cycles", worst_wait);
+    final_checks();
+
+    // A cell to outputs 1, 2 and 5 that waits behind two cells of its own
+    // link for a stalled output 7, while outputs 1 and 2 are kept busy. Its
+    // claim stands from the first cycle after output 7 is released.
+    for (int partition = 0; partition < LINKS; partition++) table_write(partition, 8, {8'h00, 8'h00, 8'h26, 8'h80});
+    worst_wait = 0;
+    for (int blocked = 140; blocked <= 180; blocked += 20) begin
+      links_run(1, 1, 100, 29, 1);
+      wait_cycles(2);
+      links_run(2, 2, 100, 26, 1);
+      wait_cycles(40);
+      @(posedge clk);
+      ready_percent[7] = 0;
+      send_cell(0, 32);
+      send_cell(0, 32);
+      send_cell(0, 33);
+      id = link_cell[0];
+      wait_cycles(blocked);
+      @(posedge clk);
+      ready_percent[7] = 100;
+      start = cycle;
+      while (!cells[id].complete && cycle - start < BLOCKED_CLAIM_LIMIT) @(negedge clk);
+      if (!cells[id].complete) begin
+        fail($sformatf("cell %0d to outputs 1, 2 and 5 still held %0d cycles after its partition was unblocked", id,
+                       BLOCKED_CLAIM_LIMIT));
+      end else if (cells[id].done_cycle - start > worst_wait) begin
+        worst_wait = cells[id].done_cycle - start;
+      end
+      stop_links();
+      wait_outstanding(CLAIM_WAIT_LIMIT);
+    end
+    $display("claims after a blocked partition: worst wait %0d cycles after the release", worst_wait);
+    final_checks();
 
     // output 0 stalled while every partition holds a cell for it
     @(posedge clk);
@@ -1735,6 +1903,52 @@ module mcr_tb;
     for (int link = 0; link < LINKS; link++) begin
       while (link_budget[link] != 0) @(negedge clk);
     end
+    final_checks();
+
+    // Each partition in turn blocked by two cells for a stalled port, while
+    // a cell for its own output waits as its request and two to four cells
+    // of its class join behind it. A cell of another class taken between
+    // them moves the slots from one attempt to the next, and in one variant
+    // that class holds the request first.
+    all_ready(100);
+    for (int link = 0; link < LINKS; link++) begin
+      table_write(link, 8, {8'(1 << ((link + 1) % 8)), 8'(1 << link), {2{8'(1 << ((link + 3) % 8))}}});
+      for (int behind = 2; behind <= 4; behind++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          @(posedge clk);
+          ready_percent[(link + 3) % 8] = 0;
+          send_cell(link, 32);
+          send_cell(link, 33);
+          if (variant == 2) send_cell(link, 35);
+          if (variant == 3) wait_cycles(8);
+          send_cell(link, 34);
+          for (int position = 0; position < behind; position++) begin
+            if (variant == 1 && position == 0) send_cell(link, 35);
+            send_cell(link, 34);
+          end
+          wait_cycles(20 + 8 * variant);
+          @(posedge clk);
+          ready_percent[(link + 3) % 8] = 100;
+          wait_outstanding(3000);
+        end
+      end
+    end
+    final_checks();
+
+    // Bitmaps that share a class list, four to a list, in random order from
+    // link 0 alone. Cells for output 7, whose ready is low in most cycles,
+    // block the partition, so requests wait and successor reads return
+    // before their grants.
+    table_write(0, 16, {8'hE1, 8'h2B, 8'h31, 8'h74});
+    table_write(0, 17, {8'h39, 8'h20, 8'h66, 8'hF3});
+    table_write(0, 18, {8'h33, 8'h1D, 8'h42, 8'h6C});
+    table_write(0, 19, {4{8'h80}});
+    all_ready(100);
+    ready_percent[7] = 25;
+    links_run(0, 0, 100, 64, 16);
+    link_repeat[0] = 0;
+    link_budget[0] = 200;
+    while (link_budget[0] != 0) @(negedge clk);
     final_checks();
   endtask
 
@@ -1974,6 +2188,8 @@ module mcr_tb;
     clear_shadow();
     for (int port = 0; port < PORTS; port++) begin
       ready_percent[port] = 100;
+      ready_alternate[port] = 1'b0;
+      ready_phase[port] = 1'b0;
       egress_ready[port] = 1'b0;
       port_in_cell[port] = 1'b0;
       port_cell[port] = 0;
