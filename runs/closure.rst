@@ -195,3 +195,18 @@ and had finished about one in seven when this record was written, so it has
 no verdict. top-ir ran the IR drop check alone on r14 and passed it
 at 0.16% (limit 1.8%), with the supplies fed at all 47 VDD and 48 VSS pin
 shapes of the top on M7, as sign-off models a block.
+
+Mutant draws with the new bench (m3, m4)
+----------------------------------------
+
+m3 is ``signoff run signoff/mcr_partition.toml --only lock,design,bench,mutants``
+and m4 ``signoff run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants``,
+both with the bench of the commit that added the directed checks for the
+survivors and for review cases C1 and C3. m3 caught 25 of 30 (bar 85%) and 16
+of 20 in control. m4 passed bench, coverage (99.3% of lines, 95.9% of
+branches) and mutants (26 of 30, 18 of 20). Of the partition's five
+survivors, four change no output of the partition for any input (fetch_slot
+bit 3 of a class that only a one-hot winner reads, the tail of a one-cell
+class, ``enqueue_behind``, whose slot the next cycle's pick stores again, and
+the discard's ``next_valid_q`` term), and the fifth moves a claim by one
+cycle on the partition's claim pins, which the top's ports do not show.
