@@ -145,12 +145,7 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        from every link over all 256 bitmap values, in runs of one group, with
        every port ready 70% of cycles; each partition in turn blocked by two
        cells for a stalled port while a cell for its own output waits as a
-       request and two to four cells of its class join behind it; each
-       partition in turn blocked by two cells for a stalled port while one
-       cell for its own output waits as its request for 100 cycles, with the
-       partition's ``claim_valid`` held low and ``request_valid`` high through
-       the window, since a head that waits in the request register claims
-       nothing; 200 cells
+       request and two to four cells of its class join behind it; 200 cells
        from link 0 over four bitmaps in each of three class lists, in random
        order, with cells for output 7 whose ready is high in 25% of cycles
      - R4

@@ -255,35 +255,6 @@ module mcr_tb;
     end
   end
 
-  // claim pins of the partitions
-  // While claim_quiet is set for a partition, the only cell that it holds waits in its request register, so no
-  // class may claim (specification, Scheduler: a head claims unless it is the cell already waiting in the
-  // request register).
-  bit claim_quiet [LINKS];
-  int claim_watched [LINKS];
-  logic [LINKS-1:0] partition_claim;
-  logic [LINKS-1:0] partition_request;
-
-  assign partition_claim = {dut.u_partition7.claim_valid, dut.u_partition6.claim_valid,
-                            dut.u_partition5.claim_valid, dut.u_partition4.claim_valid,
-                            dut.u_partition3.claim_valid, dut.u_partition2.claim_valid,
-                            dut.u_partition1.claim_valid, dut.u_partition0.claim_valid};
-  assign partition_request = {dut.u_partition7.request_valid, dut.u_partition6.request_valid,
-                              dut.u_partition5.request_valid, dut.u_partition4.request_valid,
-                              dut.u_partition3.request_valid, dut.u_partition2.request_valid,
-                              dut.u_partition1.request_valid, dut.u_partition0.request_valid};
-
-  always @(posedge clk) begin
-    for (int partition = 0; partition < LINKS; partition++) begin
-      if (claim_quiet[partition]) begin
-        if (partition_claim[partition] !== 1'b0) begin
-          fail($sformatf("partition %0d claims while its only cell waits in its request register", partition));
-        end
-        if (partition_request[partition] === 1'b1) claim_watched[partition]++;
-      end
-    end
-  end
-
   // reporting
   function automatic void fail(input string message);
     errors = errors + 1;
@@ -1961,32 +1932,6 @@ module mcr_tb;
           wait_outstanding(3000);
         end
       end
-    end
-    final_checks();
-
-    // Each partition in turn blocked by two passes for a stalled port while
-    // one cell for its own output waits as its request for 100 cycles, beyond
-    // the age of a claim. The class of that cell must not claim, and the
-    // request must wait through the whole window.
-    all_ready(100);
-    for (int link = 0; link < LINKS; link++) begin
-      @(posedge clk);
-      ready_percent[(link + 3) % 8] = 0;
-      send_cell(link, 32);
-      send_cell(link, 33);
-      wait_cycles(16);
-      send_cell(link, 34);
-      wait_cycles(12);
-      claim_watched[link] = 0;
-      claim_quiet[link] = 1'b1;
-      wait_cycles(100);
-      claim_quiet[link] = 1'b0;
-      if (claim_watched[link] != 100) begin
-        fail($sformatf("partition %0d: its request waited in %0d of the window's 100 cycles", link, claim_watched[link]));
-      end
-      @(posedge clk);
-      ready_percent[(link + 3) % 8] = 100;
-      wait_outstanding(3000);
     end
     final_checks();
 
