@@ -169,6 +169,20 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        filled every slot behind a stalled port
      - ingress protocol errors
 
+The partition also has a bench of its own, ``mcr_partition_tb``
+(``+test=claim``), which the partition's sign-off runs beside the top's bench.
+It stands in for the spine at the partition's pins: it writes the group
+table, sends cells within the credits, grants each request one cycle after it
+is seen while grants are open, and takes every read-out beat, comparing each
+cell with the one sent. It holds the claim pins, which the top's ports do not
+show while a partition is blocked, to the rules of the specification
+(Scheduler): a lone cell that waits in the request register for 128 cycles
+claims nothing and keeps its request; a cell of another class behind it
+claims its own bitmap between 56 and 80 cycles after it arrives; the claim
+lapses once its cell has left. With the aged flag of a class no longer masked
+by its own waiting request (``mcr_lists``, line 60), the run fails in the
+first cycle of the claim.
+
 The ``mbist`` runs take a fault as ``+sram_fault=PATH,ADDR,BIT``, which the
 macro models read. It makes bit BIT read as 1 at address ADDR in every macro
 that PATH names: each part of PATH must end one part of the macro's instance

@@ -97,3 +97,10 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass; the port stands so that every partition's test pins match the top's scan wiring"
+
+# The partition at its own pins, with the bench standing in for the spine: it holds the claim pins, which the top's
+# ports do not show while a partition is blocked, to the specification's claim rules.
+[[extra_bench]]
+top = "mcr_partition_tb"
+files = ["tb/partition/mcr_partition_tb.sv"]
+plusargs = ["+test=claim"]
