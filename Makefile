@@ -37,6 +37,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/mcr_top/merge.mk
 include scripts/checks.mk
 
 # synthesis

@@ -36,3 +36,8 @@ export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_post.tcl
 # clock tree and routing
 include $(MCR_FLOW)/cts/config.mk
 include $(MCR_FLOW)/route/config.mk
+
+# gds
+# The partition's layout enters the merge as the copy that merge.mk makes, with the kit's cells left to the kit's
+# own GDS, in place of the hand-off GDS that the routing settings name.
+export ADDITIONAL_GDS = $(MCR_BUILD)/mcr_top/merge/mcr_partition.gds
