@@ -176,12 +176,14 @@ table, sends cells within the credits, grants each request one cycle after it
 is seen while grants are open, and takes every read-out beat, comparing each
 cell with the one sent. It holds the claim pins, which the top's ports do not
 show while a partition is blocked, to the rules of the specification
-(Scheduler): a lone cell that waits in the request register for 128 cycles
-claims nothing and keeps its request; a cell of another class behind it
+(Scheduler): a lone cell that waits in the request register for 100 cycles
+claims nothing and keeps its request, for each of the 255 nonzero bitmaps in
+turn, so that every class meets the rule; a cell of another class behind it
 claims its own bitmap between 56 and 80 cycles after it arrives; the claim
 lapses once its cell has left. With the aged flag of a class no longer masked
-by its own waiting request (``mcr_lists``, line 60), the run fails in the
-first cycle of the claim.
+by its own waiting request in class 37 alone (``mcr_lists``, line 60, the
+partition's draw), the run fails in the first cycle of the claim, with bitmap
+0x2a.
 
 The ``mbist`` runs take a fault as ``+sram_fault=PATH,ADDR,BIT``, which the
 macro models read. It makes bit BIT read as 1 at address ADDR in every macro

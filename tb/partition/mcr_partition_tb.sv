@@ -106,8 +106,8 @@ module mcr_partition_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-    if (cycle > 20000) begin
-      fail("watchdog: still running after 20000 cycles");
+    if (cycle > 100000) begin
+      fail("watchdog: still running after 100000 cycles");
       finish_bench();
     end
   end
@@ -206,25 +206,36 @@ module mcr_partition_tb;
 
   task automatic test_claim();
     int waited;
-    // group 0 to output 0, group 1 to output 2
-    table_write(0, {8'h00, 8'h00, 8'h04, 8'h01});
+    // group g has bitmap g, so that the lone cells below meet every class the partition has
+    for (int word = 0; word < 64; word++) begin
+      table_write(word, {8'(4 * word + 3), 8'(4 * word + 2), 8'(4 * word + 1), 8'(4 * word)});
+    end
     grants_open = 1'b1;
-    send_cell(0);
+    send_cell(1);
     drain();
 
-    // A cell that waits in the request register for twice the claim age claims nothing, and its request stands.
-    grants_open = 1'b0;
-    send_cell(1);
-    wait_request(8'h04, "lone cell");
-    for (int count = 0; count < 2 * CLAIM_AGE; count++) begin
-      @(negedge clk);
-      if (claim_valid !== 1'b0) fail($sformatf("claim %h while the only cell waits in the request register", claim_mask));
-      if (request_valid !== 1'b1) fail("the lone cell's request fell with no grant");
+    // A cell that waits in the request register well past the claim age claims nothing, and its request stands.
+    // Every nonzero bitmap is tried, one cell at a time.
+    for (int bitmap = 1; bitmap < 256; bitmap++) begin
+      grants_open = 1'b0;
+      send_cell(bitmap);
+      wait_request(8'(bitmap), $sformatf("lone cell %02h", bitmap));
+      for (int count = 0; count < CLAIM_BOUND + 20; count++) begin
+        @(negedge clk);
+        if (claim_valid !== 1'b0) begin
+          fail($sformatf("claim %h while the only cell (%02h) waits in the request register", claim_mask, bitmap));
+        end
+        if (request_valid !== 1'b1) fail($sformatf("the lone cell's request (%02h) fell with no grant", bitmap));
+      end
+      drain();
     end
 
     // A cell of another class behind the waiting request claims its own bitmap once its head has waited the
     // claim age, and no earlier than that, while the request still waits.
-    send_cell(0);
+    grants_open = 1'b0;
+    send_cell(4);
+    wait_request(8'h04, "first request");
+    send_cell(1);
     for (waited = 0; waited < CLAIM_BOUND && claim_valid !== 1'b1; waited++) @(negedge clk);
     if (claim_valid !== 1'b1) fail($sformatf("no claim %0d cycles after a head began to wait", CLAIM_BOUND));
     else if (claim_mask !== 8'h01) fail($sformatf("claim_mask %h, expected 01", claim_mask));
