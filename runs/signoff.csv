@@ -4,7 +4,7 @@ mcr_partition,bench_hotspot_beats_per_cycle,1
 mcr_partition,bench_latency_cycles,14
 mcr_partition,bench_linerate_beats_per_cycle,8
 mcr_partition,bench_mbist_cycles,2662
-mcr_partition,bench_stalled_port_others_beats_per_cycle,4.68
+mcr_partition,bench_stalled_port_others_beats_per_cycle,5.02
 mcr_partition,bench_workload_egress_utilization,0.59
 mcr_partition,cell_area_um2,3324.34
 mcr_partition,core_area_um2,12858.4
