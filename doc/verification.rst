@@ -272,12 +272,16 @@ interface specification states:
        as a failure at the ports, because a cell may also leave as soon as
        its outputs are free
 
-The partition's draw catches 25 of 30 (83.3%, at least 85%) and 16 of 20 in
-control logic (80%, at least 70%), so it misses the first bar. Four of the
-five survivors change no output of the partition under any input, and the
-fifth changes only its claim pins, in a way that the arbiter does not pass on
-to the top's ports. The four survivors in control logic change no output
-either. All lines are in ``mcr_lists`` and ``mcr_ingress``.
+The partition's draw catches 26 of 30 (86.7%, at least 85%) and 16 of 20 in
+control logic (80%, at least 70%) in its whole run s07, with the partition's
+own bench run beside the top's. The top's bench alone catches 25 of 30, and
+sign-off notes that a release counts the design's own bench alone, so a
+release run of the partition would miss the first bar by one mutant. The
+four survivors change no output of the partition under any input, and
+neither do the four survivors in control logic. The fifth row of the table
+below, caught only by the partition's own bench, changes the claim pins
+alone, which the arbiter does not pass on to the top's ports while the
+partition is blocked. All lines are in ``mcr_lists`` and ``mcr_ingress``.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +306,8 @@ either. All lines are in ``mcr_lists`` and ``mcr_ingress``.
        stores the same slot, and the read at the grant that uses it needs a
        second cell behind, which arrives at least four cycles later
    * - a head of class 37 claims while its own request waits (line 60)
-     - the claim names the outputs that the waiting request already
+     - caught by the partition's own bench (``claim``); through the top's
+       ports the claim names the outputs that the waiting request already
        reserves, so only in the cycle of the grant or of a withdrawal are
        they withheld from other partitions for one more cycle, and another
        aged class of the partition claims a cycle or two later

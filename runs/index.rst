@@ -202,10 +202,31 @@ table give the failing paths, the cause and the fix.
      - 0
      - 0 (router)
      - 595.1 x 297.5
+   * - r15
+     - partition
+     - 4c6c037
+     - GDS, sign-off s06, s07
+     - +44.2
+     - 0
+     - +12.6
+     - 0
+     - 0 (router)
+     - 116.6 x 116.6
+   * - r16
+     - top
+     - 77064f3
+     - GDS, sign-off s08
+     - +17.8
+     - 0
+     - +11.7
+     - 0
+     - 0 (router)
+     - 595.1 x 297.5
 
 The source column gives the commit whose flow and constraints were run. r12
-to r14 give the flow's final report, and ``runs/closure.rst`` holds their
-record. The
+to r16 give the flow's final report; ``runs/closure.rst`` holds the record of
+r12 to r14, and ``runs/whole-runs.rst`` that of r15 and r16, whose DEFs are
+those of r12 and r14. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
@@ -223,3 +244,4 @@ Records
 - `clock-tree <clock-tree.rst>`_
 - `full-runs <full-runs.rst>`_
 - `closure <closure.rst>`_
+- `whole-runs <whole-runs.rst>`_

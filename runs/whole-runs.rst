@@ -1,0 +1,104 @@
+Whole sign-off of both levels
+=============================
+
+Runs r15 (partition) and r16 (top) rebuilt both levels from committed
+sources, and s06 to s08 are whole sign-off runs on them, each from a clean
+clone, one at a time.
+
+Rebuilds (r15, r16)
+-------------------
+
+r15 is ``make route-mcr_partition views-mcr_partition`` at 4c6c037. The
+routed repair script had changed by one report since r12, so the stages from
+the clock tree on ran again; the DEF, LEF, netlist, Liberty and SPEF views
+came out byte for byte the same as r12's (four threads a stage), and only
+the GDS differs, by the time stamp that KLayout writes into it.
+
+r16 is ``make syn-top place-mcr_top route-mcr_top views-mcr_top`` at
+77064f3, which changed how the partition enters the top's GDS (below). Its
+DEF is byte for byte r14's. Both give the flow's final report of r12 and
+r14: partition +44.2 ps setup and +12.6 ps hold, top +17.8 ps and +11.7 ps.
+
+The partition's shapes were drawn twice in the top's GDS
+--------------------------------------------------------
+
+s05's DRC markers (221,239 in ``violations.txt``, all in rules that sign-off
+counts as ones that stock blocks break too) led to a look at the top's GDS
+around them. The stock merge reads the kit's cell GDS and then the
+partition's GDS into one layout, and KLayout joins cells of the same name, so
+every kit cell and every via cell that the partition's GDS also holds got its
+shapes a second time. Counted flat inside the partition's cell, r14's GDS
+held twice the partition GDS's shapes on 27 of its 30 layers.
+
+``flow/mcr_top/merge_gds.py`` now writes a copy of the partition's GDS in
+which the kit's cells are empty and the partition's via cells carry the
+prefix ``mcr_partition_``, and the top merges that copy
+(``flow/mcr_top/merge.mk``). In r16's GDS the partition's cell holds exactly
+the partition GDS's shape count on every layer, and the kit cells hold the
+kit GDS's. The flow's own KLayout deck, run on three 12 um clips of r14's and
+r16's GDS (the spine, inside partition 0, and the top edge above partition
+5), gave the same markers for both, so the doubled shapes were not what the
+deck reported; the markers are those of cut cells at the clip edges and the
+stock rules.
+
+The partition's own bench (s06, s07)
+------------------------------------
+
+The partition's draw had one survivor that shows at its pins: class 37's
+aged flag not masked by its own waiting request (``mcr_lists`` line 60).
+Through the top's ports it is invisible while the partition is blocked,
+because the arbiter ignores a blocked partition's claim. A phase of the top's
+bench that read the partition's claim pins by hierarchical name was tried
+first and taken out again: sign-off's design check does not let a bench reach
+inside the design (``bench/inside``, 16 places).
+
+``tb/partition/mcr_partition_tb.sv`` is a bench of the partition at its own
+pins, run as an extra bench of the partition's sign-off. s06 (``signoff run
+signoff/mcr_partition.toml -j 10 --record``, from a clean clone of 0b1390d)
+failed the draw as before, 25 of 30::
+
+    FAIL  mutants      1 of 2 items passed, 1199 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 23 (all): rtl/partition/mcr_lists.sv:60: '~(request_valid_q & picked[c])' stuck at 1,
+                  in the logic of u_lists.u_scheduler.aged
+
+The mutant unmasks class 37 alone, and the bench's lone cell belonged to
+another class. The bench now waits one cell of each of the 255 nonzero
+bitmaps in the request register, so that every class meets the rule; it
+fails on a copy with class 37 unmasked, at bitmap 0x2a.
+
+s07 is the same command from a clean clone of e6ccd80, on r15, in 25
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 1158 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS mcr_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (s07)
+     - Value
+   * - Setup, worst mode at SS
+     - +49.3 ps
+   * - Hold, worst mode at FF
+     - +12.9 ps
+   * - Clock latency and skew at SS
+     - 257 ps, 17 ps
+   * - Power at the workload
+     - 37.3 mW (31.8 mW in the macros)
+   * - Static IR drop
+     - 0.17% (limit 0.6%)
+   * - Lines and branches covered
+     - 99.7%, 99.0%
+   * - Mutants caught
+     - 26 of 30, 16 of 20 in control logic
+   * - DRC
+     - 0 markers beyond the stock rules (18,454 in stock rules), 36 of 144
+       windows
+   * - Die, utilization
+     - 116.64 x 116.64 um, 53.0%
+
+A release counts the design's own bench alone, and with it the partition's
+draw is 25 of 30: a release run of the partition would fail the mutant bar
+until the partition's own bench becomes the design's bench.
