@@ -102,3 +102,40 @@ minutes::
 A release counts the design's own bench alone, and with it the partition's
 draw is 25 of 30: a release run of the partition would fail the mutant bar
 until the partition's own bench becomes the design's bench.
+
+Whole sign-off of the top (s08)
+-------------------------------
+
+s08 is ``signoff run signoff/mcr_top.toml -j 10 --record`` on r16, from a
+clean clone of b374091, started after s07 had passed. Sign-off runs its
+OpenROAD sessions one at a time (twelve timing sessions, four audits of 10 to
+30 minutes, grid, layout and routing checks), so the run takes about four
+hours. By the time of this record it had passed 22 checks::
+
+    PASS  crossings    14 of 14 items passed, 3218 s
+    PASS  slack        84 of 84 items passed, 4784 s
+    PASS  lvs          7 of 7 items passed, 6031 s
+    PASS  power        4 of 4 items passed, 7216 s
+            note: each mcr_partition counts with the 37.29 mW of its own run
+    PASS  drc          3 of 3 items passed, 8262 s
+            note: the deck ran on 360 of the die's 1800 windows; --seed draws others
+            note: 221239 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 11208 s
+
+with lock, size, design, structure, bench, equiv, rtl, coverage, gatesim,
+mutants (26 of 30, 18 of 20), grid, placement, parasitics, electrical,
+corners and macros. The DRC markers are as many as in s05, whose GDS held
+the partition's shapes twice, as the clip test above expected.
+
+Its routing check runs the router's own rule check over the die in four
+vertical strips and found 407 markers in that first pass: 87, 113, 158 and
+49 from west to east, of which 48 of the first strip's 87 are end-of-line
+keep-out markers, and the rest corner spacing, metal spacing, end-of-line
+spacing and minimum width. 352 of the 407 lie at y 288 to 297 um, a band
+along the top edge of the die above the northern partitions, on M2 at y
+290.934 to 290.952 um for most; the others are scattered (y 130 to 170 um in
+the spine, 50 to 60 um). The router reported no violation on this DEF, and
+l1, run with an earlier version of sign-off, passed routing on the same DEF.
+The cause is not yet found; the row stands in ``signoff/pending``. The
+clocks, sdc, constrained and exceptions checks (their four audits had
+finished) and levels and record had no verdict when this was written.
