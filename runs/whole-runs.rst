@@ -136,6 +136,6 @@ along the top edge of the die above the northern partitions, on M2 at y
 290.934 to 290.952 um for most; the others are scattered (y 130 to 170 um in
 the spine, 50 to 60 um). The router reported no violation on this DEF, and
 l1, run with an earlier version of sign-off, passed routing on the same DEF.
-The cause is not yet found; the row stands in ``signoff/pending``. The
-clocks, sdc, constrained and exceptions checks (their four audits had
-finished) and levels and record had no verdict when this was written.
+The cause is not yet found; the row stands in ``signoff/pending``. Later in the run exceptions (3 items), clocks (32), constrained (33) and
+sdc (39) passed, at 13,199 s. Routing, in a second pass at another strip
+width, and levels and record had no verdict when this was written.
