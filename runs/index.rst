@@ -215,7 +215,7 @@ table give the failing paths, the cause and the fix.
    * - r16
      - top
      - 77064f3
-     - GDS, sign-off s08
+     - GDS, sign-off s08, rt1, s09
      - +17.8
      - 0
      - +11.7

@@ -136,6 +136,29 @@ along the top edge of the die above the northern partitions, on M2 at y
 290.934 to 290.952 um for most; the others are scattered (y 130 to 170 um in
 the spine, 50 to 60 um). The router reported no violation on this DEF, and
 l1, run with an earlier version of sign-off, passed routing on the same DEF.
-The cause is not yet found; the row stands in ``signoff/pending``. Later in the run exceptions (3 items), clocks (32), constrained (33) and
+Later in the run exceptions (3 items), clocks (32), constrained (33) and
 sdc (39) passed, at 13,199 s. Routing, in a second pass at another strip
-width, and levels and record had no verdict when this was written.
+width, and levels and record had no verdict when the session's stop ended
+the run.
+
+Routing of the top alone (rt1)
+------------------------------
+
+rt1 is ``signoff run signoff/mcr_top.toml --only routing -j 4 --out
+build/signoff/top-rt1`` on r16, from main at 50d9b2a, with the row
+``mcr_top:routing`` still pending. It took 1,038 s. Its second pass, at a
+strip width of 21 um against the first pass's 17 um, gave 34 markers, none
+of them at a place where the first pass had one; sign-off leaves out the
+markers that its strips' edges make, and its verdict is::
+
+    FAIL  routing      6 of 7 items passed, 1038 s
+            fail pending/*: nothing fails under the pending row mcr_top:routing: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The other items: rules 0 violations, opens 0 of 52,419 signal nets, shorts 0,
+inside 0, no net above M7 (top_layer, top_supply_layer); 1,151,402 um of
+signal wire. So the band along the top edge and the other first-pass markers
+were the false markers that a bare rule check reports at its tiles' edges,
+which sign-off leaves out once both passes are in; s08 was stopped between
+the two. The only failure was the pending row itself, which a857251 removes.
+Nothing in the layout was changed.

@@ -17,9 +17,10 @@ Status
 ------
 
 **The partition is signed off; the top is not yet.** The partition's whole sign-off run s07 gives SIGNOFF PASS
-(27 checks pass). The top's whole run s08, on the same partition GDS, was still running when this revision was
-written: it had passed 26 checks, and its routing check had found 407 router markers, most of them in a band
-along the top edge (in `signoff/pending`); routing, levels and record had no verdict yet.
+(27 checks pass). The top's whole run s08, on the same partition GDS, passed 26 checks before a stop ended it in
+its routing check; routing alone (rt1) then passed on the same DEF, its first-pass markers being the rule check's
+false markers at tile edges, and the row was taken off `signoff/pending`. A new whole run of the top, s09, from a
+clean clone of a857251, was running when this revision was written.
 Both levels are routed to GDS with no overflow and no router violation, and meet timing in every mode and corner
 at sign-off. RTL freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a
 reason from a report, a review or a failing test, stated in its commit message.
@@ -46,15 +47,15 @@ r14. They are judged by s07 and s08, and by the single-check runs t2 and top-ir 
 | Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 16 of 20 (25 of 30 by the top's bench alone, which is what a release counts); top 26 of 30 and 18 of 20 | s07, s08 |
 | Scan chains | 36, within 2% at each level | 1,059 to 1,060 flops a chain in the partition with 11 lockup latches, 1,794 to 1,795 at the top; all 36 shift on the routed netlists | r12, r14 |
 
-Closed: every check of the partition's whole run (s07); at the top, every check that s08 reached but routing (lock, size, design, structure, bench, equiv, rtl, coverage, gatesim, mutants, crossings, grid, placement, parasitics, electrical, slack, corners, macros, lvs, power, drc, ir, exceptions, clocks, constrained, sdc); the project's own checks on the
-final netlists (flat timing, SLVT share, four-state simulation, BIST through the TAP and over AHB-Lite, outline)
-and the scan shift simulation of all 36 chains on the routed netlists, run on r12 and r14, whose netlists r15 and
-r16 repeat. Open:
+Closed: every check of the partition's whole run (s07); at the top, every check that s08 reached (lock, size,
+design, structure, bench, equiv, rtl, coverage, gatesim, mutants, crossings, grid, placement, parasitics,
+electrical, slack, corners, macros, lvs, power, drc, ir, exceptions, clocks, constrained, sdc) and routing (rt1);
+the project's own checks on the final netlists (flat timing, SLVT share, four-state simulation, BIST through the
+TAP and over AHB-Lite, outline) and the scan shift simulation of all 36 chains on the routed netlists, run on r12
+and r14, whose netlists r15 and r16 repeat. Open:
 
-- the top's routing check in s08 found 407 markers of the router's own rules (end-of-line keep-out, corner,
-  metal and end-of-line spacing, minimum width), 352 of them in a band at y 288 to 297 um along the top edge;
-  the router reported none, and l1, an earlier sign-off version, passed the same DEF. The cause is not yet found;
-- the top's levels check had no verdict when this revision was written (s08 was in its routing check).
+- the top's levels and record checks have no verdict yet: s09, the whole run that holds them, was running when
+  this revision was written;
 - a release counts only the design's own bench for mutants; the partition's draw is 26 of 30 with its own bench
   (`tb/partition/`) run beside the top's, and 25 of 30 with the top's bench alone, so a release run of the
   partition would miss the bar by one until its own bench becomes the partition's design bench.
