@@ -18,3 +18,23 @@ mcr_partition,setup_slack_ns,0.049315
 mcr_partition,synth_cells,19280
 mcr_partition,timed_endpoints,36619
 mcr_partition,wire_length_um,165120
+mcr_top,bench_claim_wait_cycles,85
+mcr_top,bench_hotspot_beats_per_cycle,1
+mcr_top,bench_latency_cycles,14
+mcr_top,bench_linerate_beats_per_cycle,8
+mcr_top,bench_mbist_cycles,2662
+mcr_top,bench_stalled_port_others_beats_per_cycle,5.02
+mcr_top,bench_workload_egress_utilization,0.59
+mcr_top,cell_area_um2,6893.02
+mcr_top,core_area_um2,172575
+mcr_top,die_area_um2,177060
+mcr_top,excepted_endpoints,316
+mcr_top,exceptions,17
+mcr_top,hold_slack_ns,0.005577
+mcr_top,max_delays_ns,31.176
+mcr_top,period_ns,1.176
+mcr_top,power_mw,316.779
+mcr_top,setup_slack_ns,0.020151
+mcr_top,synth_cells,28638
+mcr_top,timed_endpoints,68616
+mcr_top,wire_length_um,1.1514e+06

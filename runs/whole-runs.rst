@@ -162,3 +162,47 @@ were the false markers that a bare rule check reports at its tiles' edges,
 which sign-off leaves out once both passes are in; s08 was stopped between
 the two. The only failure was the pending row itself, which a857251 removes.
 Nothing in the layout was changed.
+
+Whole sign-off of the top (s09)
+-------------------------------
+
+s09 is ``signoff run signoff/mcr_top.toml -j 10 --record`` on r16, from a
+clean clone of a857251 (``signoff/pending`` empty), with the partition's
+report of s07 in place for the levels check. It started at 01:02 and ended
+at 04:52 (13,304 s to its last check) with::
+
+    PASS  mutants      2 of 2 items passed, 962 s
+    PASS  crossings    14 of 14 items passed, 2907 s
+    PASS  grid         7 of 7 items passed, 4099 s
+    PASS  power        4 of 4 items passed, 4515 s
+    PASS  lvs          7 of 7 items passed, 4804 s
+    PASS  slack        84 of 84 items passed, 5909 s
+    PASS  drc          3 of 3 items passed, 7088 s
+            note: the deck ran on 360 of the die's 1800 windows; --seed draws others
+            note: 221239 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 12711 s
+    PASS  routing      6 of 6 items passed, 13304 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other checks passed too: lock, size, design, structure, bench, coverage,
+equiv, rtl, placement, gatesim, parasitics, electrical, corners, macros,
+exceptions, clocks, constrained and sdc. Frozen, rebuilt and faults have
+nothing listed in the configuration, and the kit has no antenna rules. The
+mutant draw is 26 of 30 (one other proved equivalent) and 18 of 20 in
+control; levels reads the partition's report of s07 (PASS). Figures: setup
+slack +20.2 ps and hold slack +5.6 ps over 68,616 endpoints at a period of
+1.176 ns, 316.8 mW with each partition counted at the 37.29 mW of its own
+run, 28,638 cells in synthesis, 1,151,402 um of signal wire, die 177,060 um2
+and core 172,575 um2. The figures are in ``runs/signoff.csv``.
+
+What sign-off's notes say it left out: the deck ran on 360 of 1,800 windows;
+equivalence compares with ``scan_en`` at 0 only and leaves the 36 scan
+outputs out; LVS traces metal and vias to the cells' pins and extracts no
+device (the kit has no LVS deck), and does not look inside the partition;
+slack times the partition by its Liberty views, not flat (the project's own
+flat timing stands for that, ``doc/checks.rst``); power leaves glitch power
+out; IR is static with ideal supplies at the M7 pins; crossings does not
+search the scan shift mode.

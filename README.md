@@ -16,23 +16,21 @@ The picture shows M2 to M4 of the routed top with the partitions' GDS merged (`m
 Status
 ------
 
-**The partition is signed off; the top is not yet.** The partition's whole sign-off run s07 gives SIGNOFF PASS
-(27 checks pass). The top's whole run s08, on the same partition GDS, passed 26 checks before a stop ended it in
-its routing check; routing alone (rt1) then passed on the same DEF, its first-pass markers being the rule check's
-false markers at tile edges, and the row was taken off `signoff/pending`. A new whole run of the top, s09, from a
-clean clone of a857251, was running when this revision was written.
+**Both levels are signed off.** The partition's whole sign-off run s07 gives SIGNOFF PASS (27 checks pass), and
+the top's whole run s09, on the same partition GDS and reading s07's report for its levels check, gives SIGNOFF
+PASS (29 checks pass; frozen, antenna, rebuilt, faults and record have nothing to judge). `signoff/pending` is
+empty.
 Both levels are routed to GDS with no overflow and no router violation, and meet timing in every mode and corner
 at sign-off. RTL freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a
 reason from a report, a review or a failing test, stated in its commit message.
 
 The figures below come from runs r15 (partition) and r16 (top), built at commits 4c6c037 and 77064f3 with the
 RTL, constraints and flow of 6cefb15 and, at the top, the GDS merge of 77064f3; their DEFs are those of r12 and
-r14. They are judged by s07 and s08, and by the single-check runs t2 and top-ir on r14 (`runs/whole-runs.rst`,
-`runs/closure.rst`); `runs/index.rst` holds every run and its record.
+r14. They are judged by s07 and s09 (`runs/whole-runs.rst`); `runs/index.rst` holds every run and its record.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fabric | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | partition +49.3 ps setup, +12.9 ps hold; top +20.2 ps setup, +5.6 ps hold | s07, t2 on r14 (same DEF as r16); s08 passed slack |
+| Clock, fabric | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | partition +49.3 ps setup, +12.9 ps hold; top +20.2 ps setup, +5.6 ps hold | s07, s09 |
 | Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | bench `linerate` |
 | Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | bench `latency` |
 | March C- on all 48 macros | at most 50,000 cycles | 2,662 | bench `mbist` |
@@ -42,20 +40,19 @@ r14. They are judged by s07 and s08, and by the single-check runs t2 and top-ir 
 | Top outline | 2:1, channels at most 10 um | 595.08 x 297.54 um, channels 9.94 um | r14 (same DEF as r16), own outline check |
 | SLVT share | at most 28% of cells | partition 0.4%, top 9.7% | own SLVT check on r12 and r14 |
 | Static IR drop, partition share | 0.6% at full load | 0.17% | s07 |
-| Static IR drop, top share | 1.8% at full load | 0.16% with the supplies fed at the top's M7 pins | top-ir on r14; s08 passed ir |
-| Coverage of the RTL | 90% of lines and branches | partition 99.7% and 99.0%; top 99.3% and 95.9% | s07, s08 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 16 of 20 (25 of 30 by the top's bench alone, which is what a release counts); top 26 of 30 and 18 of 20 | s07, s08 |
+| Static IR drop, top share | 1.8% at full load | 1.32% on VSS, 1.31% on VDD, worst inside partitions 4 and 6, with the supplies fed at the top's M7 pins | s09 |
+| Coverage of the RTL | 90% of lines and branches | partition 99.7% and 99.0%; top 99.3% and 95.9% | s07, s09 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 16 of 20 (25 of 30 by the top's bench alone, which is what a release counts); top 26 of 30 and 18 of 20 | s07, s09 |
 | Scan chains | 36, within 2% at each level | 1,059 to 1,060 flops a chain in the partition with 11 lockup latches, 1,794 to 1,795 at the top; all 36 shift on the routed netlists | r12, r14 |
 
-Closed: every check of the partition's whole run (s07); at the top, every check that s08 reached (lock, size,
-design, structure, bench, equiv, rtl, coverage, gatesim, mutants, crossings, grid, placement, parasitics,
-electrical, slack, corners, macros, lvs, power, drc, ir, exceptions, clocks, constrained, sdc) and routing (rt1);
-the project's own checks on the final netlists (flat timing, SLVT share, four-state simulation, BIST through the
-TAP and over AHB-Lite, outline) and the scan shift simulation of all 36 chains on the routed netlists, run on r12
-and r14, whose netlists r15 and r16 repeat. Open:
+Closed: every check of the partition's whole run (s07) and of the top's (s09); the project's own checks on the
+final netlists (flat timing, SLVT share, four-state simulation, BIST through the TAP and over AHB-Lite, outline)
+and the scan shift simulation of all 36 chains on the routed netlists, run on r12 and r14, whose netlists r15 and
+r16 repeat. Open:
 
-- the top's levels and record checks have no verdict yet: s09, the whole run that holds them, was running when
-  this revision was written;
+- top-ir, an IR-only run on r14 with the same DEF, gave 0.16% with its worst point on a clock buffer at the top
+  edge, where s09 gives 1.32% inside the partitions; the difference is not yet explained, and s09's figure is the
+  one that stands;
 - a release counts only the design's own bench for mutants; the partition's draw is 26 of 30 with its own bench
   (`tb/partition/`) run beside the top's, and 25 of 30 with the top's bench alone, so a release run of the
   partition would miss the bar by one until its own bench becomes the partition's design bench.
