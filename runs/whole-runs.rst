@@ -2,7 +2,7 @@ Whole sign-off of both levels
 =============================
 
 Runs r15 (partition) and r16 (top) rebuilt both levels from committed
-sources, and s06 to s08 are whole sign-off runs on them, each from a clean
+sources, and s06 to s09 are whole sign-off runs on them, each from a clean
 clone, one at a time.
 
 Rebuilds (r15, r16)
