@@ -206,3 +206,9 @@ slack times the partition by its Liberty views, not flat (the project's own
 flat timing stands for that, ``doc/checks.rst``); power leaves glitch power
 out; IR is static with ideal supplies at the M7 pins; crossings does not
 search the scan shift mode.
+
+The IR drop check puts 1.32% (VSS) and 1.31% (VDD) against the top's 1.8%,
+worst at (356.8, 62.6) um in partition 4 and (483.5, 62.6) um in partition
+6. The IR-only run top-ir on r14 had given 0.16%: its script gave each
+partition instance 0.0 W, where s09's gives each 0.0373 W (read from the two
+runs' VDD scripts), so top-ir's figure left the partitions' current out.
