@@ -50,12 +50,13 @@ final netlists (flat timing, SLVT share, four-state simulation, BIST through the
 and the scan shift simulation of all 36 chains on the routed netlists, run on r12 and r14, whose netlists r15 and
 r16 repeat. Open:
 
-- the earlier IR-only run top-ir (0.16% on r14) gave each partition no power, since no partition power figure
-  was on hand when it ran; s09 gives each the 37.29 mW of s07 and finds 1.32%, which stands. Both are static
-  with ideal supplies at the top's M7 pins; no dynamic drop has been run;
 - a release counts only the design's own bench for mutants; the partition's draw is 26 of 30 with its own bench
   (`tb/partition/`) run beside the top's, and 25 of 30 with the top's bench alone, so a release run of the
   partition would miss the bar by one until its own bench becomes the partition's design bench.
+
+Noted: the earlier IR-only run top-ir (0.16% on r14) gave each partition instance no power (0.0 W in its script);
+s09 gives each the 37.29 mW of s07 and finds 1.32%, which stands. Both are static with ideal supplies at the
+top's M7 pins; no dynamic drop has been run.
 
 Building and testing
 --------------------
