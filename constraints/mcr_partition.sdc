@@ -31,9 +31,11 @@ if {$mcr_mode in {func mbist}} {
 if {$scan_mode} {
     # test_mode is high for a whole scan session
     set_case_analysis 1 [get_ports test_mode]
-    # scan_en is high through shift and low through capture
-    if {$mcr_mode ne "scan"} {
-        set_case_analysis [expr {$mcr_mode eq "scan_shift"}] [get_ports scan_en]
+    # scan_en is high through shift. In capture it is left free: it falls after the last shift edge and must
+    # settle at every scan flop's SE and every clock gate's test enable before the capture edge, so its paths are
+    # timed from its port budget below, as in the flow's scan mode, where they also get hold repair.
+    if {$mcr_mode eq "scan_shift"} {
+        set_case_analysis 1 [get_ports scan_en]
     }
 }
 
@@ -104,10 +106,10 @@ set_input_delay {*}$clk_at -max [expr {0.50 * $clk_period}] [get_ports scan_in*]
 set_input_delay {*}$clk_at -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_at -max [expr {0.50 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$clk_at -min 0 [get_ports scan_out*]
-if {!$scan_mode} {
-    set_input_delay {*}$clk_at -max [expr {0.50 * $clk_period}] [get_ports scan_en]
-    set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
-}
+# scan_en has its budget in every mode: in the scan modes at the 10 ns scan period, where capture times its
+# fall into every SE and clock gate, and at 850 MHz, where case analysis holds it low.
+set_input_delay {*}$clk_at -max [expr {0.50 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
 if {!$scan_mode && !$timing_view} {
     # scan_in is held low and scan_out ignored outside the scan modes, which time both at 10 ns. Setup is cut at
     # 850 MHz and hold is kept, so that the repair after the clock tree still covers them.

@@ -95,14 +95,17 @@ sampled outside on the next rising edge. The 40% output budget leaves the
 block 2 ns from the falling edge to the pin.
 
 ``rst_n`` and ``trst_n`` are asynchronous in the functional modes and enter
-only their reset synchronizers, so they carry no budget. ``test_mode`` and
-``scan_en`` are static in every mode of the block's timing. In ``func`` and
-``mbist`` both are held at 0. In the scan modes ``test_mode`` is held at 1
-and ``scan_en`` at 1 in ``scan_shift`` and 0 in ``scan_capture``. A change
-of ``scan_en`` between shift and capture is therefore not timed by the
-block, and the tester must let it settle before the next ``clk`` edge. Hold
-in the scan modes is repaired after the clock tree in a pass that leaves
-``scan_en`` free, so that both shift and capture are covered.
+only their reset synchronizers, so they carry no budget. ``test_mode`` is
+static in every mode of the block's timing: held at 0 in ``func`` and
+``mbist`` and at 1 in the scan modes. ``scan_en`` is held at 0 in ``func``
+and ``mbist`` and at 1 in ``scan_shift``. In ``scan_capture`` it is free,
+with half of the 10 ns scan period as its input budget, so that its fall
+after the last shift edge is timed into every scan flop's SE and every clock
+gate's test enable at the slow and the fast corner, and its buffer tree is
+held to the same slew and capacitance limits as any other net. The tester
+drives ``scan_en`` like ``scan_in``, within that budget. Hold in the scan
+modes is repaired after the clock tree in a pass that leaves ``scan_en``
+free with the same budget.
 
 Drivers and loads
 -----------------

@@ -25,3 +25,9 @@ name = ["clk"]
 modes = ["scan_shift", "scan_capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# square outline at 53% utilization: 116.64 um a side (13,605 um2) as first routed; the band keeps it within about 52% to 54%
+[[goal]]
+figure = "die_area_um2"
+min = 13300
+max = 13900

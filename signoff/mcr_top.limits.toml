@@ -67,3 +67,8 @@ max = 16
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 50000
+
+# 2:1 outline of eight partitions in two rows of four with channels of at most 10 um: 595.08 x 297.54 um as first routed
+[[goal]]
+figure = "die_area_um2"
+max = 178000
