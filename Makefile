@@ -22,7 +22,8 @@ PARTITION_NETLIST = $(PARTITION_SYNTH_DIR)/mcr_partition.v
 TOP_NETLIST = $(TOP_SYNTH_DIR)/mcr_top.v
 
 .PHONY: all synth syn-partition syn-top place-partition place-top check-placed equivalence early early-partition \
-	early-top function-partition function-top ci test signoff signoff-partition signoff-top clean FORCE
+	early-top function-partition function-top ci test signoff signoff-partition signoff-top handoff handoff-timing \
+	clean FORCE
 all: synth
 
 # content stamps
@@ -37,6 +38,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/handoff.mk
 include flow/mcr_top/merge.mk
 include scripts/checks.mk
 
@@ -97,16 +99,20 @@ early-partition:
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/mcr_top.toml --early $(TOP_NETLIST) --out $(MCR_BUILD)/signoff/mcr_top.early
 
+# A release signs off both levels under the release bars, the partition first, since the top's levels check reads
+# its report, and then runs the project's own checks on the same netlists.
+SIGNOFF_FLAGS ?= --release -j 10
 signoff: signoff-partition signoff-top
+	$(MAKE) --no-print-directory check-own
 
 # the physical flow makes the routed databases, GDS and views that the configurations name
 signoff-partition: place-partition
 	$(MAKE) --no-print-directory route-mcr_partition views-mcr_partition
-	$(SIGNOFF) run signoff/mcr_partition.toml
+	$(SIGNOFF) run signoff/mcr_partition.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-partition syn-top
 	$(MAKE) --no-print-directory place-mcr_top route-mcr_top views-mcr_top
-	$(SIGNOFF) run signoff/mcr_top.toml
+	$(SIGNOFF) run signoff/mcr_top.toml $(SIGNOFF_FLAGS)
 
 # continuous integration
 # Each step runs on its own, so one failure does not hide the others, and the last line counts them.

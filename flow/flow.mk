@@ -138,7 +138,8 @@ scan-sim-case:
 
 # pictures of the routed levels for the documents
 .PHONY: pictures
-pictures: $(MCR_ROOT)/doc/images/mcr_partition.png $(MCR_ROOT)/doc/images/mcr_top.png
+pictures: $(MCR_ROOT)/doc/images/mcr_partition.png $(MCR_ROOT)/doc/images/mcr_top.png \
+	$(MCR_ROOT)/doc/images/mcr_top_floorplan.png
 define picture_rule
 $(MCR_ROOT)/doc/images/$(1).png: $(MCR_BUILD)/$(1)/views/$(1).gds $(MCR_FLOW)/picture.py
 	mkdir -p $$(dir $$@)
@@ -149,3 +150,10 @@ endef
 # the top's M6 and M7 cover the partitions, so its picture shows the lower metal, where the blocks and the spine stand out
 $(eval $(call picture_rule,mcr_partition,M2 M3 M4 M5))
 $(eval $(call picture_rule,mcr_top,M2 M3 M4))
+
+# the README's floorplan: outlines, macros and the top's own cells from the routed DEFs, with no wiring
+$(MCR_ROOT)/doc/images/mcr_top_floorplan.png: $(call results,mcr_top)/6_final.def $(call results,mcr_partition)/6_final.def \
+		$(MCR_FLOW)/floorplan_picture.py
+	$(KLAYOUT) -zz -r $(MCR_FLOW)/floorplan_picture.py -rd top_def=$< -rd block_def=$(word 2,$^) \
+		-rd lefs="$(CELL_LEFS) $(MACRO_LEF_FILES)" -rd out=$@ -rd width=900
+	test -s $@

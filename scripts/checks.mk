@@ -18,7 +18,7 @@ timed = start=$$(date +%s); $(1); status=$$?; echo "$(2): $$(( $$(date +%s) - st
 .PHONY: check-own check-flat-timing check-slvt check-xprop check-bist-netlist check-outline check-cases \
 	check-case-flat-timing check-case-slvt check-case-xprop check-case-bist check-case-outline
 check-own:
-	@failed=; for check in check-slvt check-outline check-xprop check-flat-timing check-bist-netlist; do \
+	@failed=; for check in check-slvt check-outline check-xprop check-flat-timing check-bist-netlist scan-sim-final; do \
 		$(CHECK_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: PASS"
@@ -88,9 +88,11 @@ check-xprop:
 
 # BIST on the final netlists
 # The testbench's mbist run starts March C- from the TAP and over AHB-Lite and checks every result. It runs once
-# clean and once with a stuck bit, which it must report in the named macro at the named address.
+# clean and with a stuck bit in one macro of each of two partitions, which it must report in the named macro at
+# the named address.
 BIST_WORK = $(CHECK_WORK)/bist
 BIST_FAULT = u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37
+BIST_FAULT_OTHER = u_partition6.u_lists.u_descriptor_ram.u_macro,90,3
 BIST_BENCH = $(MCR_ROOT)/tb/mcr_bench_pkg.sv $(MCR_ROOT)/tb/mcr_tb.sv
 bist_sim = $(PYTHON) $(MCR_ROOT)/scripts/bist_netlist_sim.py --simulator "$(CHECK_SIMULATOR)" --bench $(BIST_BENCH) \
 	--netlist $(CHECK_TOP_NETLIST)
@@ -101,6 +103,8 @@ check-bist-netlist:
 		+test=mbist +seed=1,bist clean)) || failed=1; \
 	($(call timed,$(bist_sim) --partition-netlist $(CHECK_PARTITION_NETLIST) --work $(BIST_WORK)/fault \
 		+test=mbist +seed=1 +sram_fault=$(BIST_FAULT),bist fault)) || failed=1; \
+	($(call timed,$(bist_sim) --partition-netlist $(CHECK_PARTITION_NETLIST) --work $(BIST_WORK)/fault_other \
+		+test=mbist +seed=1 +sram_fault=$(BIST_FAULT_OTHER),bist fault in another partition)) || failed=1; \
 	exit $$failed
 
 # outline and utilization
