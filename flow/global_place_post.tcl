@@ -1,6 +1,16 @@
 # scan chains by location
 source $::env(MCR_FLOW)/scan/stitch.tcl
 
+# scan_en port buffer
+# The flow holds scan_en low by case analysis, so port buffering skips it, yet the scan capture mode times it from
+# the port. It gets its buffer at the pin here, and repair builds its tree behind that buffer.
+set scan_en_pin [lindex [[[ord::get_db_block] findBTerm scan_en] getBPins] 0]
+set scan_en_box [lindex [$scan_en_pin getBoxes] 0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered \
+  -location [list [expr {([$scan_en_box xMin] + [$scan_en_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$scan_en_box yMin] + [$scan_en_box yMax]) / 2.0 / $dbu}]]
+
 # placed layout for the sign-off command and the open tools
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 source $::env(MCR_FLOW)/scan/def_chains.tcl
