@@ -40,6 +40,26 @@ foreach scene $scenes {
 
 # hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# scan enable pins that the repair leaves short
+# The clock tree stage keeps the scan_en tree's nets from later repairs, so the repair cannot pad a scan enable
+# whose hold is short. Such a pin gets buffers of its own, up to three, until it meets the margin, and the new
+# net is kept as well.
+set block [ord::get_db_block]
+set enable_buffers 0
+foreach pin [get_pins */SE] {
+  for {set round 0} {$round < 3 && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+    set tree_net [[sta::sta_to_db_pin $pin] getNet]
+    $tree_net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name scan_enable_hold_$enable_buffers \
+      -net_name scan_enable_hold_net_$enable_buffers
+    $tree_net setDoNotTouch 1
+    [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 1
+    incr enable_buffers
+    estimate_parasitics -placement
+  }
+}
+puts "scan enable hold buffers: $enable_buffers"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
