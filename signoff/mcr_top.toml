@@ -38,6 +38,13 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# scan_en falls after the last shift edge and is timed into every SE and clock gate test enable in capture, with
+# the same half of the scan period as scan_in
+[[timing.port]]
+name = ["scan_en"]
+modes = ["scan_capture"]
+input_pct = [0, 50]
+
 [[timing.port]]
 name = ["rst_n"]
 modes = ["scan_shift", "scan_capture"]
