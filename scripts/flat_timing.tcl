@@ -106,6 +106,13 @@ puts "worst hold paths through a partition pin"
 report_checks -path_delay min -through $boundary -group_path_count 5 -format end
 report_checks -path_delay min -through $boundary -digits 1
 
+# scan enable, free in capture
+if {$mode eq "scan_capture"} {
+    puts "worst scan_en paths"
+    report_checks -path_delay max -from [get_ports scan_en] -format end
+    report_checks -path_delay min -from [get_ports scan_en] -format end
+}
+
 set stream [open $result w]
 puts $stream [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated]
 close $stream
