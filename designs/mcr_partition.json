@@ -11,25 +11,23 @@
   "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "mcr_tb",
-    "files": ["rtl/common/mcr_sync.sv", "rtl/common/mcr_reset_sync.sv", "rtl/top/*.sv", "tb/*.sv"],
+    "top": "mcr_partition_tb",
+    "files": ["tb/mcr_bench_pkg.sv", "tb/partition/mcr_partition_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_partition0",
+    "seconds": 3,
     "plusargs": [
-      "+test=linerate",
       "+test=workload",
+      "+test=linerate",
       "+test=latency",
-      "+test=mbist +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
+      "+test=mbist +sram_fault=u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
       "+test=mbist +sram_fault=u_macro,90,3",
       "+test=reset",
       "+test=stall",
-      "+test=hotspot",
       "+test=classlist",
       "+test=table",
-      "+test=bist_traffic",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=claim"
     ]
   },
   "spec": ["doc/spec.rst", "doc/interface.rst"],

@@ -13,6 +13,10 @@ GROUP_TABLE_END = 0x2000
 DROP_COUNT_BASE = 0x2200
 PROTOCOL_ERRORS_BASE = 0x2240
 
+# edges at the partition's pins, counted as the interface specification counts them
+ENQUEUE_EDGES = 4
+CLAIM_AGE = 64
+
 
 class CheckError(Exception):
     pass
@@ -206,6 +210,25 @@ class Model:
             for cell in self.expected_streams()[port]:
                 if (cell.link, cell.sequence) not in seen:
                     raise MissingCell(f"port {port}: cell {(cell.link, cell.sequence)} never left")
+
+
+def enqueue_edge(beat0_edge):
+    """The edge at which a cell joins its class list, from the edge that sampled its beat 0."""
+    return beat0_edge + ENQUEUE_EDGES
+
+
+def claim_edge(head_edge):
+    """The first edge that samples claim_valid high for a head that became head at head_edge.
+
+    The head's count reaches CLAIM_AGE at head_edge + CLAIM_AGE and the claim register is loaded at the next edge.
+    This holds while no other claim stands and the cell is not waiting in the request register.
+    """
+    return head_edge + CLAIM_AGE + 2
+
+
+def claims_at(edge, head_edge):
+    """Whether a lone head that became head at head_edge has its claim sampled at edge."""
+    return edge >= claim_edge(head_edge)
 
 
 def check_egress_beats(beats):

@@ -4,7 +4,7 @@ import pathlib
 import pytest
 
 from mcr_model import (BeatError, DuplicateCell, ExtraCell, GroupTables, MissingCell, Model, OrderError,
-                       check_egress_beats, main)
+                       check_egress_beats, claim_edge, claims_at, enqueue_edge, main)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -101,3 +101,16 @@ def test_command_line_case(capsys):
     assert "FAIL OrderError" in output
     case = json.loads((CASES / "model_order.json").read_text())
     assert case["observed"]["0"] == [[0, 2], [0, 1]]
+
+
+def test_aged_claim_edge():
+    # a cell that joins an empty class, beat 0 sampled at edge 100
+    head = enqueue_edge(100)
+    assert head == 104
+    assert claim_edge(head) == 170
+    assert not claims_at(169, head)
+    assert claims_at(170, head)
+    # a cell that becomes head at the grant of the one before it
+    assert claim_edge(500) == 566
+    assert not claims_at(565, 500)
+    assert claims_at(566, 500)

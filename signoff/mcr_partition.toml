@@ -64,6 +64,13 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# scan_en falls after the last shift edge and is timed into every SE and clock gate test enable in capture, with
+# the same half of the scan period as scan_in
+[[timing.port]]
+name = ["scan_en"]
+modes = ["scan_capture"]
+input_pct = [0, 50]
+
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
@@ -82,6 +89,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.sv"]
 
+# partition power over the full-load window of the workload run, without its warm-up and drain
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -97,10 +110,3 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass; the port stands so that every partition's test pins match the top's scan wiring"
-
-# The partition at its own pins, with the bench standing in for the spine: it holds the claim pins, which the top's
-# ports do not show while a partition is blocked, to the specification's claim rules.
-[[extra_bench]]
-top = "mcr_partition_tb"
-files = ["tb/partition/mcr_partition_tb.sv"]
-plusargs = ["+test=claim"]
