@@ -136,6 +136,19 @@ rotating order, and it is held until that class is picked. When the claimed
 class becomes eligible, it is picked ahead of the rotation. The claim does
 not use the request register, which stays free for other eligible classes.
 
+The count starts at the edge H at which the cell becomes head of its class.
+For a cell that joins an empty class, H is its enqueue, four edges after
+the edge at which the partition's pins sampled its beat 0. For a cell behind
+another, H is the edge that samples the ``grant`` of the cell before it. The
+count reaches 64 at edge H + 64 and the claim register is loaded at the next
+edge, so ``claim_valid`` is first sampled high at edge H + 66, and is low at
+edge H + 65. For a cell that joins an empty class this is edge 70 after its
+beat 0. The edge is exact when no other claim stands and the cell is not
+waiting in the request register when its count reaches 64. Otherwise the
+claim waits. ``claim_valid`` is then sampled high one edge after the edge
+that first samples the other claim, or the cell's withdrawn request, low,
+with the first aged class in rotating order.
+
 Read-out
 ~~~~~~~~
 
@@ -239,9 +252,10 @@ port is not ready) and none is withheld.
 
 The reserver is the first partition in rotating order that has a request
 waiting or a claim that is live. A claim is live when its partition is not
-blocked and none of its outputs is stalled (the port not ready with a beat
-waiting) or stuck. The reserver's outputs are withheld from the other
-partitions, both in grants and in the free mask sent to them. The rotating
+blocked and none of its outputs is stuck. A port that is only stalled (not
+ready with a beat waiting) leaves the claim live. The reserver's outputs are
+withheld from the other partitions, both in grants and in the free mask sent
+to them. The rotating
 priority stays on the first partition with a waiting request until that
 partition itself is granted, and grants to other partitions do not move it.
 
@@ -295,8 +309,27 @@ run is busy.
 
 ``ahb_hreadyout`` comes from a flop. It is low while the slave is in reset
 and until the edge at which the interface specification first allows a
-transfer (Fabric reset). The bus returns it as ``ahb_hready``, so an address
-phase presented in the first cycle after reset is extended, not lost.
+transfer (Fabric reset). The slave takes the synchronized reset, which falls
+at once with ``rst_n``, so at the first ``clk`` edge after ``rst_n`` falls
+its state, registered address and read data are cleared, whatever the
+transfer in progress. A transfer cut by ``rst_n`` therefore ends as follows.
+
+- An address phase sampled at that first edge is not registered by the
+  slave, although the master sees ``ahb_hreadyout`` still high there and
+  counts the address phase as taken. Its data phase waits on the low
+  ``ahb_hreadyout`` and ends with OKAY when ``ahb_hreadyout`` first rises.
+- A data phase in progress at that edge is abandoned and ends in the same
+  way. A configuration bus request already sent may still reach its
+  partition, which registers the reset one edge later, but its response is
+  dropped. An ERROR response loses its second cycle.
+- An address phase presented while ``ahb_hreadyout`` is low, as in the first
+  cycle after ``rst_n`` rises, is extended, because the bus returns
+  ``ahb_hreadyout`` as ``ahb_hready``. It is taken when ``ahb_hreadyout``
+  first rises and then proceeds as any other transfer.
+
+A read cut in either phase returns 0 from the cleared read data register. A
+write cut in either phase leaves nothing behind, because the reset clears
+every register, the BIST state and every group table.
 
 TAP
 ~~~
@@ -785,9 +818,9 @@ Power
 -----
 
 Full-load power is all links at rate with cells fanning to four outputs,
-which the testbench's workload run produces. For the drop, each macro is
-taken at 3 mW (256x64), 2 mW (128x64) or 1 mW (256x32), which is 15 mW per
-partition and 120 mW for the unit.
+which the workload run of each level's testbench produces. For the drop,
+each macro is taken at 3 mW (256x64), 2 mW (128x64) or 1 mW (256x32), which
+is 15 mW per partition and 120 mW for the unit.
 
 Static IR drop at 1.25 times full-load power must stay within 3% per rail.
 Static drop scales with current, so the limit at full-load power is 2.4%.
