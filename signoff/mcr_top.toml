@@ -1,4 +1,4 @@
-include = "signoff/mcr_top.limits.toml"
+include = ["signoff/mcr_top.limits.toml", "signoff/mcr_top.bumps.toml"]
 design = "designs/mcr_top.json"
 
 [files]
