@@ -237,12 +237,89 @@ Power grid
      - 0.352
      - 12.48
 
-The M6 straps join each partition's M5 straps wherever they cross. The M6 to
-M7 vias are spread to a cut pitch of 0.078, because the default array breaks
-the V6 spacing rule. M7 straps repeat every 12.48, so every bump site of the
-50 grid has straps of both nets under its pad. Signals use M2 to M7
-(``MAX_ROUTING_LAYER = M7``). Static IR drop has not been analyzed on this
-grid yet.
+The M6 straps join each partition's M5 straps wherever they cross, through
+a via of two V5 cuts. The M6 to M7 vias are spread to a cut pitch of 0.078,
+because the default array breaks the V6 spacing rule, which leaves 28 cuts
+at each crossing. Signals use M2 to M7 (``MAX_ROUTING_LAYER = M7``).
+
+Bump feed
+~~~~~~~~~
+
+The chip feeds the block from one bump array at a pitch of 50, with VDD and
+VSS alternating in a checkerboard. The array's origin is a VDD site at the
+die's lower-left corner, so the site at (50 i, 50 j) is VDD when i + j is
+even and VSS when it is odd, and the block is placed with its origin on a
+VDD bump site. Each rail has a site every 5,000 um2, on a square lattice
+turned by 45 degrees with 70.7 between neighbours. The die of 595.08 x
+297.54 holds 12 x 6 sites, 36 of each rail.
+
+Each site feeds the M7 strap of its own net that lies nearest to it, at the
+point of the strap's centre line nearest the site. M7 straps of each net
+repeat every 12.48, so no feed point is more than 6.24 from its site in x.
+The top's floorplan step (``make floorplan-mcr_top``) writes the points to
+``signoff/mcr_top.bumps.toml``, which the top's sign-off configuration
+includes, from the die and the M7 line of ``flow/mcr_top/pdn.tcl``. The grid
+generator centres the first strap at the core edge plus the offset, puts
+VSS first and VDD one width and spacing further, and leaves out a strap
+whose centre falls outside the core. ``make check-bumps`` holds every point
+to an M7 strap of its own net in the routed DEF, and ``make
+check-bumps-case`` shows that it refuses a VDD point moved onto the VSS
+strap beside it.
+
+Drop at the bump feed
+~~~~~~~~~~~~~~~~~~~~~
+
+The top draws 316.8 mW at full load (s09, with each partition at the
+37.29 mW of its own run), which is 453 mA a rail at 0.7 V, so a site carries
+12.6 mA on average. Sign-off takes 0.463, 0.380 and 0.401 ohm a square for
+M5, M6 and M7, and 11.8 and 8.2 ohm for a cut of V5 and V6. The mesh of one
+rail then has these sheet resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Direction
+     - Sheet resistance (ohm)
+   * - M7 straps, 0.544 every 12.48
+     - along y
+     - 0.401 x 12.48 / 0.544 = 9.2
+   * - M6 straps, 0.288 every 4.32
+     - along x
+     - 0.380 x 4.32 / 0.288 = 5.7
+   * - mesh
+     - both, as an even sheet
+     - (9.2 x 5.7)^1/2 = 7.2
+
+A current ``I`` fed at a point of radius ``r0`` into a sheet ``R`` that is
+loaded evenly over the area of one site drops
+``I R / (2 pi) (ln(b / r0) - 1/2)`` at the edge of that area, where ``b`` is
+the radius of a disc of the site's area (39.9). The feed point is half a
+strap wide (``r0 = 0.27``), so the logarithm term is 4.5, and 12.6 mA in
+7.2 ohm gives 14.4 mV x 4.5 = 65 mV.
+
+The partitions add a drop at their pins. Sign-off's solver loads each
+partition's 53.3 mA at the middle of its 40 VDD pins, each an M5 strap 0.12
+wide (3.9 ohm/um), so that every pin carries 1.33 mA through up to 2.2 of M5
+and a two-cut V5 (5.9 ohm) to the nearest M6 strap of its net, about 9 mV.
+Fed at every M7 pin, this part is nearly all of the top's drop: 1.31%
+(VDD) and 1.32% (VSS) in s09, worst at the middle of partitions 6 and 4.
+Fed at the bump sites, the two parts add to about 74 mV, and irb-1 reads
+74.6 mV (10.66%) on VDD and 71.7 mV (10.24%) on VSS, worst at the middle of
+partition 5.
+
+Within the top's share of 1.8% (12.6 mV), or 1.5% (10.5 mV) with margin for
+the partition's own power, no mesh of M6 and M7 meets this feed. The widest
+straps that the kit allows on M6 and M7 are 0.544. Given every track of both
+layers, straps of 0.544 every 1.28 for each rail with 0.096 between the
+nets, the sheet resistances are 0.380 x 1.28 / 0.544 = 0.89 and 0.401 x 1.28
+/ 0.544 = 0.94 ohm, 0.92 as an even sheet. The spreading from a feed point
+is then 12.6 mA x 0.92 / (2 pi) x 4.5 = 8.3 mV. Each partition pin still
+feeds its 1.33 mA through the V5 vias of the two M6 straps beside its
+middle, at least 1.33 mA x 5.9 / 2 = 3.9 mV more. The sum, 12.2 mV (1.74%),
+is at the share with no track of M6 or M7 left for signals. The grid of the
+table above is therefore kept, and the drop at the bump feed stands as an
+open item of the top's sign-off.
 
 Clock trees
 -----------

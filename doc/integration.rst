@@ -211,13 +211,10 @@ Power grid
 
 The block's supply pins are its M7 straps. The top's grid is a mesh of M6
 and M7 straps over the whole block, joined to each partition's M5 straps
-where they cross. The chip feeds the M7 straps from its bumps, which lie on
-a 50 um grid for each rail, with the VDD and VSS grids offset from each
-other by 25 um. M7 straps of both nets repeat every 12.48 um (Floorplan and
-power grid, Top), so straps of both nets lie under every bump site wherever
-the block is placed. The chip drops a via stack from each bump through M9
-and M8 to a strap of the bump's own net below it. No other connection to the
-block's supply is needed.
+where they cross. M7 straps of each net repeat every 12.48 um (Floorplan and
+power grid, Top). The chip drops a via stack from each bump through M9 and
+M8 to the M7 strap of the bump's own net nearest to it. No other connection
+to the block's supply is needed.
 
 Static IR drop at 1.25 times full-load power is limited to 3% per rail,
 which is 2.4% at full-load power because static drop scales with current.
@@ -227,7 +224,20 @@ mesh (Riverton-MCR specification, Power). The drop in the chip's bumps,
 package and via stacks above the feed points is outside this budget and must
 be covered by the chip's budget. Full-load power is all links at rate with
 cells fanning to four outputs, and the block's figures at that load are in
-the project's run records.
+the project's run records. Fed at the bump sites, the top reads 10.66% on
+VDD and 10.24% on VSS (run irb-1), over its share, and this stands as an
+open item of the top's sign-off.
+
+Bump sites
+~~~~~~~~~~
+
+The bumps over the block must form one array at a pitch of 50 um, with VDD
+and VSS alternating in a checkerboard. The block is placed with its origin
+on a VDD bump site, so the site at (50 i, 50 j) um from the block's origin
+is VDD when i + j is even and VSS when it is odd. The block's 595.08 um by
+297.54 um die holds 72 sites, 36 of each rail. The block's drop is signed
+off with the supplies fed at these sites alone (``signoff/mcr_top.bumps.toml``),
+and a placement off this array voids that figure.
 
 Hand-off views
 --------------

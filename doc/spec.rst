@@ -790,8 +790,10 @@ taken at 3 mW (256x64), 2 mW (128x64) or 1 mW (256x32), which is 15 mW per
 partition and 120 mW for the unit.
 
 Static IR drop at 1.25 times full-load power must stay within 3% per rail.
-Static drop scales with current, so the limit at full-load power is 2.4%.
-The drops of the two levels add, and the budget is divided between them.
+Static drop scales with current, so the limit at full-load power is
+3% / 1.25 = 2.4%. The drops of the two levels add, and the 2.4% is divided
+between them as 0.6% in the partition and 1.8% in the top. Each level's
+sign-off holds its drop at full-load power to its share.
 
 .. list-table::
    :header-rows: 1
@@ -811,6 +813,13 @@ whole unit from the bump sites, while a partition's grid spans only about
 114 um.
 The layer limits bind supply as well as signals, so the partition's grid
 ends on M5 and the top's on M7. M8, M9 and the bumps belong to the chip.
+
+The block is fed from one bump array at a pitch of 50 um, with VDD and VSS
+alternating in a checkerboard and a VDD site at the block's origin. The
+block is placed with its origin on a VDD bump site, so the site at
+(50 i, 50 j) um is VDD when i + j is even and VSS when it is odd. The top's
+drop is taken with the supplies fed at these sites alone, each on the
+nearest M7 strap of its own net (Floorplan and power grid, Top).
 
 Sizes
 -----
