@@ -215,7 +215,7 @@ table give the failing paths, the cause and the fix.
    * - r16
      - top
      - 77064f3
-     - GDS, sign-off s08, rt1, s09
+     - GDS, sign-off s08, rt1, s09, irb-1, irb-allpins
      - +17.8
      - 0
      - +11.7
@@ -226,7 +226,8 @@ table give the failing paths, the cause and the fix.
 The source column gives the commit whose flow and constraints were run. r12
 to r16 give the flow's final report; ``runs/closure.rst`` holds the record of
 r12 to r14, and ``runs/whole-runs.rst`` that of r15 and r16, whose DEFs are
-those of r12 and r14. The
+those of r12 and r14. ``runs/ir-bumps.rst`` records the IR runs of r16 fed
+at the bump sites. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
@@ -245,3 +246,4 @@ Records
 - `full-runs <full-runs.rst>`_
 - `closure <closure.rst>`_
 - `whole-runs <whole-runs.rst>`_
+- `ir-bumps <ir-bumps.rst>`_
