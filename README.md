@@ -16,10 +16,12 @@ The picture shows M2 to M4 of the routed top with the partitions' GDS merged (`m
 Status
 ------
 
-**Both levels are signed off.** The partition's whole sign-off run s07 gives SIGNOFF PASS (27 checks pass), and
-the top's whole run s09, on the same partition GDS and reading s07's report for its levels check, gives SIGNOFF
-PASS (29 checks pass; frozen, antenna, rebuilt, faults and record have nothing to judge). `signoff/pending` is
-empty.
+**The partition is signed off; the top is not.** The partition's whole sign-off run s07 gives SIGNOFF PASS (27
+checks pass). The top's whole run s09, on the same partition GDS and reading s07's report for its levels check,
+gave SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, faults and record have nothing to judge) with its
+supplies fed at every M7 pin. Fed at the specification's bump sites, as its configuration now is, the top's
+static IR drop is 10.66% against its 1.8% share (irb-1), and no mesh within M7 meets that share
+(Floorplan and power grid, Top, Drop at the bump feed). That miss is the one row of `signoff/pending`.
 Both levels are routed to GDS with no overflow and no router violation, and meet timing in every mode and corner
 at sign-off. RTL freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a
 reason from a report, a review or a failing test, stated in its commit message.
@@ -40,23 +42,26 @@ r14. They are judged by s07 and s09 (`runs/whole-runs.rst`); `runs/index.rst` ho
 | Top outline | 2:1, channels at most 10 um | 595.08 x 297.54 um, channels 9.94 um | r14 (same DEF as r16), own outline check |
 | SLVT share | at most 28% of cells | partition 0.4%, top 9.7% | own SLVT check on r12 and r14 |
 | Static IR drop, partition share | 0.6% at full load | 0.17% | s07 |
-| Static IR drop, top share | 1.8% at full load | 1.32% on VSS, 1.31% on VDD, worst inside partitions 4 and 6, with the supplies fed at the top's M7 pins | s09 |
+| Static IR drop, top share | 1.8% at full load | **10.66% on VDD, 10.24% on VSS**, worst in partition 5, fed at the 36 bump sites of each rail; 1.31% and 1.32% fed at every M7 pin | irb-1, s09 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.7% and 99.0%; top 99.3% and 95.9% | s07, s09 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 16 of 20 (25 of 30 by the top's bench alone, which is what a release counts); top 26 of 30 and 18 of 20 | s07, s09 |
 | Scan chains | 36, within 2% at each level | 1,059 to 1,060 flops a chain in the partition with 11 lockup latches, 1,794 to 1,795 at the top; all 36 shift on the routed netlists | r12, r14 |
 
-Closed: every check of the partition's whole run (s07) and of the top's (s09); the project's own checks on the
+Closed: every check of the partition's whole run (s07) and of the top's (s09), the top's IR drop only as fed at
+every M7 pin; the project's own checks on the
 final netlists (flat timing, SLVT share, four-state simulation, BIST through the TAP and over AHB-Lite, outline)
 and the scan shift simulation of all 36 chains on the routed netlists, run on r12 and r14, whose netlists r15 and
 r16 repeat. Open:
 
+- the top's static IR drop at the bump feed, 10.66% against 1.8% (irb-1, `runs/ir-bumps.rst`), which a mesh
+  of M6 and M7 cannot bring within the share;
 - a release counts only the design's own bench for mutants; the partition's draw is 26 of 30 with its own bench
   (`tb/partition/`) run beside the top's, and 25 of 30 with the top's bench alone, so a release run of the
   partition would miss the bar by one until its own bench becomes the partition's design bench.
 
 Noted: the earlier IR-only run top-ir (0.16% on r14) gave each partition instance no power (0.0 W in its script);
-s09 gives each the 37.29 mW of s07 and finds 1.32%, which stands. Both are static with ideal supplies at the
-top's M7 pins; no dynamic drop has been run.
+s09 gives each the 37.29 mW of s07 and finds 1.32%. Both are static with ideal supplies at the top's M7 pins,
+and irb-1, fed at the bump sites, supersedes them; no dynamic drop has been run.
 
 Building and testing
 --------------------
