@@ -1,23 +1,23 @@
 name,figure,value
-mcr_partition,bench_claim_wait_cycles,85
-mcr_partition,bench_hotspot_beats_per_cycle,1
-mcr_partition,bench_latency_cycles,14
-mcr_partition,bench_linerate_beats_per_cycle,8
-mcr_partition,bench_mbist_cycles,2662
-mcr_partition,bench_stalled_port_others_beats_per_cycle,5.02
-mcr_partition,bench_workload_egress_utilization,0.59
-mcr_partition,cell_area_um2,3324.34
+mcr_partition,bench_latency_readout_cycles,11
+mcr_partition,bench_linerate_beats_per_cycle,1
+mcr_partition,bench_mbist_partition_cycles,2665
+mcr_partition,bench_workload_egress_utilization,0.66
+mcr_partition,bench_workload_end_ns,5688.3
+mcr_partition,bench_workload_readout_beats_per_cycle,0.142
+mcr_partition,bench_workload_start_ns,984.3
+mcr_partition,cell_area_um2,3299.24
 mcr_partition,core_area_um2,12858.4
 mcr_partition,die_area_um2,13604.9
 mcr_partition,excepted_endpoints,16
 mcr_partition,exceptions,7
-mcr_partition,hold_slack_ns,0.012933
+mcr_partition,hold_slack_ns,0.012584
 mcr_partition,period_ns,1.176
-mcr_partition,power_mw,37.2857
-mcr_partition,setup_slack_ns,0.049315
+mcr_partition,power_mw,37.3783
+mcr_partition,setup_slack_ns,0.06275
 mcr_partition,synth_cells,19280
-mcr_partition,timed_endpoints,36619
-mcr_partition,wire_length_um,165120
+mcr_partition,timed_endpoints,40869
+mcr_partition,wire_length_um,163699
 mcr_top,bench_claim_wait_cycles,85
 mcr_top,bench_hotspot_beats_per_cycle,1
 mcr_top,bench_latency_cycles,14
