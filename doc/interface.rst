@@ -205,7 +205,11 @@ held with ``ahb_hreadyout`` low until the table clear has ended.
 
 A transfer whose data phase is in progress when ``rst_n`` falls is discarded:
 it completes at edge 3 with OKAY, a write has no effect and a read returns 0.
-An ERROR response cut by the reset is not finished. The bus master must
+The same holds for a transfer whose address phase is sampled at the first
+``clk`` edge after ``rst_n`` falls. ``ahb_hreadyout`` is still high at that
+edge, so the master counts the address phase as taken, but the slave is
+already in reset and does not take it. An ERROR response cut by the reset is
+not finished. The bus master must
 therefore be reset with the fabric, or be idle when ``rst_n`` falls, for its
 transfers to keep AHB-Lite's response rules.
 
@@ -256,7 +260,7 @@ Register map
    * - ``0x2004``
      - ``BIST_CTRL``
      - WO
-     - writing bit 0 as 1 starts a BIST run; reads 0
+     - writing bit 0 as 1 starts a BIST run (a byte or halfword write only if it covers byte 0); reads 0
    * - ``0x2008``
      - ``BIST_STATUS``
      - RO
@@ -283,7 +287,29 @@ Register map
      - protocol errors on link p, 32 bits, wraps
 
 Every register resets to 0 on a fabric reset. The counters keep counting
-during a BIST run.
+during a BIST run. A read returns the whole word whatever its size.
+
+Access timing
+~~~~~~~~~~~~~
+
+The data phase of a transfer ends at the edge given below, counted from the
+edge that takes its address phase. A transfer may be presented in the data
+phase of the one before it, and is then taken at the edge that ends that data
+phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Data phase ends
+   * - ``UNIT_STATUS``, ``BIST_CTRL``, ``BIST_STATUS``, ``BIST_FAIL_LO``, ``BIST_FAIL_HI``, ``BIST_RESULT``, unmapped addresses, writes to read-only registers
+     - 2 edges later (one wait state)
+   * - reads of ``DROP_COUNT`` and ``PROTOCOL_ERRORS``
+     - 7 edges later
+   * - ``GROUP_TABLE``
+     - 8 edges later, or 9 when a cell lookup takes the table in the same cycle
+   * - ERROR
+     - 3 edges later, with ``ahb_hresp`` high from the second edge on and ``ahb_hreadyout`` high only at the third
 
 Group table access
 ~~~~~~~~~~~~~~~~~~
@@ -291,9 +317,9 @@ Group table access
 The group table macro has no write mask, so the table takes word accesses
 only. A byte or halfword access to ``GROUP_TABLE`` (read or write) gets ERROR
 and changes nothing. A table access is held with wait states until the
-partition's table has been read or written, at most 24 cycles after the
-address phase (longer only during the table clear after a reset, and refused
-with ERROR while a BIST run is busy).
+partition's table has been read or written (Access timing), and longer
+during the table clear after a reset. It is refused with ERROR while a BIST
+run is busy.
 
 A write and a cell lookup can meet on one table word. A cell whose beat 0 is
 sampled at an edge after the edge that completes the write's data phase
@@ -342,10 +368,8 @@ BIST
 
 A run tests all 48 macros at once with March C-:
 {w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}, where 0 and 1 are
-all-zero and all-one words. A run starts from ``BIST_CTRL`` or from the TAP's
-``BIST_CTRL`` instruction. A start while a run is busy is refused. If starts
-come from both in one ``clk`` cycle, the AHB-Lite start is taken and the TAP
-start is refused.
+all-zero and all-one words, at one operation a cycle. A run starts from
+``BIST_CTRL`` or from the TAP's ``BIST_CTRL`` instruction.
 
 An accepted start sets busy, clears done and pass, and puts every partition
 into drop mode at once: from the next beat 0 on, every cell arriving is
@@ -355,11 +379,45 @@ one does, the run ends at once as refused with held set, drop mode ends, the
 results of the previous run stand and done is set again if it was set before.
 Otherwise the macros are taken from the logic, the results are cleared, and
 March C- runs. The fail flag and first failing address of every macro are then
-set, done and pass are set and busy and drop mode end. A run takes at most
-3,000 cycles from the start to done. After a run every group table holds zero,
-so every cell is dropped until the tables are written again.
+set, done and pass are set and busy and drop mode end. After a run every
+group table holds zero, so every cell is dropped until the tables are written
+again.
+
+Counted from the edge s at which a start is accepted, busy is set at s, the
+check for held cells is made at s + 64 and done is set at s + 2,660. A start
+refused with held ends at s + 64. Over AHB-Lite, s is the edge that ends the
+data phase of the write to ``BIST_CTRL``.
 
 The results of a run never change within 64 ``clk`` cycles after done falls.
+Over AHB-Lite, ``BIST_FAIL_LO``, ``BIST_FAIL_HI`` and ``BIST_RESULT`` show
+the collars as they are, so they hold a run's results only while done is set.
+
+Starts that meet other activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a start from either side while a run is busy
+     - refused. The run goes on unchanged, refused is set, held is cleared and the TAP is answered refused.
+   * - starts from both sides in one ``clk`` cycle
+     - the AHB-Lite start is taken, and the TAP is answered refused (bit 7 low) while refused stays clear
+   * - a start while the links still send
+     - taken as any other, and arriving cells are dropped from the next beat 0 on. If a cell is still held at s + 64, the run ends there, refused with held.
+   * - a fabric reset during a run
+     - the run is abandoned and its status and results are cleared (Fabric reset)
+   * - a write to ``BIST_CTRL`` cut by a fabric reset
+     - no run, whatever phase the transfer was in (Fabric reset)
+   * - a TAP request held high through a fabric reset
+     - answered refused once the fabric side leaves reset, with no run
+   * - a TAP reset or Test-Logic-Reset while a request waits
+     - the request drops, and a run that the fabric side has already accepted goes on
+   * - ``trst_n`` falling within about one ``clk`` period after the Update-DR that raises a request
+     - the fabric side can take the request without acknowledging it. The run starts or is refused as usual, the TAP's next request is answered with that same answer and starts nothing, and the request after it is handled as usual.
+   * - a TAP reset during a run
+     - the run goes on, and no other run starts
 
 Macro numbering is ``m = 6p + k``, where p is the partition and k is
 
@@ -398,41 +456,115 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
 captures ``0001``. There is no boundary-scan register at this level, so
 EXTEST and SAMPLE/PRELOAD are not implemented and select BYPASS, as does
-every code not listed. Data registers shift from ``tdi`` toward ``tdo``, so
-bit 0 leaves first.
+every code not listed. The instruction and data registers shift from ``tdi``
+toward ``tdo``, so bit 0 leaves first.
 
 .. list-table::
    :header-rows: 1
 
    * - Code
      - Instruction
-     - Data register
+     - Length
+     - Capture-DR loads
+     - Update-DR
    * - ``0001``
-     - IDCODE (after Test-Logic-Reset)
-     - 32 bits, ``0x14D43001`` (version 1, part ``0x4D43``, manufacturer field 0)
+     - IDCODE, selected in Test-Logic-Reset
+     - 32
+     - ``0x14D43001`` (version 1, part ``0x4D43``, manufacturer field 0)
+     - no effect
    * - ``1000``
      - BIST_CTRL
-     - 1 bit; Update-DR with 1 requests a BIST start
+     - 1
+     - bit 0: a start request is waiting, as bit 6 of ``BIST_STATUS``
+     - bit 0 set raises a start request (see below)
    * - ``1001``
      - BIST_STATUS
-     - 8 bits, captured as in BIST status bits
+     - 8
+     - the BIST status bits, with the TAP's bits 6 and 7
+     - no effect
    * - ``1010``
      - BIST_RESULT
-     - 16 bits; Update-DR stores bits 5:0 as the macro index; Capture-DR loads bits 5:0 the index, 13:6 the first failing address, 14 the fail flag, 15 done
-   * - ``1111``
+     - 16
+     - bits 5:0 the macro index, 13:6 that macro's first failing address, 14 its fail flag, 15 done
+     - bits 5:0 become the macro index
+   * - ``1111`` and every code not listed
      - BYPASS
-     - 1 bit, captures 0
+     - 1
+     - 0
+     - no effect
+
+The macro index is 0 after a TAP reset. Bits 14:6 of ``BIST_RESULT`` read 0
+while done is low and for an index of 48 or more. Because Capture-DR comes
+before Update-DR, a scan of ``BIST_RESULT`` captures the macro named by the
+scan before it and names the macro for the next one.
 
 ``tdo_en`` is high while the TAP is in Shift-IR or Shift-DR. ``tdo`` and
 ``tdo_en`` change on the falling edge of ``tck``.
 
 A BIST start from the TAP is a four-phase handshake with the fabric side. The
-request rises at Update-DR of ``BIST_CTRL`` with bit 0 set, unless a request
-is already waiting. The fabric side answers accepted or refused, the TAP
-drops the request, and the answer drops. Bit 6 of the TAP's ``BIST_STATUS``
-is high while a request waits; a run that is refused is seen in bits 3 and
-7. BIST_RESULT fields 14:6 read 0 while done is low. A test program reads
-``BIST_STATUS`` until bit 6 is low and then until done is set.
+request rises at Update-DR of ``BIST_CTRL`` with bit 0 set. The fabric side
+answers accepted or refused, the TAP drops the request and keeps the answer
+in bit 7 of its ``BIST_STATUS``, and the answer drops. Bit 6 is high while a
+request waits, which is for three ``tck`` cycles after Update-DR. An
+Update-DR of ``BIST_CTRL`` is ignored while a request waits and until the
+answer has dropped, up to three ``tck`` cycles after bit 6 falls. The fabric
+side's busy, done, refused, held and source reach the TAP through two-flop
+synchronizers, two ``tck`` edges after they change.
+
+BIST test program
+-----------------
+
+A run is started and read over AHB-Lite with the transfers below, each
+ending as Access timing gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Transfers
+     - Cycles
+   * - start
+     - write 1 to ``BIST_CTRL``
+     - 2, and the run starts at the edge s that ends the data phase
+   * - wait
+     - read ``BIST_STATUS`` until bit 0 (busy) is low
+     - 2 a read, with busy falling at s + 2,660, or at s + 64 if the start is refused with held
+   * - check
+     - if bit 4 (held) is high, the start was refused and the results are those of the run before, and otherwise bit 1 (done) is high and bit 2 gives pass
+     -
+   * - results
+     - read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``, and ``BIST_RESULT[m]`` of each failing macro
+     - 2 a read
+
+Over the TAP, every step starts and ends in Run-Test/Idle. An instruction
+scan takes 10 ``tck`` cycles and a data scan of n bits takes n + 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Scans
+     - ``tck`` cycles
+   * - start
+     - instruction ``1000``, then a 1-bit data scan of 1; the request rises at its Update-DR
+     - 10 and 6
+   * - answer
+     - instruction ``1001``, then 8-bit data scans until bit 6 is low, when bit 7 gives the answer (1 accepted, 0 refused)
+     - 10, then 13 a scan
+   * - wait
+     - 8-bit data scans until bit 0 (busy) is low, about 157 ``tck`` cycles for the run's 2,660 ``clk`` cycles
+     - 13 a scan
+   * - check
+     - as over AHB-Lite, from bits 1, 2 and 4 of the last scan
+     -
+   * - results
+     - instruction ``1010``, then 16-bit data scans, each naming the next macro in bits 5:0, and one more to capture the last
+     - 10, then 21 a scan
+
+Reading all 48 results over the TAP takes 49 data scans, 1,039 ``tck``
+cycles with the instruction scan. A start refused because a run was busy
+(bit 7 low, bit 3 high) leaves that run going, and it is followed and read
+with the same steps.
 
 Partition boundary
 ------------------
