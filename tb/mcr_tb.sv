@@ -1461,6 +1461,44 @@ module mcr_tb;
     if (!write && data !== 32'h0) fail($sformatf("read of %h cut by a fabric reset returned %h", address, data));
   endtask
 
+  // a bench cycle number as an edge after the last fabric reset
+  function automatic int edge_of(input int at_cycle);
+    return at_cycle - cycle + since_reset;
+  endfunction
+
+  // An AHB-Lite transfer whose address phase is sampled at the first edge of
+  // a fabric reset. hreadyout is still high at that edge, so the master takes
+  // the address phase as done, and the transfer must end at edge 3 with OKAY,
+  // a read returning 0.
+  task automatic cut_address(input bit write, input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    int first_reset_cycle;
+    int done_edge;
+    set_reset(1'b1);
+    @(negedge clk);
+    first_reset_cycle = cycle + 1;
+    fork
+      ahb_transfer(write, address, 3'd2, value, data, error, 1'b1);
+      begin
+        repeat (10) @(posedge clk);
+        hold_reset = 1'b0;
+      end
+    join
+    if (ahb_address_cycle != first_reset_cycle) begin
+      fail($sformatf("address phase at %h was not sampled at the first edge of the fabric reset", address));
+    end
+    done_edge = since_reset + 1;
+    if (done_edge != 3) begin
+      fail($sformatf("%s at %h cut by a fabric reset in its address phase ended at edge %0d, expected 3",
+                     write ? "write" : "read", address, done_edge));
+    end
+    if (error) fail($sformatf("transfer at %h cut by a fabric reset in its address phase ended with ERROR", address));
+    if (!write && data !== 32'h0) begin
+      fail($sformatf("read of %h cut by a fabric reset in its address phase returned %h", address, data));
+    end
+  endtask
+
   task automatic test_reset();
     logic [31:0] data;
     logic [31:0] status;
@@ -1502,6 +1540,10 @@ module mcr_tb;
     table_pending[0][3] = 1'b1;
     ahb_transfer(1'b1, table_address(0, 3), 3'd2, 32'h0A0B0C0D, data, error, 1'b1);
     if (error) fail("table write in the first cycle after reset got ERROR");
+    if (edge_of(ahb_address_cycle) != 3) begin
+      fail($sformatf("table write presented in the first cycle after reset was taken at edge %0d, expected 3",
+                     edge_of(ahb_address_cycle)));
+    end
     @(negedge clk);
     table_word[0][3] = 32'h0A0B0C0D;
     table_pending[0][3] = 1'b0;
@@ -1605,6 +1647,17 @@ module mcr_tb;
     cut_transfer(1'b0, UNIT_STATUS, 32'h0, 0);
     wait_credits_loaded();
     ahb_expect(UNIT_STATUS, 32'h1, "UNIT_STATUS after a transfer cut by a fabric reset");
+
+    // transfers cut by a fabric reset in their address phase: a read of a
+    // register that reads 1 until the reset, and a table write that leaves
+    // the word as the clear left it
+    cut_address(1'b0, UNIT_STATUS, 32'h0);
+    wait_credits_loaded();
+    ahb_expect(UNIT_STATUS, 32'h1, "UNIT_STATUS before a write cut by a fabric reset");
+    table_write(2, 7, 32'h3C3C3C3C);
+    cut_address(1'b1, table_address(2, 7), 32'h77777777);
+    wait_credits_loaded();
+    table_check(2, 7);
     own_output_tables();
     links_run(0, LINKS - 1, 60, 0, 16);
     wait_cycles(400);
