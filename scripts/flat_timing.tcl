@@ -97,6 +97,11 @@ proc slack_ps {kind} {
 lassign [slack_ps max] setup_wns setup_tns
 lassign [slack_ps min] hold_wns hold_tns
 
+# worst paths anywhere
+puts "worst hold paths"
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -digits 1
+
 # paths across the partition boundary
 set boundary [get_pins -quiet [lmap instance $instances { string cat $instance /* }]]
 puts "worst setup paths through a partition pin"
