@@ -650,6 +650,14 @@ side. If the fabric side had already taken the request, its run goes on and
 the acknowledge falls when the low request is seen. The fabric side is
 otherwise left as it is, a running BIST included.
 
+The one exception is a TAP reset that falls within about one ``clk`` period
+after the Update-DR that raised the request. The fabric side can then take
+the request without acknowledging it. The run starts or is refused as
+usual, but the TAP's next request is answered with that same answer and
+starts nothing, and the request after it is handled as usual. The test
+program must therefore not reset the TAP within 2 ``clk`` periods of a
+start.
+
 Floorplan
 ---------
 
