@@ -36,6 +36,10 @@ export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_post.tcl
 # clock tree and routing
 include $(MCR_FLOW)/cts/config.mk
 include $(MCR_FLOW)/route/config.mk
+# The egress flags and data take egress*_ready from the pin with a budget from the mean clock arrival. Timed flat,
+# with the partitions' registers in that mean, they read 14 ps less hold at FF than the routed repair saw, so the
+# top's repair pads hold to 25 ps.
+export ECO_HOLD_MARGIN = 25
 
 # gds
 # The partition's layout enters the merge as the copy that merge.mk makes, with the kit's cells left to the kit's
