@@ -4,10 +4,8 @@ Riverton-MCR integration notes
 Riverton-MCR is delivered as one hard block, ``mcr_top``, with its eight
 replication partitions already placed and routed inside it. The fabric
 element places 24 copies, one for every eight of its 192 links. The block is
-a 2:1 rectangle in ASAP7, sized from its synthesized netlists at about
-572 um by 286 um (an estimate, see Riverton-MCR specification, Top outline),
-and uses M1 to M7 for signals and supply. M8, M9 and the bumps above it
-belong to the chip.
+a 595.08 um by 297.54 um rectangle in ASAP7 and uses M1 to M7 for signals
+and supply. M8, M9 and the bumps above it belong to the chip.
 
 The behaviour at the ports and the registers is specified in the
 Riverton-MCR interface specification. These notes give what the chip must
@@ -44,7 +42,9 @@ Port budgets
 ------------
 
 The budgets are the share of the clock period taken outside the block, on
-the chip's side of the pin, at SS (0.63 V, 100 C) with 5% OCV. They count
+the chip's side of the pin, at SS (0.63 V, 100 C) with 5% OCV. The period
+is that of the clock in the table: 1.176 ns for ``clk``, 10 ns for ``clk``
+in the scan modes, and 20 ns for ``tck``. They count
 from the mean clock arrival at the block's port registers. The chip's clock
 tree must be balanced so that the chip's registers on these paths see the
 clock edge at that time, which is the insertion delay given by the block's
@@ -57,7 +57,7 @@ Liberty view.
      - Clock
      - Input delay
      - Output delay
-     - Left to the chip in ``func``
+     - Left to the chip
    * - ``egress*``
      - ``clk``
      - 65% of the period
@@ -82,7 +82,12 @@ Liberty view.
      - ``clk``
      - 50%
      - 50%
-     - 5 ns at the scan period
+     - 5 ns at the 10 ns scan period
+   * - ``scan_en``
+     - ``clk``
+     - 50% in ``scan_capture``
+     -
+     - 5 ns at the 10 ns scan period
 
 The egress budgets are the widest because the output link logic sits across
 the die. The block keeps its side of them short. ``egress*_valid``,
@@ -98,14 +103,12 @@ block 2 ns from the falling edge to the pin.
 only their reset synchronizers, so they carry no budget. ``test_mode`` is
 static in every mode of the block's timing: held at 0 in ``func`` and
 ``mbist`` and at 1 in the scan modes. ``scan_en`` is held at 0 in ``func``
-and ``mbist`` and at 1 in ``scan_shift``. In ``scan_capture`` it is free,
-with half of the 10 ns scan period as its input budget, so that its fall
-after the last shift edge is timed into every scan flop's SE and every clock
-gate's test enable at the slow and the fast corner, and its buffer tree is
-held to the same slew and capacitance limits as any other net. The tester
-drives ``scan_en`` like ``scan_in``, within that budget. Hold in the scan
-modes is repaired after the clock tree in a pass that leaves ``scan_en``
-free with the same budget.
+and ``mbist`` and at 1 in ``scan_shift``. In ``scan_capture`` it is free
+with the budget in the table, so that its fall after the last shift edge is
+timed into every scan flop's SE and every clock gate's test enable at SS and
+FF, and its buffer tree is held to the same slew and capacitance limits as
+any other net. The tester must drive ``scan_en`` within that budget, as it
+drives ``scan_in``.
 
 Drivers and loads
 -----------------
@@ -171,7 +174,9 @@ reset, TAP reset). A fabric reset clears the group tables, so they must be
 written again after each fabric reset, not only at power-up.
 
 The TAP may be left unused. With ``trst_n`` held low it stays in
-Test-Logic-Reset, and memory BIST can be run over AHB-Lite alone.
+Test-Logic-Reset, and memory BIST can be run over AHB-Lite alone. A test
+program that resets the TAP must keep the reset clear of a BIST start
+(Riverton-MCR specification, TAP reset alone).
 
 Scan
 ----
@@ -181,30 +186,69 @@ bypasses the reset synchronizer so that ``rst_n`` acts directly. ``scan_en``
 is high to shift and low to capture. ``clk`` runs at 10 ns in both. The
 tester holds ``trst_n`` low throughout, because the TAP is not on a chain.
 
-There are 36 chains. Chain ``c`` of partition ``p`` is on ``scan_in[4p+c]``
-and ``scan_out[4p+c]``, and the top's four chains are on bits 32 to 35.
-ASAP7 scan flops have only an inverted output, so the data seen at
-``scan_out`` is inverted once per flop. The chain definitions handed off
-with the netlist give the order and the parity of each chain.
+There are 36 chains. The top's chain definitions hold its own four chains,
+on bits 32 to 35. The other 32 are the four chains of the partition's chain
+definitions in each of the eight instances: chain ``c`` of ``u_partition<p>``
+is on ``scan_in[4p+c]`` and ``scan_out[4p+c]``, which reach the partition's
+``scan_in[c]`` and ``scan_out[c]`` through buffers only. ASAP7 scan flops
+have only an inverted output, so the data seen at ``scan_out`` is inverted
+once per flop. Lockup latches neither invert nor add a cycle. The chain
+definitions give the order of each chain and the inversion of each element.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Ports
      - Length (flops)
-   * - partition ``p``, chains 0 to 3
-     - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
-     - 1164, 1164, 1164, 1163
-   * - top, chains 0 to 3
-     - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 981, 980, 980, 980
+     - Lockup latches
+     - At ``scan_out``
+   * - partition ``p``, chain 0
+     - ``scan_in[4p]``, ``scan_out[4p]``
+     - 1060
+     - 5
+     - as applied
+   * - partition ``p``, chain 1
+     - ``scan_in[4p+1]``, ``scan_out[4p+1]``
+     - 1060
+     - 0
+     - as applied
+   * - partition ``p``, chain 2
+     - ``scan_in[4p+2]``, ``scan_out[4p+2]``
+     - 1060
+     - 0
+     - as applied
+   * - partition ``p``, chain 3
+     - ``scan_in[4p+3]``, ``scan_out[4p+3]``
+     - 1059
+     - 6
+     - inverted
+   * - top, chain 0
+     - ``scan_in[32]``, ``scan_out[32]``
+     - 1795
+     - 0
+     - inverted
+   * - top, chain 1
+     - ``scan_in[33]``, ``scan_out[33]``
+     - 1795
+     - 0
+     - inverted
+   * - top, chain 2
+     - ``scan_in[34]``, ``scan_out[34]``
+     - 1794
+     - 0
+     - as applied
+   * - top, chain 3
+     - ``scan_in[35]``, ``scan_out[35]``
+     - 1794
+     - 0
+     - as applied
 
-The lengths are those of the stitch that the Scan document gives, and they
-change with every netlist. The chain definitions handed off with the
-netlist are the reference. The chains of a level differ by one flop at
-most, inside the specification's 2%. The longest chain sets the shift cycles
-of a pattern.
+The figures are those of the chain definitions handed off with the netlists
+of r19. They change with every netlist, and the chain definitions are the
+reference. The chains of a level differ by one flop at most, inside the
+specification's 2%. The top's chains are the longest, so a pattern takes
+1795 shift cycles.
 
 Power grid
 ----------
@@ -216,17 +260,13 @@ power grid, Top). The chip drops a via stack from each bump through M9 and
 M8 to the M7 strap of the bump's own net nearest to it. No other connection
 to the block's supply is needed.
 
-Static IR drop at 1.25 times full-load power is limited to 3% per rail,
-which is 2.4% at full-load power because static drop scales with current.
-That 2.4% is the block's whole budget from the feed points on its M7 straps
-to the cells, divided as 0.6% in the partitions' grids and 1.8% in the top's
-mesh (Riverton-MCR specification, Power). The drop in the chip's bumps,
-package and via stacks above the feed points is outside this budget and must
-be covered by the chip's budget. Full-load power is all links at rate with
-cells fanning to four outputs, and the block's figures at that load are in
-the project's run records. Fed at the bump sites, the top reads 10.66% on
-VDD and 10.24% on VSS (run irb-1), over its share, and this stands as an
-open item of the top's sign-off.
+The specification's limit on static IR drop (Riverton-MCR specification,
+Power) covers the block from the feed points on its M7 straps to the cells.
+The drop in the chip's bumps, package and via stacks above the feed points
+is outside it and must be covered by the chip's budget. Fed at the bump
+sites at full-load power, the top reads 10.66% on VDD and 10.24% on VSS
+(run irb-1) against its share of 1.8%, and this stands as an open item of
+the top's sign-off.
 
 Bump sites
 ~~~~~~~~~~
@@ -234,36 +274,206 @@ Bump sites
 The bumps over the block must form one array at a pitch of 50 um, with VDD
 and VSS alternating in a checkerboard. The block is placed with its origin
 on a VDD bump site, so the site at (50 i, 50 j) um from the block's origin
-is VDD when i + j is even and VSS when it is odd. The block's 595.08 um by
-297.54 um die holds 72 sites, 36 of each rail. The block's drop is signed
-off with the supplies fed at these sites alone (``signoff/mcr_top.bumps.toml``),
-and a placement off this array voids that figure.
+is VDD when i + j is even and VSS when it is odd. The die holds 72 sites,
+36 of each rail. The block's drop is checked with the supplies fed at these
+sites alone (``signoff/mcr_top.bumps.toml``), and a placement off this
+array voids that figure.
 
 Hand-off views
 --------------
 
-All views are built by the project's Makefile from the routed databases of
-both levels.
+The hand-off is the folder ``build/handoff``, one subfolder per level.
+``make views-LEVEL`` writes a level's views from its final database into
+``build/LEVEL/views``, one router session for the layout, one for each
+corner and one for each mode. ``make handoff`` builds the views of both
+levels as needed and copies them into the hand-off, with the chain
+definitions that the stitch writes, under the kit's corner names SS, TT and
+FF in place of the flow's WC, TC and BC. None of it is committed, and
+``make handoff`` rebuilds it from the routed databases.
+
+``make handoff`` then checks that every flop and lockup latch of each
+level's chain definitions is in that level's netlist with the same cell, and
+only then writes ``build/handoff/MANIFEST``, which lists every file with its
+path, its size in bytes and its SHA-256.
+
+In the table ``LEVEL`` is ``mcr_partition`` or ``mcr_top``. Each level has
+all fourteen files.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - ``mcr_top`` with the eight partitions merged in
-   * - LEF
-     - abstract of ``mcr_top``: outline, signal pins, M7 supply pins and obstructions on M1 to M7
-   * - Liberty
-     - one view per corner (SS 0.63 V 100 C, FF), each written in a separate session
-   * - Netlist
-     - scan-inserted Verilog of ``mcr_top`` and ``mcr_partition``, with the chain definitions
-   * - SPEF
-     - parasitics of each level, maximum and minimum RC
-   * - SDC
-     - the top's constraints in each mode (``func``, ``mbist``, ``scan_shift``, ``scan_capture``)
+     - Corner or mode
+     - Written by
+   * - ``LEVEL.gds``
+     - layout, the top's with the eight partitions merged in
+     - all
+     - the flow's final GDS, copied by ``make views-LEVEL``
+   * - ``LEVEL.lef``
+     - abstract: outline, signal pins, supply pins (M5 at the partition, M7
+       at the top) and obstructions on every routing layer of the level
+     - all
+     - layout session of ``make views-LEVEL``
+   * - ``LEVEL.v``
+     - scan-inserted routed netlist without physical-only cells (taps and
+       fill); the top's instantiates ``mcr_partition`` as a block
+     - all
+     - layout session of ``make views-LEVEL``
+   * - ``LEVEL_scan_chains.txt``
+     - chain definitions (Scan)
+     - ``scan_shift``, ``scan_capture``
+     - the scan stitch after global placement
+   * - ``LEVEL_SS.lib``
+     - timing model
+     - SS, 0.63 V, 100 C
+     - corner session (WC)
+   * - ``LEVEL_TT.lib``
+     - timing model
+     - TT, 0.70 V, 25 C
+     - corner session (TC)
+   * - ``LEVEL_FF.lib``
+     - timing model
+     - FF, 0.77 V, 0 C
+     - corner session (BC)
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics extracted from the routed database
+     - SS, TT and FF
+     - corner session of each
+   * - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_scan_shift.sdc``,
+       ``LEVEL_scan_capture.sdc``
+     - constraints of one mode as the router resolves them, clocks propagated
+     - ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
+     - mode session
 
-The SRAM macros have typical timing views only and carry a 10% derate in the
-block's timing. Arcs of the Liberty views that pass through a macro, and
-slacks that involve one, are estimates until the memories have
-views at the sign-off corners.
+Each corner session loads its own corner alone, so that no view takes an arc
+of another corner. The timing models are written from constraints without
+the input drivers, which would count into every arc, and without source
+latency, which the chip gives again. The top's typical session reads the
+partition's TT model beside the kit's cells. ASAP7 has one set of extraction
+rules, so the three SPEF files of a level hold the same parasitics to within
+rounding.
+
+The router writes the slow library's name into every ``set_driving_cell``
+of a mode's constraints, and no other corner has that library. The
+hand-off's constraints leave the library out, so that each corner takes its
+own ``BUFx4_ASAP7_75t_R``, as the project's constraints do.
+
+Timing from the hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-timing`` times each level from the hand-off alone, with the
+kit's cells and macros from the platform: the level's netlist, its SPEF and
+the constraints of all four modes, one corner a session. The top is linked
+with the partition's timing model of the same corner, as integration will
+link it. A session fails on a missing file, a cell without a timing view, a
+name that is not found, a loaded net without parasitics, or a mode with no
+timed path or a negative slack. ``make handoff-timing-case`` takes the
+parasitics of one net out of the partition's FF SPEF, and the session
+refused it::
+
+   hand-off timing: FAIL 1 loaded nets without parasitics at FF
+
+The table gives the worst slack of ``make handoff-timing`` on the views of
+r19 of both levels, with the parasitics that the router extracted. The TT
+views are handed off but not timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``mcr_partition``
+     - ``func``
+     - SS
+     - 51.2
+     - 43.1
+   * - ``mcr_partition``
+     - ``mbist``
+     - SS
+     - 51.2
+     - 43.1
+   * - ``mcr_partition``
+     - ``scan_shift``
+     - SS
+     - 3685.6
+     - 43.1
+   * - ``mcr_partition``
+     - ``scan_capture``
+     - SS
+     - 3685.6
+     - 43.1
+   * - ``mcr_partition``
+     - ``func``
+     - FF
+     - 300.4
+     - 13.0
+   * - ``mcr_partition``
+     - ``mbist``
+     - FF
+     - 300.4
+     - 13.0
+   * - ``mcr_partition``
+     - ``scan_shift``
+     - FF
+     - 3830.0
+     - 14.2
+   * - ``mcr_partition``
+     - ``scan_capture``
+     - FF
+     - 3830.0
+     - 13.0
+   * - ``mcr_top``
+     - ``func``
+     - SS
+     - 23.9
+     - 23.3
+   * - ``mcr_top``
+     - ``mbist``
+     - SS
+     - 23.9
+     - 23.3
+   * - ``mcr_top``
+     - ``scan_shift``
+     - SS
+     - 1682.8
+     - 23.3
+   * - ``mcr_top``
+     - ``scan_capture``
+     - SS
+     - 1682.8
+     - 23.3
+   * - ``mcr_top``
+     - ``func``
+     - FF
+     - 175.1
+     - 13.7
+   * - ``mcr_top``
+     - ``mbist``
+     - FF
+     - 175.1
+     - 13.7
+   * - ``mcr_top``
+     - ``scan_shift``
+     - FF
+     - 1840.0
+     - 13.7
+   * - ``mcr_top``
+     - ``scan_capture``
+     - FF
+     - 1840.0
+     - 13.7
+
+For comparison, the partition's sign-off on r19 (run s10, ``signoff run
+signoff/mcr_partition.toml --record``, SIGNOFF PASS) gives a worst setup
+slack of +62.8 ps (``func`` at SS) and a worst hold slack of +12.6 ps (FF).
+The top has not been signed off on r19, so its sign-off figures for this
+layout are not yet known.
+
+The SRAM macros have typical timing views only and carry a 10% derate in
+the partition's constraints. Arcs of the timing models that pass through a
+macro, and every slack above that involves one, are estimates until the
+memories have views at the sign-off corners.

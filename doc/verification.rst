@@ -105,7 +105,8 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
    * - ``reset``
      - a cell right after the first credit with no table written is dropped;
        a fabric reset in mid-traffic with junk on the links while it is held,
-       a table write presented in the first cycle after it, the TAP keeping
+       a table write presented in the first cycle after it and taken at edge
+       3, the TAP keeping
        its instruction, tables zero; a TAP reset in mid-traffic followed at
        once by an IDCODE read; a fabric reset in mid-BIST; a TAP reset in
        mid-BIST, the run finishing; either reset after a finished run; a TAP
@@ -114,7 +115,10 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        their data phase (table writes 0 to 5 edges into it, a ``BIST_CTRL``
        start, a table read and a ``UNIT_STATUS`` read), each ending at edge 3
        with OKAY, a read returning 0, the table word and ``BIST_STATUS``
-       unchanged by it, and the bus taking accesses at once
+       unchanged by it, and the bus taking accesses at once; a
+       ``UNIT_STATUS`` read and a table write whose address phase is sampled
+       at the first edge of a fabric reset, each ending at edge 3 with OKAY,
+       the read returning 0 and the table word as the clear leaves it
      - fabric and TAP reset, R6, R10, S4, S5, C3
    * - ``stall``
      - mixed bitmaps with every port ready at random in every cycle; a
@@ -401,11 +405,6 @@ that has waited longer than 64 cycles in a blocked partition claims in the
 first cycle after the partition is unblocked, and is held to 40 cycles from
 the release (18 measured).
 
-The runs cut AHB-Lite transfers only while ``ahb_hreadyout`` is low. A
-transfer whose last data cycle, with ``ahb_hreadyout`` already high, meets
-``rst_n`` falling ends at the next edge as usual, which the two-edge rule of
-the interface specification (Fabric reset) allows.
-
 Mutants
 -------
 
@@ -414,37 +413,43 @@ of the unit, through the top-level testbench, in which a mutant of the
 partition is present in all eight copies. The partition's draw takes them from
 ``mcr_partition`` alone, through the partition testbench.
 
-The top's draw catches 26 of 30 mutants (86.7%, at least 85%) and 18 of 20 in
-control logic (90%, at least 70%). The survivors change nothing that the
-interface specification states:
+The top's draw in the whole run s09 catches 26 of 30 mutants (86.7%, at least
+85%) and 18 of 20 in control logic (90%, at least 70%). The numbers are
+those of the draw. The survivors change nothing that the interface
+specification states:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - No.
+     - Mutant
      - Why no run fails
-   * - the slave's ready held low for one more cycle after a register access
+   * - 3
+     - the slave's ready held low for one more cycle after a register access
        (``mcr_ahb_slave``)
      - it adds one wait state, and the wait states of a register access are
        not specified
-   * - bit 31 of a protocol error counter stuck at 0 (``mcr_config``)
+   * - 9
+     - bit 31 of a protocol error counter stuck at 0 (``mcr_config``)
      - a run would need 2\ :sup:`31` errors
-   * - bit 4 of a bitmap ignored by the class hash of partition 0
+   * - 10
+     - bit 4 of a bitmap ignored by the class hash of partition 0
        (``mcr_header``)
      - the eight one-hot bitmaps still get eight classes, and which other
        bitmaps share a list is free
-   * - a class tail slot bit inverted after a pick that refills the
+   * - 27
+     - a class tail slot bit inverted after a pick that refills the
        successor at its grant (``mcr_lists``)
      - it needs a class at least three cells deep whose grant comes after
        the successor read returns, with no cell joining in that cycle, which
        the runs reach only a few times in each partition and not for this
        class
-   * - the age count of a class running 1.3 and 2 times too fast
+   * - 97, 100
+     - the age count of a class running 1.3 and 2 times too fast
        (``mcr_lists``, control)
      - a head then claims before 64 cycles, which the claim pins show but
        the top's ports do not, because a cell may also leave as soon as its
-       outputs are free; the partition testbench's ``claim`` run fails on
-       such a count at the exact claim edge (Partition testbench, Runs)
+       outputs are free (Known gaps)
 
 The partition's figures come from the partition testbench alone, in run
 pbench-4. The draw is the one of the whole run s07, in which the top-level
@@ -472,45 +477,52 @@ testbench caught 25 of 30.
      - 11, 2.0 s
      - 12, 40 s
 
-The branch not reached is the bypass of a descriptor read and write of one
-entry in one cycle (``mcr_lists``, line 255). No run reaches it, and no case
-that reaches it has been found. By the reasons in the table below, the four
-survivors of each draw change no output of the partition. All lines are in
-``mcr_lists`` and ``mcr_ingress``.
+The branch not reached is listed under Known gaps. By the reasons in the
+table below, the four survivors of each draw change no output of the
+partition. All lines are in ``mcr_lists`` and ``mcr_ingress``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - No.
+     - Mutant
      - Why no run fails
-   * - bit 3 of ``fetch_slot`` from classes 0 to 20 stuck at 0 where class 21
+   * - 0
+     - bit 3 of ``fetch_slot`` from classes 0 to 20 stuck at 0 where class 21
        is added (line 104)
      - the winner is one-hot, so the bits of the classes before 21 are zero
        whenever class 21 wins
-   * - bit 5 of the tail slot stuck at 0 when class 33 is granted with one
+   * - 15
+     - bit 5 of the tail slot stuck at 0 when class 33 is granted with one
        cell (line 307)
      - the tail of a class with one cell is read neither by a descriptor
        write, which needs two cells, nor by a successor read, which needs
        three, and the next cell to join writes it again
-   * - ``~next_valid_q`` stuck at 0 in the ingress discard (line 77)
+   * - 19
+     - ``~next_valid_q`` stuck at 0 in the ingress discard (line 77)
      - the term is never high with a cell accepted: a freed slot enters the
        free map, and the next slot is chosen from it, before its credit
        reaches the link
-   * - ``enqueue_behind`` stuck at 0 (line 131)
+   * - 25
+     - ``enqueue_behind`` stuck at 0 (line 131)
      - ``enqueue_behind_pick`` matches the same enqueue one cycle later and
        stores the same slot, and the read at the grant that uses it needs a
        second cell behind, which arrives at least four cycles later
-   * - a withdrawal no longer cancels the successor read in its second
+   * - 90
+     - a withdrawal no longer cancels the successor read in its second
        stage (line 221, control)
      - the read returns the descriptor of a cell that is still queued, which
        no write changes, so it fills nothing or fills the same successor
-   * - the head of class 36 loaded at a grant that leaves the class empty
+   * - 92
+     - the head of class 36 loaded at a grant that leaves the class empty
        (line 307, control)
      - the head of an empty class is not read, and the next arrival writes it
-   * - the late read of classes 0 to 32 forced low where class 33 is added
+   * - 93
+     - the late read of classes 0 to 32 forced low where class 33 is added
        (line 151, control)
      - ``picked`` is one-hot, as the winner above
-   * - the head slots loaded during reset (line 295, control)
+   * - 107
+     - the head slots loaded during reset (line 295, control)
      - every class is empty after the reset, and the first arrival writes its
        head
 
@@ -535,3 +547,77 @@ case file and prints the streams, for example::
    python3 model/mcr_model.py tests/cases/model_order.json
 
 which reports the out-of-order stream in that case and exits with 1.
+
+Known gaps
+----------
+
+Every weakness of the verification known at present is listed below, with
+the reason that it stands or the run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Reason, or the run that covers it
+   * - survivors 0, 15, 19 and 25 and control survivors 90, 92, 93 and 107
+       of the partition's draw in pbench-4
+     - no output of the partition changes, by the reasons in the partition's
+       table (Mutants). This rests on reasoning alone: sign-off's proof of a
+       mutant cuts the macros out, so it cannot show these equivalent.
+   * - survivors 3, 9, 10 and 27 of the top's draw in s09
+     - no output of the unit that the interface specification states
+       changes, by the reasons in the top's table (Mutants). The next whole
+       sign-off run of the top draws its mutants again.
+   * - control survivors 97 and 100 of the top's draw in s09, the age count
+       reaching the claim after 48 or 33 cycles
+     - now caught by the partition testbench's ``claim`` run, which tests
+       both sides of the aged claim's edge at H + 66 (Riverton-MCR
+       specification, Scheduler), and fails on a copy of ``mcr_lists`` with
+       either count (Partition testbench, Runs)
+   * - ``scan_en`` held in every mode of sign-off, so that its fall into the
+       scan flops' SE and the clock gates' test enable was never timed
+     - now free in ``scan_capture`` with a 5 ns input budget (Riverton-MCR
+       integration notes, Port budgets)
+   * - an AHB-Lite transfer cut by a fabric reset
+     - now covered by the top-level testbench's ``reset`` run, in the address
+       phase, in a wait state of the data phase and in the first cycle after
+       the reset. A transfer whose last data cycle, with ``ahb_hreadyout``
+       already high, meets ``rst_n`` falling is not cut by any run. It ends
+       at the next edge as usual, which the two-edge rule of the interface
+       specification (Fabric reset) allows.
+   * - a TAP reset within about one ``clk`` period after the Update-DR that
+       raises a BIST start request
+     - the fabric side can take the request without acknowledging it, and
+       the next TAP request is then answered with the old answer and starts
+       nothing. It was found in the RTL and shown in a simulation outside the
+       testbenches, and no testbench run covers it. The RTL is frozen, so it
+       stands as a limitation, with a rule for the test program
+       (Riverton-MCR specification, TAP reset alone).
+   * - the partition testbench's spine
+     - a behavioural model written from the specification and the output
+       arbiter's RTL. The other seven partitions appear only at their pins.
+       The top-level testbench runs the spine's RTL with all eight
+       partitions.
+   * - the bypass of a descriptor read and write of one entry in one cycle
+       (``mcr_lists``, line 255)
+     - never reached by the partition testbench, and no case that reaches it
+       has been found. It may be unreachable, which is not proved.
+   * - IR drop
+     - static only, with ideal supplies at the feed points, and no dynamic
+       drop has been run. Fed at the bump sites as the specification asks,
+       the top's drop is 10.66% (VDD) and 10.24% (VSS) against its share of
+       1.8% (run irb-1), an open item of the top's sign-off (Riverton-MCR run
+       records, IR drop at the bump feed).
+   * - SRAM timing views
+     - the macros have typical-only timing views and abstract models, so
+       every figure of timing, power or IR drop that rests on them is an
+       estimate
+   * - flat timing against the top's sign-off
+     - flat timing across the hierarchy counts the port budgets from the
+       mean clock arrival at every register, the partitions' included, where
+       the top's sign-off takes its own registers only. At FF the egress
+       flags read about 12 ps worse flat than at sign-off.
+   * - run time of the top's sign-off
+     - a whole run takes about four hours (s09: 13,304 s to its last check)
+       and runs outside CI. The last one is s09, on r16, and the top has not
+       yet been signed off on r19.
