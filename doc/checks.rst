@@ -59,7 +59,11 @@ flavours at SS or FF, and the macros with their typical views. The derates
 are those of the top's constraints (5% early and late on cells and nets), and
 the macros keep the 10% that the partition's constraints give them, so every
 slack through a macro is an estimate. Clocks are propagated through both
-trees, and the port budgets count from the mean arrival as in sign-off.
+trees. The port budgets count from the mean clock arrival of every
+register of the flat design, the partitions' included, while the top's
+sign-off takes the top's own registers only (the partitions are timing
+models there). At FF the flat mean came about 12 ps earlier on r19, so a
+path from a top input reads that much less hold here than at sign-off.
 
 Each session writes setup and hold WNS and TNS for all path groups, and the
 five worst setup and hold paths through a pin of any partition. The check

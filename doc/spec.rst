@@ -547,8 +547,8 @@ signed off at SS (0.63 V, 100 C) and FF with 5% OCV.
      - TAP held in reset by case analysis on ``trst_n``
    * - ``scan_capture``
      - 1
-     - 0
-     - TAP held in reset by case analysis on ``trst_n``
+     - free
+     - TAP held in reset by case analysis on ``trst_n``; ``scan_en`` has half the scan period as its input budget, so its fall before the capture edge is timed
 
 ``tck`` is defined in the scan modes too, so that the TAP flops are clocked
 and constrained in all modes.
@@ -748,8 +748,9 @@ the north row.
      - west (AHB-Lite, TAP, BIST sequencer, reset synchronizer) 45, east (scan port buffers) the rest
      - about 86
 
-The outline is a 2:1 rectangle of about 572 um by 286 um, an estimate that
-follows the partition's side. Rows shorter than
+The table gives the plan's estimate, which follows the partition's side. As
+built, with a partition of 116.64 um and a spine of 50 um (Floorplan and
+power grid, Top), the outline is 595.08 um by 297.54 um. Rows shorter than
 14 um get no taps, so the channels and the narrow margins carry hard
 placement blockages and hold no cells. The scan ports sit on the east edge
 at spine height, beside their buffers, so that no scan wire needs a cell in
