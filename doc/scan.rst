@@ -13,7 +13,7 @@ Chains
 
 Chain ``c`` of ``u_partition<p>`` runs from top port ``scan_in[4p+c]`` to
 ``scan_out[4p+c]``, which reach the partition's own ``scan_in[c]`` and
-``scan_out[c]`` directly. The top's chains use bits 32 to 35. No chain
+``scan_out[c]`` through buffers only. The top's chains use bits 32 to 35. No chain
 crosses a partition boundary.
 
 .. list-table::
@@ -25,17 +25,17 @@ crosses a partition boundary.
      - Lockup latches
    * - ``mcr_partition`` (each of eight)
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1164, 1164, 1164, 1163
+     - 1060, 1060, 1060, 1059
      - 11
    * - ``mcr_top``
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 981, 980, 980, 980
+     - 1795, 1795, 1794, 1794
      - 0
 
-The figures come from the stitch of the present netlists, and the chain
-definitions written by the flow are the reference. The chains of a level
-differ by one flop at most, well inside the specification's 2%. A pattern
-takes 1164 shift cycles, set by the longest partition chain.
+The figures come from the stitch of r19 (partition) and r20 (top), and the
+chain definitions written by the flow are the reference. The chains of a
+level differ by one flop at most, well inside the specification's 2%. A
+pattern takes 1795 shift cycles, set by the top's longest chain.
 
 Each ``SDFH`` flop has only the inverted output ``QN``, so a bit is inverted
 once at every flop. A bit applied at ``scan_in`` appears at ``scan_out`` after
@@ -155,7 +155,7 @@ The chain definitions are plain text, one chain after another:
      - Meaning
    * - ``design mcr_partition``, ``chains 4``
      - the level and its number of chains
-   * - ``chain 0 in scan_in[0] out scan_out[0] length 1164 lockup_latches 5``
+   * - ``chain 0 in scan_in[0] out scan_out[0] length 1060 lockup_latches 5``
      - a chain, its ports, its flops and its lockup latches
    * - ``flop NAME CELL inverting``
      - the next flop from ``scan_in``, with its instance name and cell
@@ -167,8 +167,10 @@ The chain definitions are plain text, one chain after another:
 Scan enable tree
 ----------------
 
-``scan_en`` reaches the ``SE`` pin of each of the partition's 4,655 scan
-flops and the test enable of every clock gate. The placement repair buffers
+``scan_en`` reaches the ``SE`` pin of each of the partition's 4,239 scan
+flops and the test enable of every clock gate, from a buffer placed at its
+pin after global placement, since the placer's port buffering skips a port
+under case analysis. The placement repair buffers
 it as it does any high-fanout net. Every mode then holds ``scan_en`` by case
 analysis, and a net that carries a constant is left alone by each later
 repair of slew and capacitance. In the routed partition one net of the tree
@@ -178,6 +180,12 @@ The clock tree stage therefore lifts the case analysis on ``scan_en``,
 repairs slew and capacitance with a margin of 20% of each limit and sets the
 case analysis again (``flow/cts/cts_post.tcl``). The margin covers the
 routed wire, which is not known at that point. The same step runs at the top.
+
+In ``scan_capture`` the tree is timed from ``scan_en`` with half the scan
+period as its budget, so its fall before the capture edge is checked at
+every ``SE`` pin and clock gate. The scan hold pass then pads any ``SE`` pin
+still under the hold margin with a buffer of its own, since the tree's nets
+are kept from the repair (two buffers at one pin of the partition in r19).
 
 Hold in the scan modes
 ----------------------
@@ -272,6 +280,6 @@ Area
 ----
 
 ``SDFHx1`` is 1.35 um wide against 1.08 um for ``DFFHQNx1``, so each swap
-adds 0.073 um2. The partition's 4,655 flops add 340 um2 and its eleven
-latches 2.4 um2, about 2.7% of its 12,858 um2 core. The floorplan must count
+adds 0.073 um2. The partition's 4,239 flops add 309 um2 and its eleven
+latches 2.4 um2, about 2.4% of its 12,858 um2 core. The floorplan must count
 the flops at their scan size to keep the partition's utilization at 53%.
