@@ -375,7 +375,8 @@ refused it::
    hand-off timing: FAIL 1 loaded nets without parasitics at FF
 
 The table gives the worst slack of ``make handoff-timing`` on the views of
-r19 of both levels, with the parasitics that the router extracted. The TT
+r19 (partition) and r20 (top), with the parasitics that the router
+extracted. The TT
 views are handed off but not timed.
 
 .. list-table::
@@ -429,49 +430,50 @@ views are handed off but not timed.
    * - ``mcr_top``
      - ``func``
      - SS
-     - 23.9
-     - 23.3
+     - 9.1
+     - 44.6
    * - ``mcr_top``
      - ``mbist``
      - SS
-     - 23.9
-     - 23.3
+     - 9.1
+     - 44.6
    * - ``mcr_top``
      - ``scan_shift``
      - SS
      - 1682.8
-     - 23.3
+     - 44.6
    * - ``mcr_top``
      - ``scan_capture``
      - SS
      - 1682.8
-     - 23.3
+     - 44.6
    * - ``mcr_top``
      - ``func``
      - FF
-     - 175.1
-     - 13.7
+     - 170.5
+     - 25.0
    * - ``mcr_top``
      - ``mbist``
      - FF
-     - 175.1
-     - 13.7
+     - 170.5
+     - 25.0
    * - ``mcr_top``
      - ``scan_shift``
      - FF
      - 1840.0
-     - 13.7
+     - 25.0
    * - ``mcr_top``
      - ``scan_capture``
      - FF
      - 1840.0
-     - 13.7
+     - 25.0
 
 For comparison, the partition's sign-off on r19 (run s10, ``signoff run
 signoff/mcr_partition.toml --record``, SIGNOFF PASS) gives a worst setup
 slack of +62.8 ps (``func`` at SS) and a worst hold slack of +12.6 ps (FF).
-The top has not been signed off on r19, so its sign-off figures for this
-layout are not yet known.
+The top's run t-rec21 on r20 (``signoff run signoff/mcr_top.toml --only``
+with the timing checks) reads +2.1 ps of setup (``func`` at SS) and +17.9 ps
+of hold (FF) from its own extraction, against +9.1 ps and +25.0 ps here.
 
 The SRAM macros have typical timing views only and carry a 10% derate in
 the partition's constraints. Arcs of the timing models that pass through a

@@ -222,12 +222,63 @@ table give the failing paths, the cause and the fix.
      - 0
      - 0 (router)
      - 595.1 x 297.5
+   * - r17
+     - partition
+     - f2b4f0d
+     - GDS, p-t17
+     - not kept
+     -
+     - -38 (``scan_en`` at SS)
+     - 0
+     - 0 (router)
+     - 116.6 x 116.6
+   * - r18
+     - partition
+     - 48d23a1
+     - GDS, p-t18
+     - not kept
+     -
+     - -4.3 (``scan_en`` at FF)
+     - 0
+     - 0 (router)
+     - 116.6 x 116.6
+   * - r19
+     - partition
+     - 9039c2e
+     - GDS, p-t19, s10, s11
+     - +52.6
+     - 0
+     - +11.8
+     - 0
+     - 0 (router)
+     - 116.6 x 116.6
+   * - r19
+     - top
+     - 9039c2e
+     - GDS, t-t20 (stopped)
+     - +23.5 (repair)
+     - 0
+     - +13.1 (repair)
+     - 0
+     - 0 (router)
+     - 595.1 x 297.5
+   * - r20
+     - top
+     - 9375581
+     - GDS, t-rec21
+     - +1.8
+     - 0
+     - +24.2
+     - 0
+     - 0 (router)
+     - 595.1 x 297.5
 
 The source column gives the commit whose flow and constraints were run. r12
 to r16 give the flow's final report; ``runs/closure.rst`` holds the record of
 r12 to r14, and ``runs/whole-runs.rst`` that of r15 and r16, whose DEFs are
 those of r12 and r14. ``runs/ir-bumps.rst`` records the IR runs of r16 fed
-at the bump sites. The
+at the bump sites, and ``runs/release-closure.rst`` the runs r17 to r20 and
+their sign-off runs. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
@@ -247,3 +298,4 @@ Records
 - `closure <closure.rst>`_
 - `whole-runs <whole-runs.rst>`_
 - `ir-bumps <ir-bumps.rst>`_
+- `release-closure <release-closure.rst>`_
