@@ -130,3 +130,104 @@ which commits s10's record) judged them under the release bars::
 The partition's power is 37.38 mW over the workload's full-load window
 (37.29 mW in s07 from the top's workload), of which the macros' Liberty
 figure is 31.8 mW, an estimate since their views are typical only.
+
+The top
+-------
+
+r19 rebuilt the top with the same changes. The flat timing check (own
+check, both levels' routed netlists and SPEF, ``make check-flat-timing``)
+failed it by 1.3 ps of hold at FF in every mode::
+
+    Startpoint: egress5_ready (input port clocked by clk)
+    Endpoint: u_egress5.egress_data[33]$_DFFE_PP_
+         -1.3   slack (VIOLATED)
+
+The top's own timing run on r19 (t-t20, stopped once its reports were
+written) read the same path at +10.3 ps, and the routed repair at +13.1 ps.
+Flat timing puts the partitions' registers into the mean clock arrival that
+the port budgets count from, which comes about 12 ps earlier at FF than the
+mean of the top's own registers that sign-off uses. The top's routed repair
+now pads hold to 25 ps instead of 12 (``flow/mcr_top/config.mk``), and r20
+passes flat timing. The padding costs setup on the same paths from
+``egress<e>_ready``, whose budget leaves 35% of the period inside.
+
+.. list-table:: Top, r19 and r20
+   :header-rows: 1
+
+   * - Figure
+     - r19 (repair margin 12 ps)
+     - r20 (repair margin 25 ps)
+   * - hold buffers added by the routed repair
+     - 3
+     - about 3,000
+   * - flat timing, setup at SS
+     - +32.3 ps
+     - +17.2 ps
+   * - flat timing, hold at FF
+     - -1.3 ps
+     - +13.5 ps
+   * - sign-off setup at SS (``func``)
+     - not reached (t-t20 stopped)
+     - +2.1 ps (t-rec21)
+   * - sign-off hold at FF
+     - +10.3 ps (t-t20 report)
+     - +17.9 ps (t-rec21)
+
+t-rec21 (``signoff run signoff/mcr_top.toml --only
+size,bench,coverage,mutants,gatesim,equiv,structure,placement,routing,power,ir,timing,levels,goals
+--record -j 10 --out build/signoff/t-rec21`` from a clean clone of eff10da,
+on r20) judged the checks that the changes since s09 touch. Sign-off runs
+its sessions one at a time, and the session's stop ended the run before its
+last checks gave a verdict. It printed::
+
+    PASS  size         2 of 2 items passed, 107 s
+    PASS  structure    7 of 7 items passed, 113 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  bench        16 of 16 items passed, 221 s
+    PASS  coverage     3 of 3 items passed, 233 s
+    PASS  placement    4 of 4 items passed, 292 s
+    PASS  gatesim      24 of 24 items passed, 630 s
+    PASS  mutants      2 of 2 items passed, 1011 s
+    PASS  power        4 of 4 items passed, 2539 s
+    PASS  parasitics   3 of 3 items passed, 5993 s
+    PASS  electrical   25 of 25 items passed, 5994 s
+    PASS  slack        84 of 84 items passed, 6000 s
+    PASS  corners      17 of 17 items passed, 6001 s
+
+Its VDD drop at the bump feed, from the solver's log, is 10.67% (74.7 mV),
+as on r16. The top's draw keeps survivors 3, 9, 10 and 27 of the whole draw
+and 97 and 100 of the control draw (26 of 30 and 18 of 20). Survivors 97
+and 100 are the age counter's early claims, which the partition's claim run
+catches but the top's draw does not count. The figures of t-rec21 were not
+recorded, since a run writes the record only at its end.
+
+The project's own checks ran on r19 and r20 (``make check-slvt
+check-outline check-xprop check-bist-netlist scan-sim-final`` and the flat
+timing above) and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - setup +17.2 ps (SS), hold +13.5 ps (FF), in all four modes, every net annotated
+   * - SLVT share
+     - partition 0.8% (175 of 22,157), top 7.8% (3,774 of 48,278)
+   * - four-state
+     - no unknown in 30,140 checks (top with the partition), 4,736 (partition) and 30,140 (top RTL)
+   * - BIST, clean
+     - ``BENCH PASS``, 2,662 cycles from start to done
+   * - BIST, stuck bits
+     - ``BENCH PASS`` with the named macro failing at address 201 in partition 3, and at address 90 in partition 6, from the TAP and over AHB-Lite
+   * - outline
+     - partition 116.64 um square at 52.8%, top 595.08 x 297.54 um, aspect 2.0000, widest channel 9.936 um, 66.6%
+   * - scan shift
+     - all 36 chains pass: partition chains of 1,059 and 1,060 flops, the top's of 1,794 and 1,795
+
+``make handoff`` and ``make handoff-timing`` passed on the same views
+(integration notes, Timing from the hand-off views).
+
+Not run in this record: drc, lvs, crossings, rtl, macros, grid and antenna
+at the top on r20, which s09 passed on r16, and any ``--release`` run of
+the top, which cannot pass while the drop at the bump feed stands open.

@@ -8,60 +8,71 @@ through an 8x8 crossbar in the top (`mcr_top`) to every egress port that its bit
 also holds the output arbiter, the egress ports, an AHB-Lite slave, a TAP and a March C- BIST sequencer for all
 48 macros.
 
-![The routed top: eight partitions in two rows about the spine](doc/images/mcr_top.png)
+![Floorplan of the top: partition outlines with their six macros, and the top's own cells in the spine and strips](doc/images/mcr_top_floorplan.png)
 
-The picture shows M2 to M4 of the routed top with the partitions' GDS merged (`make pictures`, drawn by
-`flow/picture.py`; `doc/images/mcr_partition.png` shows one partition).
+The picture is drawn from the routed DEFs of r19 and r20 without wiring (`make pictures`, `flow/floorplan_picture.py`).
+The routed layouts are in `doc/images/mcr_top.png` and `doc/images/mcr_partition.png`.
 
 Status
 ------
 
-**The partition is signed off; the top is not.** The partition's whole sign-off run s07 gives SIGNOFF PASS (27
-checks pass). The top's whole run s09, on the same partition GDS and reading s07's report for its levels check,
-gave SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, faults and record have nothing to judge) with its
-supplies fed at every M7 pin. Fed at the specification's bump sites, as its configuration now is, the top's
-static IR drop is 10.66% against its 1.8% share (irb-1), and no mesh within M7 meets that share
-(Floorplan and power grid, Top, Drop at the bump feed). That miss is the one row of `signoff/pending`.
-Both levels are routed to GDS with no overflow and no router violation, and meet timing in every mode and corner
-at sign-off. RTL freeze is declared: the RTL of commit 1326b78 is frozen, and every later RTL change needs a
-reason from a report, a review or a failing test, stated in its commit message.
+**The partition is signed off under the release bars; the top is not signed off.** The figures below come from
+commit 9375581 (layouts r19 of the partition and r20 of the top, `runs/index.rst`), judged by the partition's
+whole runs s10 and s11 and by the top's run t-rec21 of the checks that the changes since s09 touch
+(`runs/release-closure.rst`). Sign-off runs its sessions one at a time, and t-rec21 was ended by the session's
+stop after 13 checks had passed; routing, the VSS drop, clocks, sdc, constrained, exceptions, levels and goals gave
+no verdict in it.
 
-The figures below come from runs r15 (partition) and r16 (top), built at commits 4c6c037 and 77064f3 with the
-RTL, constraints and flow of 6cefb15 and, at the top, the GDS merge of 77064f3; their DEFs are those of r12 and
-r14. They are judged by s07 and s09 (`runs/whole-runs.rst`); `runs/index.rst` holds every run and its record.
+- Partition: s11 (`signoff run signoff/mcr_partition.toml --release`, clean clone of e2bbf3d) gives SIGNOFF PASS
+  with 29 checks, its own testbench (`tb/partition/`) being its design bench, the outline goal met and every
+  figure within the record of s10.
+- Top: every check of t-rec21 that gave a verdict passes. The static IR drop fed at the specification's bump sites
+  stands in `signoff/pending`. It was 10.66% on VDD and 10.24% on VSS against the top's 1.8% share on r16 (irb-1), and
+  no mesh of M6 and M7 within the M7 limit reaches the share (Floorplan and power grid, Top, Drop at the bump
+  feed). Fed at every M7 pin, as in s09, the drop is 1.31% and 1.32%. Until that item is decided no release run of
+  the top is made, and release 1.0 is not marked.
+- The project's own checks passed on the netlists of r19 and r20: flat timing across the hierarchy at SS and FF in
+  all four modes, SLVT share, four-state simulation, BIST through the TAP and over AHB-Lite (clean and with a stuck
+  bit in partitions 3 and 6), the outline, and the scan shift simulation of all 36 chains.
+- RTL freeze stands at 1326b78.
+
+Open:
+
+- the top's IR drop at the bump feed (above);
+- a TAP reset within about one `clk` period of a start's Update-DR leaves the next TAP request answered with the
+  old answer (Riverton-MCR specification, TAP reset alone); the RTL is frozen, the test program keeps two `clk`
+  periods clear, and no bench run covers it;
+- the top's checks that t-rec21 did not reach or did not include (routing, the VSS drop, clocks, sdc, constrained,
+  exceptions, levels, goals, drc, lvs, crossings, rtl, macros, grid) have not been run on r20; s09 passed them on
+  r16, and the top's next whole run must also renew its record (`runs/signoff.csv` holds s09's figures);
+- the weaknesses listed in the verification notes (Known gaps).
+
+Figures marked (est.) rest on the SRAMs' typical-only timing views or their abstract models: slack through a
+macro, macro power, and the IR drop that uses that power.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fabric | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | partition +49.3 ps setup, +12.9 ps hold; top +20.2 ps setup, +5.6 ps hold | s07, s09 |
-| Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | bench `linerate` |
-| Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | bench `latency` |
-| March C- on all 48 macros | at most 50,000 cycles | 2,662 | bench `mbist` |
-| Partition cells (synthesis) | planned 20,000, limit 40,000 | 19,274 at 40 classes | s07 |
-| Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 28,646 | r16 |
-| Partition outline | square, 53% utilization | 116.64 um square, 53.0% routed | s07, own outline check |
-| Top outline | 2:1, channels at most 10 um | 595.08 x 297.54 um, channels 9.94 um | r14 (same DEF as r16), own outline check |
-| SLVT share | at most 28% of cells | partition 0.4%, top 9.7% | own SLVT check on r12 and r14 |
-| Static IR drop, partition share | 0.6% at full load | 0.17% | s07 |
-| Static IR drop, top share | 1.8% at full load | **10.66% on VDD, 10.24% on VSS**, worst in partition 5, fed at the 36 bump sites of each rail; 1.31% and 1.32% fed at every M7 pin | irb-1, s09 |
-| Coverage of the RTL | 90% of lines and branches | partition 99.7% and 99.0%; top 99.3% and 95.9% | s07, s09 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 16 of 20 (25 of 30 by the top's bench alone, which is what a release counts); top 26 of 30 and 18 of 20 | s07, s09 |
-| Scan chains | 36, within 2% at each level | 1,059 to 1,060 flops a chain in the partition with 11 lockup latches, 1,794 to 1,795 at the top; all 36 shift on the routed netlists | r12, r14 |
-
-Closed: every check of the partition's whole run (s07) and of the top's (s09), the top's IR drop only as fed at
-every M7 pin; the project's own checks on the
-final netlists (flat timing, SLVT share, four-state simulation, BIST through the TAP and over AHB-Lite, outline)
-and the scan shift simulation of all 36 chains on the routed netlists, run on r12 and r14, whose netlists r15 and
-r16 repeat. Open:
-
-- the top's static IR drop at the bump feed, 10.66% against 1.8% (irb-1, `runs/ir-bumps.rst`), which a mesh
-  of M6 and M7 cannot bring within the share;
-- a release counts only the design's own bench for mutants; the partition's draw is 26 of 30 with its own bench
-  (`tb/partition/`) run beside the top's, and 25 of 30 with the top's bench alone, so a release run of the
-  partition would miss the bar by one until its own bench becomes the partition's design bench.
-
-Noted: the earlier IR-only run top-ir (0.16% on r14) gave each partition instance no power (0.0 W in its script);
-s09 gives each the 37.29 mW of s07 and finds 1.32%. Both are static with ideal supplies at the top's M7 pins,
-and irb-1, fed at the bump sites, supersedes them; no dynamic drop has been run.
+| Fabric clock `clk`, func and mbist | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | partition setup +62.8 ps, hold +12.6 ps (FF); top setup +2.1 ps, hold +17.9 ps (FF); slack through a macro is an estimate | s11, t-rec21 |
+| `clk` in scan_shift and scan_capture | 100 MHz | partition +3.67 ns setup, +12.6 ps hold; top +1.68 ns setup, +17.9 ps hold; `scan_en` timed in capture | s11, t-rec21 |
+| `tck` | 50 MHz, asynchronous to `clk` | met in every mode at both levels | s11, t-rec21 (slack) |
+| Flat timing across the hierarchy | no negative slack | setup +17.2 ps (SS), hold +13.5 ps (FF), all nets annotated | own check on r19 and r20 |
+| Port budgets | egress 65%, ingress 45%, AHB-Lite 50%, TAP 40% of `tck`; `scan_en` 50% in capture | as constrained, judged by the sdc check | s11; the top's sdc check on r16 (s09), not reached in t-rec21 |
+| Edges | ingress south, egress north, AHB-Lite and TAP west, in port order | as placed (Riverton-MCR integration notes, Pins) | r20 |
+| Partition outline | square, 53% utilization, 13,300 to 13,900 um2 | 116.64 um square (13,605 um2), 52.8% | s11, own outline check |
+| Top outline | 2:1, channels at most 10 um, at most 178,000 um2 | 595.08 x 297.54 um (177,060 um2), aspect 2.0000, widest channel 9.936 um, 66.6% with the partitions as macros | own outline check on r20; goal passed in s09 on the same outline |
+| Layers | partition M1 to M5, top M1 to M7 | met; the router reports no violation on r20 | s11; the top's routing check on r16 (rt1, s09), not reached in t-rec21 |
+| SLVT share | at most 28% of cells | partition 0.8%, top 7.8% | own check on r19 and r20 |
+| Static IR drop, partition share | 0.6% at full load | 0.17% (est.) | s11 |
+| Static IR drop, top share, bump feed | 1.8% at full load per rail | **10.67% on VDD** on r20 (t-rec21), 10.66% on VDD and **10.24% on VSS** on r16 (irb-1), fed at the 36 bump sites of each rail; 1.31% and 1.32% fed at every M7 pin (s09) (est.) | t-rec21 |
+| Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | top bench `linerate` |
+| Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | top bench `latency` |
+| Partition cells (synthesis) | planned 20,000 at 40 classes, limit 40,000 | 19,280 | s11 |
+| Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 28,638, the same synthesized netlist as s09 | t-rec21 |
+| Scan chains | 36, lengths within 2% at each level | partition 1,059 to 1,060 with 11 lockup latches; top 1,794 to 1,795; all 36 shift on the routed netlists | scan shift simulation on r19 and r20 |
+| March C- on all 48 macros | at most 50,000 cycles, started and read through the TAP and over AHB-Lite | 2,662 cycles; a stuck bit reported with its first failing address in partition 3 (address 201) and partition 6 (address 90) | top bench `mbist`, own BIST check on r19 and r20 |
+| Power at full load | recorded | partition 37.38 mW (est.), top about 317.0 mW (est.: its cells' 18.0 mW in t-rec21's instance table and the partitions' 8 x 37.38 mW) | s11, t-rec21 |
+| Coverage of the RTL | 90% of lines and branches | partition 100% and 99.5%; top 99.3% and 95.9% (s09), and passing in t-rec21 | s11, s09, t-rec21 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 16 by its own bench; top 26 and 18 | s11, t-rec21 |
 
 Building and testing
 --------------------
@@ -78,12 +89,14 @@ It runs the reference model's tests, `signoff run --only lock,design,bench` on b
 mutants at the top), synthesis of both levels, the partition through global placement with its database checks and the
 floorplan check (and that check's failing case), equivalence of that netlist with the RTL, the scan shift
 simulation (and its failing case), and `signoff run --early` on both levels. It ends with a line of passes and
-failures, in about 15 minutes.
+failures, in about 20 minutes.
 
-`make signoff` builds both levels from a clean checkout to GDS and hand-off views and runs the sign-off command
-on each; `make check-own` runs the project's own checks (`doc/checks.rst`), and `make scan-sim-final` the scan
-shift simulation on both levels' routed netlists. `build/` may be a link to a folder
-elsewhere; a stage is redone when the content of its inputs changes.
+`make signoff` builds both levels from a clean checkout to GDS and hand-off views, runs the sign-off command on
+each under the release bars (`--release`; `SIGNOFF_FLAGS` overrides it) and then the project's own checks
+(`make check-own`, `doc/checks.rst`), which include the scan shift simulation of all 36 chains on the routed
+netlists. `make handoff` collects the hand-off views of both levels with a manifest in `build/handoff`, and
+`make handoff-timing` times them from that folder alone (Riverton-MCR integration notes, Hand-off views). `build/`
+may be a link to a folder elsewhere; a stage is redone when the content of its inputs changes.
 
 | Folder | Content |
 |---|---|
