@@ -101,12 +101,18 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/mcr_top.toml --early $(TOP_NETLIST) --out $(MCR_BUILD)/signoff/mcr_top.early
 
 # A release signs off both levels under the release bars, the partition first, since the top's levels check reads
-# its report, and then runs the project's own checks on the same netlists. The top is laid out while the partition
-# is signed off.
+# its report, and runs the project's own checks on the same netlists. The top is laid out while the partition is
+# signed off, and the own checks run while the top is signed off; their output goes to build/own-checks.log and is
+# printed when they end. -k lets each side finish when the other fails, and the target fails if either does.
 SIGNOFF_FLAGS ?= --release -j 10
+OWN_LOG = $(MCR_BUILD)/own-checks.log
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-top
-	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory -k -j 3 signoff-top own-checks-built
+
+.PHONY: own-checks-built
+own-checks-built: build-top
+	@echo "own checks: started, output in $(OWN_LOG)"
+	@$(MAKE) --no-print-directory check-own > $(OWN_LOG) 2>&1; status=$$?; cat $(OWN_LOG); exit $$status
 
 # the physical flow makes the routed databases, GDS and views that the configurations name
 # Each level's stages run in order, one job at a time, also under the release's parallel make.
