@@ -25,7 +25,7 @@ mcr_top,bench_linerate_beats_per_cycle,8
 mcr_top,bench_mbist_cycles,2662
 mcr_top,bench_stalled_port_others_beats_per_cycle,5.02
 mcr_top,bench_workload_egress_utilization,0.59
-mcr_top,cell_area_um2,6893.02
+mcr_top,cell_area_um2,7327.25
 mcr_top,core_area_um2,172575
 mcr_top,die_area_um2,177060
 mcr_top,excepted_endpoints,316
