@@ -30,11 +30,11 @@ mcr_top,core_area_um2,172575
 mcr_top,die_area_um2,177060
 mcr_top,excepted_endpoints,316
 mcr_top,exceptions,17
-mcr_top,hold_slack_ns,0.005577
+mcr_top,hold_slack_ns,0.019528
 mcr_top,max_delays_ns,31.176
 mcr_top,period_ns,1.176
 mcr_top,power_mw,317.943
-mcr_top,setup_slack_ns,0.020151
+mcr_top,setup_slack_ns,0.011906
 mcr_top,synth_cells,28638
-mcr_top,timed_endpoints,68616
+mcr_top,timed_endpoints,75802
 mcr_top,wire_length_um,1.21465e+06
