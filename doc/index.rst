@@ -25,5 +25,7 @@ chip. Its documents are the following.
      - the findings of the plan's reviews, their fixes and the tests that cover them
    * - `Riverton-MCR integration notes <integration.rst>`_
      - what chip integration must supply and may assume at the block's boundary, and the hand-off views
+   * - `Riverton-MCR releases <releases.rst>`_
+     - each release: its commit, sign-off runs, hand-off checksums and what stays open
    * - `Riverton-MCR run records <../runs/index.rst>`_
      - the table of flow runs and the records of the runs that decided something

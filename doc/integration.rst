@@ -377,8 +377,10 @@ refused it::
 
 The table gives the worst slack of ``make handoff-timing`` on the views of
 r24, built from a clean clone of 6407dc6 (the partition rebuilt as r19, with
-the same figures), with the parasitics that the router extracted. The TT
-views are handed off but not timed.
+the same figures), with the parasitics that the router extracted. The release
+run rel2 (clean clone of abbb3f6) rebuilt the same views, and ``make
+handoff-timing`` in its build folder gave every figure of the table again.
+The TT views are handed off but not timed.
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +479,10 @@ of setup (``func`` at SS, ``egress5_ready`` to u_egress5.egress_data[126])
 and +19.5 ps of hold (FF) from its own extraction, against +5.5 ps and
 +21.7 ps here; the hand-off constraints name another reference register
 than sign-off's session picks (u_crossbar.head_data[821] against
-u_egress5.egress_data[66]). The s14 figures are read from its timing
-sessions' tables, since the run had not ended when this was written.
+u_egress5.egress_data[66]). The s14 figures were read from its timing
+sessions' tables; rn-tim (``--only slack,constrained,exceptions --record``
+on r24's build) gave the same slack as its figures, and the partition's
+release-bar run rel2 the same as s13.
 
 The SRAM macros have typical timing views only and carry a 10% derate in
 the partition's constraints. Arcs of the timing models that pass through a

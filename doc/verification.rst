@@ -625,6 +625,8 @@ the reason that it stands or the run that now covers it.
        (runs/port-hold.rst).
    * - run time of the top's sign-off
      - a whole run takes about four hours (s09: 13,304 s to its last check)
-       and runs outside CI. s14 on r24 had run 9,179 s to its 22nd check
-       when the session's stop ended it; clocks, sdc, constrained and
-       exceptions have no verdict on r24 (runs/port-hold.rst).
+       and runs outside CI, since its twelve timing sessions and four audits
+       of the constraints run one at a time. s14 on r24 had run 9,179 s to
+       its 22nd check when the session's stop ended it (runs/port-hold.rst);
+       constrained and exceptions passed on r24 in rn-tim, and rel2, the release-bar run of the candidate abbb3f6, had passed 22 checks at 01:23 with routing, clocks, sdc, constrained, exceptions, levels, goals and record still to come, when the session's stop ended it
+       (runs/release-1.0.rst).

@@ -321,7 +321,10 @@ at the bump sites, ``runs/release-closure.rst`` the runs r17 to r20 and
 their sign-off runs, ``runs/ir-landing.rst`` the grid of the bump feed (r21)
 and its drop, and ``runs/port-hold.rst`` the runs r22 to r24 and their
 sign-off runs. The partition was rebuilt unchanged with r22 and r24, with
-the figures of r19. The
+the figures of r19. ``runs/release-1.0.rst`` records the runs that renewed
+the top's record on r24 (rn-fig, rn-tim) and the release runs rel1 and rel2,
+whose clean rebuilds of both levels gave r19's and r24's routed netlists,
+DEFs and SPEF by checksum. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
@@ -344,3 +347,4 @@ Records
 - `release-closure <release-closure.rst>`_
 - `ir-landing <ir-landing.rst>`_
 - `port-hold <port-hold.rst>`_
+- `release-1.0 <release-1.0.rst>`_
