@@ -128,8 +128,8 @@ edges: ``ingress<i>_credit`` is low at every edge up to 279 and high at edges
 280 to 407. Before edge 280 the partition clears its group table (see Group
 table). From then on one credit is returned for every slot that is freed,
 one credit an edge while credits are owed, in no fixed delay after the slot
-is freed. A slot is freed when the cell's last beat has left on every output,
-or when the cell is dropped.
+is freed. A slot is freed when the cell's last beat has left the partition
+for the crossbar, or when the cell is dropped.
 
 A cell is dropped and counted in the partition's drop counter when its bitmap
 is zero, or when it arrives in drop mode (see BIST). Its credit is returned.
@@ -140,8 +140,10 @@ an output:
 
 - ``ingress<i>_valid`` low on beat 1, 2 or 3 of a cell;
 - ``ingress<i>_first`` high on beat 1, 2 or 3 (the beat starts a new cell);
-- ``ingress<i>_valid`` high with ``ingress<i>_first`` low outside a cell;
-- beat 0 of a cell while the link holds no credit (every slot is taken).
+- ``ingress<i>_valid`` high with ``ingress<i>_first`` low outside a cell, where
+  each such beat is one error, and no cell is dropped for it;
+- beat 0 of a cell while the link holds no credit. A credit sampled at the
+  edge that samples beat 0 counts as held.
 
 Egress ports
 ------------
@@ -224,7 +226,8 @@ drops a BIST start request that has not been acknowledged. It leaves the
 fabric side as it is: cells, counters, the group tables and a running BIST
 run go on. A TAP reset never starts a BIST run. A fabric reset never starts
 one either, even if the TAP holds a request high through it: the request is
-then answered as refused.
+then answered as refused. ``tms`` must be high at the first two rising
+``tck`` edges after ``trst_n`` rises.
 
 AHB-Lite slave
 --------------
@@ -357,7 +360,7 @@ data register share these bits:
      - the last start was refused because a cell was still held
    * - 5
      - source
-     - the last accepted run was started from the TAP (1) or AHB-Lite (0)
+     - the last accepted start, one later refused with held included, came from the TAP (1) or AHB-Lite (0)
 
 Over the TAP, bits 6 and 7 of the ``BIST_STATUS`` register give the TAP's own
 handshake: bit 6 a start request is waiting for its answer, bit 7 the last
@@ -372,7 +375,7 @@ all-zero and all-one words, at one operation a cycle. A run starts from
 ``BIST_CTRL`` or from the TAP's ``BIST_CTRL`` instruction.
 
 An accepted start sets busy, clears done and pass, and puts every partition
-into drop mode at once: from the next beat 0 on, every cell arriving is
+into drop mode: every cell whose beat 0 is sampled at edge s + 2 or later is
 dropped and counted, and its credit is returned. Cells already held keep
 going out. 64 cycles later the run checks that no partition holds a cell. If
 one does, the run ends at once as refused with held set, drop mode ends, the
@@ -405,19 +408,21 @@ Starts that meet other activity
    * - starts from both sides in one ``clk`` cycle
      - the AHB-Lite start is taken, and the TAP is answered refused (bit 7 low) while refused stays clear
    * - a start while the links still send
-     - taken as any other, and arriving cells are dropped from the next beat 0 on. If a cell is still held at s + 64, the run ends there, refused with held.
+     - taken as any other, and every cell whose beat 0 is sampled at edge s + 2 or later is dropped. If a cell is still held at s + 64, the run ends there, refused with held.
    * - a fabric reset during a run
      - the run is abandoned and its status and results are cleared (Fabric reset)
    * - a write to ``BIST_CTRL`` cut by a fabric reset
      - no run, whatever phase the transfer was in (Fabric reset)
    * - a TAP request held high through a fabric reset
-     - answered refused once the fabric side leaves reset, with no run
+     - answered refused once the fabric side leaves reset, with no run, and refused is set
    * - a TAP reset or Test-Logic-Reset while a request waits
      - the request drops, and a run that the fabric side has already accepted goes on
    * - ``trst_n`` falling within about one ``clk`` period after the Update-DR that raises a request
      - the fabric side can take the request without acknowledging it. The run starts or is refused as usual, the TAP's next request is answered with that same answer and starts nothing, and the request after it is handled as usual.
    * - a TAP reset during a run
      - the run goes on, and no other run starts
+   * - a start that ends at the edge at which busy falls
+     - refused, as during the run. At s + 64 of a start refused with held, held stays set.
 
 Macro numbering is ``m = 6p + k``, where p is the partition and k is
 
@@ -493,7 +498,8 @@ toward ``tdo``, so bit 0 leaves first.
      - 0
      - no effect
 
-The macro index is 0 after a TAP reset. Bits 14:6 of ``BIST_RESULT`` read 0
+The macro index is 0 after ``trst_n``. Test-Logic-Reset entered with ``tms``
+leaves it unchanged. Bits 14:6 of ``BIST_RESULT`` read 0
 while done is low and for an index of 48 or more. Because Capture-DR comes
 before Update-DR, a scan of ``BIST_RESULT`` captures the macro named by the
 scan before it and names the macro for the next one.
@@ -502,7 +508,10 @@ scan before it and names the macro for the next one.
 ``tdo_en`` change on the falling edge of ``tck``.
 
 A BIST start from the TAP is a four-phase handshake with the fabric side. The
-request rises at Update-DR of ``BIST_CTRL`` with bit 0 set. The fabric side
+request rises at the rising ``tck`` edge that leaves Update-DR of
+``BIST_CTRL`` with bit 0 set, and the fabric side takes it at the third
+``clk`` edge after that edge (the fourth if the synchronizer's first stage
+resolves late), which is its edge s. The fabric side
 answers accepted or refused, the TAP drops the request and keeps the answer
 in bit 7 of its ``BIST_STATUS``, and the answer drops. Bit 6 is high while a
 request waits, which is for three ``tck`` cycles after Update-DR. An
@@ -596,7 +605,7 @@ written in its constraints. Every output comes from a flip-flop.
    * - ``ingress_credit``
      - out
      - 1
-     - the link's credit, as at the top
+     - the link's credit, as at the top, with the first credit at edge 278, counted from the first edge that samples the partition's ``rst_n`` high
    * - ``request_valid``, ``request_mask``
      - out
      - 1, 8
@@ -673,9 +682,9 @@ header's lookup of that cycle if there is one, so within four cycles of
 ``config_valid`` once the clear after reset has ended.
 
 A ``bist_valid`` operation with address 128 or more does nothing in the
-descriptor RAM. Read data is compared in the collar a fixed number of cycles
-after the read, and a failing read sets the fail flag and, if it was clear,
-the address.
+descriptor RAM. A read sampled at edge t is compared at edge t + 3, and a
+failing read sets the fail flag and, if it was clear, the address. A
+``bist_clear`` sampled at edge t + 2 acts at the same edge and wins.
 
 Exactly one outstanding config access is allowed per partition. ``grant``
 comes only while ``request_valid`` is high.

@@ -178,16 +178,17 @@ loop and the withdrawal. Neither reaches a macro pin or a clock gate enable.
 Drop mode and BIST collars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``bist_drop`` is high, cells from the next ``ingress_first`` on are
-dropped and counted, and their credits are returned. Cells already held keep
+While ``bist_drop`` is high, cells are dropped and counted from the edge that
+the interface specification gives (BIST), and their credits are returned. Cells already held keep
 going out. ``bist_empty`` is high when no cell is held and no beat or lookup
 is in flight.
 
 Each of the six macros sits behind a wrapper with a BIST collar. While
 ``bist_mode`` is high the collars own the macro pins. Each ``bist_valid``
 operation writes or reads the same address in all six macros at once, and
-the collar compares read data a fixed number of cycles after the read,
-keeping a fail flag and the first failing address.
+the collar compares read data three cycles after the read, keeping a fail
+flag and the first failing address (interface specification, Partition
+boundary).
 
 Ordering
 ~~~~~~~~
