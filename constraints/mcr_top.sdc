@@ -24,9 +24,11 @@ if {$mcr_mode in {flow func mbist}} {
     # functional use holds scan_en low
     set_case_analysis 0 [get_ports scan_en]
 }
-if {$mcr_mode in {func mbist}} {
-    # the collars' select is static for a whole mode: low in func, high while the collars own the macros in mbist
-    set_case_analysis [expr {$mcr_mode eq "mbist"}] [get_pins u_partition*/bist_mode]
+# The collars' select is left free in func, since the BIST sequencer raises it at s + 64 and lowers it at
+# s + 2,660 of every run during functional use, so its register-to-register paths are timed at speed. mbist
+# holds it high to time the collars' paths while they own the macros.
+if {$mcr_mode eq "mbist"} {
+    set_case_analysis 1 [get_pins u_partition*/bist_mode]
 }
 if {$scan_mode} {
     # test_mode is high for a whole scan session, which bypasses the reset synchronizer

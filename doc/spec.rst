@@ -537,11 +537,11 @@ signed off at SS (0.63 V, 100 C) and FF with 5% OCV.
    * - ``func``
      - 0
      - 0
-     - functional traffic
+     - functional traffic; the collars' select is free, so its rise and fall in every BIST run are timed at speed
    * - ``mbist``
      - 0
      - 0
-     - as ``func``, with the collars holding the macros by case analysis on their select registers
+     - as ``func``, with the collars holding the macros by case analysis on their select
    * - ``scan_shift``
      - 1
      - 1
