@@ -13,7 +13,8 @@ define view_rules
 .PHONY: views-$(1)
 views-$(1): $(MCR_BUILD)/$(1)/views/$(1).gds
 
-$(MCR_BUILD)/$(1)/views/$(1).gds: $(call results,$(1))/6_final.gds $(call results,$(1))/6_final.odb $(MCR_FLOW)/route/views.tcl
+$(MCR_BUILD)/$(1)/views/$(1).gds: $(call results,$(1))/6_final.gds $(call results,$(1))/6_final.odb $(MCR_FLOW)/route/views.tcl \
+		$(MCR_ROOT)/constraints/$(1).sdc
 	rm -rf $(MCR_BUILD)/$(1)/views
 	mkdir -p $(MCR_BUILD)/$(1)/views
 	$(call view_session,$(1)) MCR_VIEW_KIND=layout RUN_LOG_NAME_STEM=views_layout
