@@ -25,6 +25,7 @@
       "+test=hotspot",
       "+test=classlist",
       "+test=table",
+      "+test=table_restart",
       "+test=bist_traffic",
       "+test=protocol"
     ]

@@ -2075,6 +2075,123 @@ module mcr_tb;
     final_checks();
   endtask
 
+  // table reads while one link starts a cell at every edge, then lookups that meet a waiting read
+  task automatic test_table_restart();
+    logic [31:0] data;
+    bit flooding;
+    int reads;
+    int link;
+    int group;
+    int id;
+    int latency;
+    int fastest;
+    int slowest;
+    int late_cells;
+
+    mixed_tables(4);
+    all_ready(100);
+
+    // 500 edges of beat 0 on link p, each cutting the last cell short, with reads of partition p
+    reads = 0;
+    for (link = 0; link < LINKS; link++) begin
+      flooding = 1'b1;
+      fork
+        begin
+          for (int step = 0; step < 500; step++) begin
+            @(negedge clk);
+            #(period_ns / 4.0);
+            if (credits[link] - int'(ingress_credit[link] === 1'b1) > 0) begin
+              credits[link] = credits[link] - 1;
+            end else begin
+              expected_protocol_errors[link] = expected_protocol_errors[link] + 1;
+            end
+            expected_protocol_errors[link] = expected_protocol_errors[link] + 1;
+            group = random_below(16);
+            id = new_cell(link, group, 1'b1);
+            ingress_valid[link] <= 1'b1;
+            ingress_first[link] <= 1'b1;
+            ingress_data[link] <= beat_data(id, link, 0, 10'(group));
+          end
+          flooding = 1'b0;
+        end
+        begin
+          wait_cycles(20);
+          while (flooding) begin
+            table_check(link, random_below(4));
+            if (ahb_done_cycle - ahb_address_cycle < 8 || ahb_done_cycle - ahb_address_cycle > 9) begin
+              fail($sformatf("GROUP_TABLE read of partition %0d ended %0d edges after its address phase, expected 8 or 9",
+                             link, ahb_done_cycle - ahb_address_cycle));
+            end
+            ahb_read(UNIT_STATUS, data);
+            if (ahb_done_cycle - ahb_address_cycle != 2) begin
+              fail($sformatf("UNIT_STATUS read ended %0d edges after its address phase, expected 2",
+                             ahb_done_cycle - ahb_address_cycle));
+            end
+            if (flooding) reads = reads + 1;
+          end
+        end
+      join
+    end
+    $display("table reads during the restarts: %0d", reads);
+    if (reads < 20 * LINKS) fail($sformatf("only %0d table reads ended while links started a cell at every edge", reads));
+    final_checks();
+
+    // A cell cut short by the beat 0 of the next one, at every offset to a table read, so that in one of them
+    // both lookups meet the waiting read and the second is retried a cycle later.
+    fastest = 1000;
+    slowest = 0;
+    late_cells = 0;
+    for (int shift = 0; shift < 24; shift++) begin
+      link = shift % LINKS;
+      do group = random_below(16); while (shadow_bitmap(link, group) == 8'h0);
+      while (credits[link] < 2) @(negedge clk);
+      fork
+        begin
+          table_check(link, group / 4);
+          if (ahb_done_cycle - ahb_address_cycle < 8 || ahb_done_cycle - ahb_address_cycle > 9) begin
+            fail($sformatf("GROUP_TABLE read of partition %0d ended %0d edges after its address phase, expected 8 or 9",
+                           link, ahb_done_cycle - ahb_address_cycle));
+          end
+        end
+        begin
+          wait_cycles(shift / 2);
+          for (int beat = -1; beat < 4; beat++) begin
+            @(negedge clk);
+            #(period_ns / 4.0);
+            credits[link] = credits[link] - int'(beat < 1);
+            if (beat < 0) begin
+              expected_protocol_errors[link] = expected_protocol_errors[link] + 1;
+              id = new_cell(link, random_below(16), 1'b1);
+              ingress_data[link] <= beat_data(id, link, 0, cells[id].group);
+            end else begin
+              if (beat == 0) id = new_cell(link, group, 1'b0);
+              ingress_data[link] <= beat_data(id, link, beat, 10'(group));
+            end
+            ingress_valid[link] <= 1'b1;
+            ingress_first[link] <= (beat < 1);
+          end
+        end
+      join
+      wait_outstanding(500);
+      wait_cycles(24);
+      if (!cells[id].complete) begin
+        fail($sformatf("cell %0d of link %0d group %0d did not leave", id, link, group));
+      end else begin
+        latency = cells[id].first_valid_cycle - cells[id].start_cycle;
+        if (latency < fastest) fastest = latency;
+        if (latency > slowest) slowest = latency;
+      end
+    end
+    for (int index = epoch_first_cell; index < cells.size(); index++) begin
+      if (cells[index].complete && cells[index].first_valid_cycle - cells[index].start_cycle > fastest) late_cells++;
+    end
+    $display("cells after a cut-short cell: latency %0d to %0d cycles, %0d late", fastest, slowest, late_cells);
+    if (slowest > fastest + 1) fail($sformatf("a cell whose lookup met a table read took %0d cycles, %0d without one",
+                                              slowest, fastest));
+    if (late_cells == 0) fail("no lookup met a waiting table read");
+    final_checks();
+  endtask
+
   task automatic test_bist_traffic();
     logic [31:0] status;
     logic [7:0] tap_answer;
@@ -2312,6 +2429,7 @@ module mcr_tb;
       "hotspot": test_hotspot();
       "classlist": test_classlist();
       "table": test_table();
+      "table_restart": test_table_restart();
       "bist_traffic": test_bist_traffic();
       "protocol": test_protocol();
       default: fail($sformatf("no test named %s", test_name));

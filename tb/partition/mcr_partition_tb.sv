@@ -1788,6 +1788,103 @@ module mcr_partition_tb;
     final_checks();
   endtask
 
+  // table accesses while the link starts a cell at every edge, then a lookup that meets a waiting access
+  task automatic test_table_restart();
+    bit flooding;
+    int accesses;
+    int phase;
+    int word;
+    int group;
+    int id;
+
+    identity_table();
+    quiet_spine();
+
+    // 500 edges of beat 0, each cutting the last cell short
+    flooding = 1'b1;
+    accesses = 0;
+    fork
+      begin
+        for (int step = 0; step < 500; step++) begin
+          @(negedge clk);
+          #(period_ns / 4.0);
+          if (credits - int'(ingress_credit === 1'b1) > 0) begin
+            credits = credits - 1;
+          end else begin
+            expected_protocol_errors = expected_protocol_errors + 1;
+          end
+          expected_protocol_errors = expected_protocol_errors + 1;
+          group = random_below(256);
+          id = new_cell(group, 1'b1);
+          last_activity_edge = coming;
+          ingress_valid <= 1'b1;
+          ingress_first <= 1'b1;
+          ingress_data <= beat_data(id, 0, 0, 10'(group));
+        end
+        flooding = 1'b0;
+      end
+      begin
+        wait_cycles(20);
+        while (flooding) begin
+          table_write(64 + random_below(64), 32'(random_below(32'h7fffffff)));
+          table_check(random_below(128));
+          if (flooding) accesses = accesses + 2;
+        end
+      end
+    join
+    $display("table accesses during the restarts: %0d", accesses);
+    if (accesses < 40) fail($sformatf("only %0d table accesses ended while the link started a cell at every edge", accesses));
+    final_checks();
+
+    // Beat 0 of a cell cut short meets a table access in its first cycle, and beat 0 of the next cell meets
+    // it again in its second. The access then goes first and the lookup of the second cell is one cycle late.
+    for (int round = 0; round < 12; round++) begin
+      phase = round % 6 - 2;
+      group = 1 + random_below(255);
+      word = group / 4;
+      while (credits < 2) @(negedge clk);
+      fork
+        begin
+          wait_cycles(phase < 0 ? -phase : 0);
+          if (round < 6) table_check(word);
+          else table_write(64 + word, 32'(random_below(32'h7fffffff)));
+        end
+        begin
+          @(posedge clk);
+          repeat (phase > 0 ? phase : 0) @(negedge clk);
+          for (int beat = -1; beat < 4; beat++) begin
+            @(negedge clk);
+            #(period_ns / 4.0);
+            credits = credits - int'(beat < 1);
+            if (beat < 0) begin
+              expected_protocol_errors = expected_protocol_errors + 1;
+              id = new_cell(random_below(256), 1'b1);
+              ingress_data <= beat_data(id, 0, 0, 10'(cells[id].group));
+            end else begin
+              if (beat == 0) begin
+                id = new_cell(group, 1'b0);
+                request_watch_edge = coming + REQUEST_FROM_INGRESS + int'(phase == 0);
+              end
+              ingress_data <= beat_data(id, 0, beat, 10'(group));
+            end
+            last_activity_edge = coming;
+            last_start_edge = coming;
+            ingress_valid <= 1'b1;
+            ingress_first <= (beat < 1);
+          end
+        end
+      join
+      wait_outstanding(200);
+      if (request_watch_edge >= 0) fail($sformatf("cell %0d of group %0d sent no request", id, group));
+      if (phase == 0 && config_done_edge - config_valid_edge != CONFIG_LIMIT) begin
+        fail($sformatf("table access met by two lookups done %0d edges after config_valid, expected %0d",
+                       config_done_edge - config_valid_edge, CONFIG_LIMIT));
+      end
+      wait_cycles(10);
+    end
+    final_checks();
+  endtask
+
   // sequencer
   initial begin : sequencer
     test_name = "workload";
@@ -1883,7 +1980,10 @@ module mcr_partition_tb;
       "reset": test_reset();
       "stall": test_stall();
       "classlist": test_classlist();
-      "table": test_table();
+      "table": begin
+        test_table();
+        test_table_restart();
+      end
       "protocol": test_protocol();
       "claim": test_claim();
       default: fail($sformatf("no test named %s", test_name));
