@@ -668,9 +668,12 @@ written in its constraints. Every output comes from a flip-flop.
 
 The config space of a partition is ``config_addr`` 0 to 255, the group table
 words, and 256 the drop counter, 257 the protocol error counter (read-only).
-A table access is done when the macro has been read or written, after the
-header's lookup of that cycle if there is one, so within four cycles of
-``config_valid`` once the clear after reset has ended.
+A table access is done when the macro has been read or written, so within
+four cycles of ``config_valid`` once the clear after reset has ended. The
+access gives way to a cell lookup in its first cycle only. A lookup that meets
+it in its second cycle reads the table one cycle later, and its cell is
+enqueued one cycle later. Only a beat 0 that cuts short the cell before it
+(see Ingress links) can meet an access in that cycle.
 
 A ``bist_valid`` operation with address 128 or more does nothing in the
 descriptor RAM. Read data is compared in the collar a fixed number of cycles

@@ -60,10 +60,12 @@ to different outputs do not share a list.
 from 16 to 48 is accepted. It is 40, the value that brings the partition
 nearest the planned 20,000 cells (see Sizes).
 
-The group table is written over the configuration bus, which waits for a
-cycle with no lookup. The table macro has no write mask, so the table takes
-whole words only. A cell already queued keeps the bitmap it was looked up
-with, and a table write therefore changes only later cells.
+The group table is written over the configuration bus. An access gives way
+to a lookup for one cycle and then goes first, and the lookup that it delays
+is retried in the next cycle, so a table access is bounded whatever the link
+sends. The table macro has no write mask, so the table takes whole words
+only. A cell already queued keeps the bitmap it was looked up with, and a
+table write therefore changes only later cells.
 
 After each fabric reset the partition writes zero to all 256 words of its
 table before it returns the first credit, and configuration accesses to the

@@ -68,13 +68,36 @@ module mcr_header #(
   end
 
   // table port: clear, then lookup, then configuration
+  // An access that has waited a cycle goes ahead of the lookup, which is
+  // retried in the next cycle. A beat 0 in that cycle has cut the retried
+  // cell short, so its own lookup is taken instead.
+  logic        waited_q;
+  logic        retry_q;
+  logic [9:0]  retry_group_q;
+  logic [6:0]  retry_slot_q;
   logic        port_enable;
   logic        port_write;
   logic [7:0]  port_address;
   logic [31:0] port_write_data;
   logic [31:0] table_word;
+  logic [9:0]  read_group;
+  logic [6:0]  read_slot;
 
-  assign table_grant = table_request & clear_done_q & ~lookup & ~bist_mode;
+  assign table_grant = table_request & clear_done_q & ~bist_mode & (waited_q | ~lookup);
+  assign read_group = lookup ? lookup_group : retry_group_q;
+  assign read_slot = lookup ? lookup_slot : retry_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited_q <= 1'b0;
+      retry_q <= 1'b0;
+    end else begin
+      waited_q <= table_request & ~table_grant;
+      retry_q <= lookup & table_grant;
+    end
+    retry_group_q <= lookup_group;
+    retry_slot_q <= lookup_slot;
+  end
 
   always_comb begin
     if (!clear_done_q) begin
@@ -82,15 +105,15 @@ module mcr_header #(
       port_write = 1'b1;
       port_address = clear_address_q;
       port_write_data = '0;
-    end else if (lookup) begin
+    end else if (table_grant) begin
       port_enable = 1'b1;
-      port_write = 1'b0;
-      port_address = lookup_group[9:2];
-      port_write_data = table_write_data;
-    end else begin
-      port_enable = table_grant;
       port_write = table_write;
       port_address = table_address;
+      port_write_data = table_write_data;
+    end else begin
+      port_enable = lookup | retry_q;
+      port_write = 1'b0;
+      port_address = read_group[9:2];
       port_write_data = table_write_data;
     end
   end
@@ -127,6 +150,8 @@ module mcr_header #(
   logic [7:0]            bitmap_3_q;
   logic [CLASS_BITS-1:0] class_3_q;
   logic [7:0]            bitmap;
+  logic                  complete_q;
+  logic                  finished;
 
   assign bitmap = table_word[8 * select_2_q +: 8];
 
@@ -136,22 +161,25 @@ module mcr_header #(
       lookup_2_q <= 1'b0;
       lookup_3_q <= 1'b0;
     end else begin
-      lookup_1_q <= lookup;
+      lookup_1_q <= (lookup | retry_q) & ~table_grant;
       lookup_2_q <= lookup_1_q;
       lookup_3_q <= lookup_2_q;
     end
-    select_1_q <= lookup_group[1:0];
+    complete_q <= complete;
+    select_1_q <= read_group[1:0];
     select_2_q <= select_1_q;
-    slot_1_q <= lookup_slot;
+    slot_1_q <= read_slot;
     slot_2_q <= slot_1_q;
     slot_3_q <= slot_2_q;
     bitmap_3_q <= bitmap;
     class_3_q <= class_of(bitmap);
   end
 
-  // a cell whose last beat did not arrive was dropped by the ingress
-  assign enqueue = lookup_3_q & complete & (bitmap_3_q != 8'd0);
-  assign drop = lookup_3_q & complete & (bitmap_3_q == 8'd0);
+  // a cell whose last beat did not arrive was dropped by the ingress; a
+  // retried lookup ends here one cycle after its cell's last beat
+  assign finished = lookup_3_q & (complete | complete_q);
+  assign enqueue = finished & (bitmap_3_q != 8'd0);
+  assign drop = finished & (bitmap_3_q == 8'd0);
   assign enqueue_class = class_3_q;
   assign enqueue_mask = bitmap_3_q;
   assign enqueue_slot = slot_3_q;
