@@ -3,14 +3,14 @@
 # middle of the partition north of its macros, where about 70 OA332 cells stand in a 6 um square, and the spine
 # beside the crossbar at the top, which stays at about 117% of what detailed routing can fill. With 0.5 on M2,
 # 0.3 on M3 and 0.2 above, 15 and 1,393 edges were left over, so M2 keeps a little for pin access and the other
-# layers stay nearly whole.
+# layers stay nearly whole. The partition's spot left one vertical M3 edge over at 0.15 on M3, so M3 keeps 0.1.
 export PRE_GLOBAL_ROUTE_TCL = $(MCR_FLOW)/route/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MCR_FLOW)/route/global_route_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 ifeq ($(DESIGN_NAME),mcr_top)
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.1 M4 0 M5 0 M6 0 M7 0
 else
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0 M5 0.05
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.1 M4 0 M5 0.05
 endif
 
 # antennas
