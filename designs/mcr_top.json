@@ -27,7 +27,8 @@
       "+test=table",
       "+test=table_restart",
       "+test=bist_traffic",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=aged_multicast +seed=21"
     ]
   },
   "spec": ["doc/spec.rst", "doc/interface.rst"],
