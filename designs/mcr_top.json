@@ -26,7 +26,8 @@
       "+test=classlist",
       "+test=table",
       "+test=bist_traffic",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=aged_multicast +seed=21"
     ]
   },
   "spec": ["doc/spec.rst", "doc/interface.rst"],

@@ -175,15 +175,20 @@ partition in rotating order that is waiting keeps its place until it is
 granted, and the outputs it waits for are withheld from the others, so a
 multicast cell is never overtaken for ever by unicast traffic. A cell that
 has waited 64 cycles at the head of its class claims its outputs in the same
-way. A claim on an output that is stuck withholds nothing. An output is stuck
-when a pass or a beat has waited at it for 16 cycles without a beat moving,
-so a port that drops ready now and then never voids a claim. A partition
-that has a granted pass for a port that is not ready, or three granted
-passes not yet sent, is blocked. While it is blocked it is not granted,
-neither reserves nor claims, and may lose its place in the rotating order.
+way, and its claim stands until the cell is granted. A claim on an output
+that is stuck withholds nothing. An output is stuck when a pass or a beat
+has waited at it for 16 cycles without a beat moving, so a port that drops
+ready now and then never voids a claim. A partition that has a granted pass
+for a port that is not ready, or three granted passes not yet sent, is
+blocked. While it is blocked it is not granted, neither reserves nor claims,
+and may lose its place in the rotating order.
 A stalled port therefore stops the cells that go to it and every later cell
 of a partition that has a pass queued for it, and traffic from the other
 partitions to the other ports goes on.
+
+Once every port has been ready for 16 edges, and while every port stays
+ready, some port transfers a beat at least once in every 100 edges for as
+long as a cell is held, so every cell leaves.
 
 Fabric reset
 ------------
@@ -604,7 +609,7 @@ written in its constraints. Every output comes from a flip-flop.
    * - ``claim_valid``, ``claim_mask``
      - out
      - 1, 8
-     - a head cell has waited 64 cycles for these outputs; held until its class is picked
+     - a head cell has waited 64 cycles for these outputs; held until its class is granted
    * - ``grant``
      - in
      - 1

@@ -132,9 +132,11 @@ waited for the time given in the interface specification (Egress ports,
 Reservation and progress) raises a claim on ``claim_valid`` and
 ``claim_mask`` with its bitmap, unless it is the cell already waiting in the
 request register. One claim stands at a time, from the first aged class in
-rotating order, and it is held until that class is picked. When the claimed
-class becomes eligible, it is picked ahead of the rotation. The claim does
-not use the request register, which stays free for other eligible classes.
+rotating order. It is held through the pick and the request of that class
+until the class is granted, so that the arbiter keeps the reservation with
+the partition until the grant. When the claimed class becomes eligible, it
+is picked ahead of the rotation. The claim does not use the request
+register, which stays free for other eligible classes.
 
 The count starts at the edge H at which the cell becomes head of its class.
 For a cell that joins an empty class, H is its enqueue, four edges after

@@ -2179,6 +2179,55 @@ module mcr_tb;
     final_checks();
   endtask
 
+  // With every port ready and a cell held, some beat leaves within
+  // PROGRESS_LIMIT edges. The watch starts 16 edges after ready rises, when
+  // the arbiter sees every port ready.
+  task automatic progress_watch(input int length, output bit frozen);
+    localparam int PROGRESS_LIMIT = 100;
+    int start;
+    int last;
+    frozen = 1'b0;
+    wait_cycles(16);
+    start = cycle;
+    while (cycle - start < length) begin
+      @(negedge clk);
+      last = (last_transfer_cycle > start) ? last_transfer_cycle : start;
+      if (outstanding > 0 && cycle - last > PROGRESS_LIMIT) begin
+        fail($sformatf("no egress beat for %0d cycles with every port ready and %0d cells held", cycle - last,
+                       outstanding));
+        frozen = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Every link sends back to back, seven cells in ten to every port and the
+  // rest to its own port, while port e is ready at random in 30 + 10e
+  // percent of edges. Every port is then held ready.
+  task automatic test_aged_multicast();
+    bit frozen;
+    int beats;
+    for (int link = 0; link < LINKS; link++) begin
+      table_write(link, 0, {4{8'hFF}});
+      table_write(link, 1, {8'(1 << link), 8'hFF, 8'hFF, 8'hFF});
+      table_write(link, 2, {4{8'(1 << link)}});
+    end
+    links_run(0, LINKS - 1, 100, 0, 10);
+    @(posedge clk);
+    for (int port = 0; port < PORTS; port++) ready_percent[port] = 30 + 10 * port;
+
+    // random ready, ended early once no beat moves for 1000 edges
+    for (int round = 0; round < 25; round++) begin
+      beats = beats_so_far(0, PORTS - 1);
+      wait_cycles(1000);
+      if (beats_so_far(0, PORTS - 1) == beats) break;
+    end
+    @(posedge clk);
+    all_ready(100);
+    progress_watch(2000, frozen);
+    if (!frozen) final_checks();
+  endtask
+
   task automatic test_protocol();
     own_output_tables();
     all_ready(100);
@@ -2314,6 +2363,7 @@ module mcr_tb;
       "table": test_table();
       "bist_traffic": test_bist_traffic();
       "protocol": test_protocol();
+      "aged_multicast": test_aged_multicast();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();

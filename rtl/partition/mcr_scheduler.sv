@@ -100,13 +100,15 @@ module mcr_scheduler #(
     end
   end
 
-  // a claim formed in the cycle its class is picked lapses a cycle later,
-  // when the class is no longer aged
+  // The claim stands through the pick and the request until its class is
+  // granted. The arbiter judges the request against the free mask of the
+  // cycle before, so a claim that fell at the pick would let the reservation
+  // move on and the request be withdrawn.
   always_ff @(posedge clk) begin
     if (reset) begin
       claim_valid_q <= 1'b0;
     end else if (claim_valid_q) begin
-      claim_valid_q <= ((winner & claim_select_q) == '0) & ((aged & claim_select_q) != '0);
+      claim_valid_q <= !grant || ((picked & claim_select_q) == '0);
     end else begin
       claim_valid_q <= aged != '0;
     end

@@ -181,6 +181,7 @@ module mcr_partition_tb;
   bit           request_expected;
   bit           request_expected_valid;
   int           request_rise_edge;
+  int           claim_rise_edge;
   logic [7:0]   request_rise_mask;
   logic [7:0]   previous_free;
   bit           previous_claim;
@@ -386,6 +387,7 @@ module mcr_partition_tb;
     previous_readout = 1'b0;
     request_expected_valid = 1'b0;
     request_rise_edge = -1000;
+    claim_rise_edge = -1000;
     request_rise_mask = 8'h0;
     claim_watch_edge = -1;
     request_watch_edge = -1;
@@ -467,7 +469,7 @@ module mcr_partition_tb;
           end
         end
       end
-      if (other_claim_valid[partition] && other_head_state[partition][other_claim[partition]] != HEAD_WAITING) begin
+      if (other_claim_valid[partition] && other_head_state[partition][other_claim[partition]] == HEAD_EMPTY) begin
         other_claim_valid[partition] = 1'b0;
       end
       if (!other_claim_valid[partition]) begin
@@ -862,11 +864,12 @@ module mcr_partition_tb;
     if (now && previous_claim && claim_mask !== previous_claim_mask) begin
       fail($sformatf("claim_mask changed from %02h to %02h while the claim stood", previous_claim_mask, claim_mask));
     end
-    if (!now && previous_claim && !(request_rise_mask === previous_claim_mask && coming - request_rise_edge <= 1)) begin
-      fail($sformatf("claim %02h fell without its class being picked", previous_claim_mask));
+    if (now && !previous_claim) claim_rise_edge = coming;
+    if (!now && previous_claim && coming - last_grant_edge[previous_claim_mask] != 1) begin
+      fail($sformatf("claim %02h fell without its class being granted", previous_claim_mask));
     end
-    if (now && request_valid === 1'b1 && claim_mask === request_mask && coming != request_rise_edge) begin
-      fail($sformatf("claim %02h stands for the cell waiting in the request register", claim_mask));
+    if (now && request_valid === 1'b1 && claim_mask === request_mask && claim_rise_edge > request_rise_edge) begin
+      fail($sformatf("claim %02h raised for the cell waiting in the request register", claim_mask));
     end
     if (claim_watch_edge >= 0) begin
       if (coming < claim_watch_edge && now) begin
