@@ -27,6 +27,7 @@
       "+test=table",
       "+test=bist_traffic",
       "+test=protocol",
+      "+test=stall_multicast",
       "+test=aged_multicast +seed=21"
     ]
   },

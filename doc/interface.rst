@@ -182,9 +182,17 @@ ready now and then never voids a claim. A partition that has a granted pass
 for a port that is not ready, or three granted passes not yet sent, is
 blocked. While it is blocked it is not granted, neither reserves nor claims,
 and may lose its place in the rotating order.
-A stalled port therefore stops the cells that go to it and every later cell
-of a partition that has a pass queued for it, and traffic from the other
-partitions to the other ports goes on.
+
+A port is stalled while ``egress<e>_ready`` has been low at four edges in a
+row and a beat or a granted cell waits for the port. No cell is granted to a
+stalled port. A port that is empty, or that drops ready for fewer than four
+edges at a time, is never stalled. A stalled port therefore stops the cells
+that go to it and every later cell of a partition that has a pass queued for
+it, and traffic from the other partitions to the other ports goes on. The
+arbiter sees ``egress<e>_ready`` two edges late, and a multicast cell
+granted before its port is stalled still leaves on all its ports together.
+Such a cell holds its other ports, and the cells queued behind it there,
+until the stalled port takes its beats.
 
 Once every port has been ready for 16 edges, and while every port stays
 ready, some port transfers a beat at least once in every 100 edges for as

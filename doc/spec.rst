@@ -250,12 +250,24 @@ partition is blocked while it has three passes queued, or a queued pass for
 a port that is not ready. A blocked partition takes no grant and neither
 reserves nor claims, so it never holds other outputs idle. A waiting request
 is eligible when none of its outputs has three passes queued (two if its
-port is not ready) and none is withheld.
+port is not ready), is stalled or is withheld.
+
+An output is stalled when its port has been seen not ready at four edges in
+a row and a pass or a beat waits at it, in the owner queue, the output
+register or the port's entries. No pass is granted onto a stalled output,
+because a multicast pass there would own its other outputs and hold them
+idle until the port took its beats. An empty output is never stalled, since
+a whole cell fits in the output register and the port's three entries. Nor
+is the output of a port that drops ready for fewer than four edges at a
+time, so such a port keeps its queue filled. The port's ready and the flag
+that it holds a beat reach the arbiter through the port's register and the
+arbiter's own, two edges late. A multicast pass granted before its output is
+seen stalled waits there with its other outputs.
 
 The reserver is the first partition in rotating order that has a request
 waiting or a claim that is live. A claim is live when its partition is not
-blocked and none of its outputs is stuck. A port that is only stalled (not
-ready with a beat waiting) leaves the claim live. The reserver's outputs are
+blocked and none of its outputs is stuck. A stalled output leaves the claim
+live until it is stuck. The reserver's outputs are
 withheld from the other partitions, both in grants and in the free mask sent
 to them. The rotating
 priority stays on the first partition with a waiting request until that
@@ -263,10 +275,10 @@ partition itself is granted, and grants to other partitions do not move it.
 
 ``free_mask`` is registered and kept per partition. Bit ``o`` is low when
 output ``o`` has a full queue (three passes, or two if its port is not
-ready), is withheld from the partition, is wanted by a waiting request of a
-partition ahead of it in rotating order, or may be filled in this cycle by a
-waiting request of another partition. That last
-term is built from the other partitions' waiting requests, not from this
+ready), is stalled, is withheld from the partition, is wanted by a waiting
+request of a partition ahead of it in rotating order, or may be filled in
+this cycle by a waiting request of another partition. That last term is
+built from the other partitions' waiting requests, not from this
 cycle's grants, which settle too late in the cycle. Leaving out the outputs
 wanted ahead keeps the partitions from all picking the class that the first
 one picked and withdrawing together. ``grant`` is a registered one-cycle
@@ -284,8 +296,10 @@ arrives. The port sends a registered promise of room toward the crossbar.
 Because the crossbar sends on a copy of that promise taken one cycle later,
 room promises space for two more beats, the one in flight and the one sent
 on the older copy. ``egress*_valid``, ``egress*_first`` and ``egress*_data``
-come straight from flops. The port also registers its stall and ready flags
-by the pins for the arbiter.
+come straight from flops. The port also registers its ready and a flag that
+it holds a beat by the pins for the arbiter. The flag is taken from the
+output register's valid and the arriving beat, not from
+``egress*_ready``.
 
 The input budget of ``egress*_ready`` and the output budget of the egress
 data each leave 35% of the period inside the block (Riverton-MCR integration

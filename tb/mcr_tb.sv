@@ -2179,6 +2179,58 @@ module mcr_tb;
     final_checks();
   endtask
 
+  // Port 7 stalled for good while link 0 fills it and link 3 sends a cell to
+  // ports 7 and 1. Link 6 then streams to port 1 alone, which must go on at
+  // line rate.
+  task automatic test_stall_multicast();
+    localparam int STREAM_SLACK = 40;
+    int stall_cells [2] = '{20, 1};
+    int first_cell;
+    int start;
+    int beats;
+    int last_done;
+    for (int link = 0; link < LINKS; link++) set_group(link, 40, (link == 0) ? 8'h80 : (link == 3) ? 8'h82 : 8'h02);
+    all_ready(100);
+    foreach (stall_cells[variant]) begin
+      @(posedge clk);
+      ready_percent[7] = 0;
+      links_run(0, 0, 100, 40, 1);
+      link_budget[0] = stall_cells[variant];
+      wait_cycles(50);
+      send_cell(3, 40);
+      wait_cycles(100);
+      first_cell = cells.size();
+      beats = port_transfers[1];
+      start = cycle;
+      links_run(6, 6, 100, 40, 1);
+      link_budget[6] = 50;
+      while (link_budget[6] != 0) @(negedge clk);
+      wait_cycles(60);
+      beats = port_transfers[1] - beats;
+      last_done = 0;
+      for (int id = first_cell; id < cells.size(); id++) begin
+        if (cells[id].link != 6) continue;
+        if (!cells[id].complete) begin
+          last_done = -1;
+          break;
+        end
+        if (cells[id].done_cycle > last_done) last_done = cells[id].done_cycle;
+      end
+      $display("port 7 stalled, %0d cells for it: port 1 moved %0d beats in %0d cycles", stall_cells[variant], beats,
+               cycle - start);
+      if (last_done < 0) begin
+        fail($sformatf("link 6's cells to port 1 held while port 7 is stalled (%0d cells for port 7 first)",
+                       stall_cells[variant]));
+      end else if (last_done - start > 50 * 4 + STREAM_SLACK) begin
+        fail($sformatf("link 6's 50 cells to port 1 took %0d cycles with port 7 stalled, limit %0d", last_done - start,
+                       50 * 4 + STREAM_SLACK));
+      end
+      @(posedge clk);
+      ready_percent[7] = 100;
+      final_checks();
+    end
+  endtask
+
   // With every port ready and a cell held, some beat leaves within
   // PROGRESS_LIMIT edges. The watch starts 16 edges after ready rises, when
   // the arbiter sees every port ready.
@@ -2363,6 +2415,7 @@ module mcr_tb;
       "table": test_table();
       "bist_traffic": test_bist_traffic();
       "protocol": test_protocol();
+      "stall_multicast": test_stall_multicast();
       "aged_multicast": test_aged_multicast();
       default: fail($sformatf("no test named %s", test_name));
     endcase

@@ -7,6 +7,7 @@ module mcr_egress (
   input  logic [127:0] beat_data,
   output logic         room,
   output logic         ready_low,
+  output logic         beat_held,
 
   output logic         egress_valid,
   output logic         egress_first,
@@ -125,6 +126,17 @@ module mcr_egress (
       ready_low_q <= 1'b0;
     end else begin
       ready_low_q <= !egress_ready;
+    end
+  end
+
+  // A beat is held or arriving. The flag leaves egress_ready out, to keep it
+  // off that input's short budget, so it may stay high a cycle after the
+  // last beat has left.
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      beat_held <= 1'b0;
+    end else begin
+      beat_held <= egress_valid || arrive;
     end
   end
 

@@ -11,6 +11,8 @@ module mcr_output_arbiter (
 
   input  logic [7:0]      output_stuck,
   input  logic [7:0]      output_ready_low,
+  input  logic [7:0]      output_held,
+  input  logic [7:0]      output_valid,
   input  logic [7:0]      output_full,
   input  logic [7:0]      output_filling,
   input  logic [7:0]      output_taken,
@@ -21,6 +23,11 @@ module mcr_output_arbiter (
 
   logic            reset_q;
   logic [7:0]      ready_low_q;
+  logic [7:0]      held_q;
+  logic [7:0][1:0] low_count;
+  logic [7:0]      long_low_q;
+  logic [7:0]      occupied;
+  logic [7:0]      stalled;
   logic [7:0]      stuck_q;
   logic [7:0][7:0] free_next;
   logic [7:0][7:0] free_seen;
@@ -53,10 +60,27 @@ module mcr_output_arbiter (
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       ready_low_q <= '0;
+      held_q <= '0;
       stuck_q <= '0;
     end else begin
       ready_low_q <= output_ready_low;
+      held_q <= output_held;
       stuck_q <= output_stuck;
+    end
+  end
+
+  // ports seen not ready at four edges in a row
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 8; o++) begin
+      if (!reset_q || !ready_low_q[o]) begin
+        low_count[o] <= '0;
+        long_low_q[o] <= 1'b0;
+      end else begin
+        if (low_count[o] != 2'd3) begin
+          low_count[o] <= low_count[o] + 2'd1;
+        end
+        long_low_q[o] <= low_count[o] == 2'd3;
+      end
     end
   end
 
@@ -147,11 +171,19 @@ module mcr_output_arbiter (
   // their other outputs.
   assign short_full = ready_low_q & output_filling;
 
+  // A stalled port takes no pass while a pass or a beat waits at it. A
+  // multicast pass granted there would own its other outputs and hold them
+  // idle until the port takes its beats. An empty port stays open, because a
+  // whole cell fits in the output register and the port's entries, and so
+  // does a port that drops ready for fewer than four edges.
+  assign occupied = output_taken | output_valid | held_q;
+  assign stalled = long_low_q & occupied;
+
   // eligible: room in the queues on both sides, nothing withheld
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       eligible[p] = waiting[p]
-                 && ((request_mask[p] & (output_full | short_full)) == '0)
+                 && ((request_mask[p] & (output_full | short_full | stalled)) == '0)
                  && ((request_mask[p] & withheld[p]) == '0);
     end
   end
@@ -206,7 +238,7 @@ module mcr_output_arbiter (
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      free_next[p] = ~(output_full | short_full | (others_waiting[p] & fill_risk) | withheld[p] | wanted_ahead[p]);
+      free_next[p] = ~(output_full | short_full | stalled | (others_waiting[p] & fill_risk) | withheld[p] | wanted_ahead[p]);
     end
   end
 

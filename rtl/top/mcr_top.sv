@@ -127,6 +127,7 @@ module mcr_top (
   logic [7:0]             output_room;
   logic [7:0]             output_stuck;
   logic [7:0]             output_ready_low;
+  logic [7:0]             output_held;
   logic [7:0]             output_full;
   logic [7:0]             output_filling;
   logic [7:0]             output_taken;
@@ -508,6 +509,8 @@ module mcr_top (
     .free_mask              (free_mask),
     .output_stuck           (output_stuck),
     .output_ready_low       (output_ready_low),
+    .output_held            (output_held),
+    .output_valid           (output_valid),
     .output_full            (output_full),
     .output_filling         (output_filling),
     .output_taken           (output_taken),
@@ -545,6 +548,7 @@ module mcr_top (
     .beat_data    (output_data[0]),
     .room         (output_room[0]),
     .ready_low    (output_ready_low[0]),
+    .beat_held    (output_held[0]),
     .egress_valid (egress0_valid),
     .egress_first (egress0_first),
     .egress_data  (egress0_data),
@@ -559,6 +563,7 @@ module mcr_top (
     .beat_data    (output_data[1]),
     .room         (output_room[1]),
     .ready_low    (output_ready_low[1]),
+    .beat_held    (output_held[1]),
     .egress_valid (egress1_valid),
     .egress_first (egress1_first),
     .egress_data  (egress1_data),
@@ -573,6 +578,7 @@ module mcr_top (
     .beat_data    (output_data[2]),
     .room         (output_room[2]),
     .ready_low    (output_ready_low[2]),
+    .beat_held    (output_held[2]),
     .egress_valid (egress2_valid),
     .egress_first (egress2_first),
     .egress_data  (egress2_data),
@@ -587,6 +593,7 @@ module mcr_top (
     .beat_data    (output_data[3]),
     .room         (output_room[3]),
     .ready_low    (output_ready_low[3]),
+    .beat_held    (output_held[3]),
     .egress_valid (egress3_valid),
     .egress_first (egress3_first),
     .egress_data  (egress3_data),
@@ -601,6 +608,7 @@ module mcr_top (
     .beat_data    (output_data[4]),
     .room         (output_room[4]),
     .ready_low    (output_ready_low[4]),
+    .beat_held    (output_held[4]),
     .egress_valid (egress4_valid),
     .egress_first (egress4_first),
     .egress_data  (egress4_data),
@@ -615,6 +623,7 @@ module mcr_top (
     .beat_data    (output_data[5]),
     .room         (output_room[5]),
     .ready_low    (output_ready_low[5]),
+    .beat_held    (output_held[5]),
     .egress_valid (egress5_valid),
     .egress_first (egress5_first),
     .egress_data  (egress5_data),
@@ -629,6 +638,7 @@ module mcr_top (
     .beat_data    (output_data[6]),
     .room         (output_room[6]),
     .ready_low    (output_ready_low[6]),
+    .beat_held    (output_held[6]),
     .egress_valid (egress6_valid),
     .egress_first (egress6_first),
     .egress_data  (egress6_data),
@@ -643,6 +653,7 @@ module mcr_top (
     .beat_data    (output_data[7]),
     .room         (output_room[7]),
     .ready_low    (output_ready_low[7]),
+    .beat_held    (output_held[7]),
     .egress_valid (egress7_valid),
     .egress_first (egress7_first),
     .egress_data  (egress7_data),

@@ -233,6 +233,7 @@ module mcr_partition_tb;
   int          pass_queue [LINKS][$];
   int          stuck_count [PORTS];
   bit          stuck_seen [PORTS];
+  int          stall_count [PORTS];
   bit          ready_low_pins [PORTS];
   bit          ready_low_seen [PORTS];
   bit          port_ready [PORTS];
@@ -414,6 +415,7 @@ module mcr_partition_tb;
       owner_queue[port].delete();
       stuck_count[port] = 0;
       stuck_seen[port] = 1'b0;
+      stall_count[port] = 0;
       ready_low_pins[port] = 1'b0;
       ready_low_seen[port] = 1'b0;
     end
@@ -514,6 +516,7 @@ module mcr_partition_tb;
     logic [7:0] taken;
     logic [7:0] short_full;
     logic [7:0] fill_risk;
+    logic [7:0] stalled;
     logic [7:0] ready_low;
     logic [7:0] stuck;
     logic [7:0] reserved;
@@ -547,6 +550,8 @@ module mcr_partition_tb;
       taken[port] = owner_queue[port].size() >= 1;
       ready_low[port] = ready_low_seen[port];
       stuck[port] = stuck_seen[port];
+      stalled[port] = stall_count[port] >= 4 && taken[port];
+      stall_count[port] = ready_low[port] ? stall_count[port] + 1 : 0;
     end
     short_full = ready_low & filling;
     fill_risk = filling | (ready_low & taken);
@@ -576,7 +581,7 @@ module mcr_partition_tb;
     for (int step = 0; step < LINKS; step++) begin
       int partition;
       partition = (spine_priority + step) % LINKS;
-      eligible[partition] = waiting[partition] && (requested[partition] & (full | short_full)) == 8'h0 &&
+      eligible[partition] = waiting[partition] && (requested[partition] & (full | short_full | stalled)) == 8'h0 &&
                             (partition == reserver || (requested[partition] & reserved) == 8'h0);
       granted[partition] = eligible[partition] && (requested[partition] & wanted) == 8'h0;
       if (partition == 0 && (manual_grant || !chance(grant_percent))) granted[0] = 1'b0;
@@ -593,14 +598,14 @@ module mcr_partition_tb;
       for (int other = 0; other < LINKS; other++) begin
         if (other != partition && waiting[other]) others_waiting = others_waiting | requested[other];
       end
-      spine_free[partition] = ~(full | short_full | (others_waiting & fill_risk) | wanted |
+      spine_free[partition] = ~(full | short_full | stalled | (others_waiting & fill_risk) | wanted |
                                 ((reserver >= 0 && reserver != partition) ? reserved : 8'h0));
       if (waiting[partition]) wanted = wanted | requested[partition];
     end
     if (first_waiting >= 0 && granted[first_waiting]) spine_priority = (first_waiting + 1) % LINKS;
     if (verbose && requesting[0]) begin
       $display("  spine: waiting %b blocked %b granted %b reserver %0d reserved %02h full %02h", waiting[0], blocked[0],
-               granted[0], reserver, reserved, full | short_full);
+               granted[0], reserver, reserved, full | short_full | stalled);
     end
 
     // beats leave the head registers
