@@ -28,6 +28,7 @@
       "+test=table_restart",
       "+test=bist_traffic",
       "+test=protocol",
+      "+test=stall_multicast",
       "+test=aged_multicast +seed=21"
     ]
   },
