@@ -21,15 +21,12 @@
       "+test=mbist +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
       "+test=mbist +sram_fault=u_macro,90,3",
       "+test=reset",
-      "+test=stall",
+      "+test=stall,stall_multicast",
       "+test=hotspot",
       "+test=classlist",
-      "+test=table",
-      "+test=table_restart",
+      "+test=table,table_restart",
       "+test=bist_traffic",
-      "+test=protocol",
-      "+test=stall_multicast",
-      "+test=aged_multicast +seed=21"
+      "+test=aged_multicast,protocol +seed=21"
     ]
   },
   "spec": ["doc/spec.rst", "doc/interface.rst"],

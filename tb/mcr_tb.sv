@@ -130,6 +130,7 @@ module mcr_tb;
   // run control
   real period_ns;
   string test_name;
+  string tests [$];
   int seed_value;
   int errors;
   bit verbose;
@@ -2427,6 +2428,41 @@ module mcr_tb;
     final_checks();
   endtask
 
+  function automatic void test_names(input string list, output string names [$]);
+    string name;
+    name = "";
+    for (int index = 0; index < list.len(); index++) begin
+      if (list.getc(index) == 8'h2c) begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(list.getc(index))};
+      end
+    end
+    names.push_back(name);
+  endfunction
+
+  task automatic next_test();
+    stop_links();
+    for (int port = 0; port < PORTS; port++) begin
+      ready_percent[port] = 100;
+      ready_alternate[port] = 1'b0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      link_rate[link] = 100;
+      link_budget[link] = -1;
+      link_group_base[link] = 0;
+      link_group_count[link] = 1;
+      link_repeat[link] = 0;
+      link_fault[link] = FAULT_NONE;
+      link_wait_limit[link] = 0;
+    end
+    random_state = 64'h9E3779B97F4A7C15 ^ 64'(seed_value);
+    watchdog_cycles = cycle + 120000;
+    fabric_reset(12);
+    wait_credits_loaded();
+  endtask
+
   // sequencer
   initial begin : sequencer
     test_name = "linerate";
@@ -2520,23 +2556,29 @@ module mcr_tb;
     tap_expect_idcode();
     wait_credits_loaded();
 
-    case (test_name)
-      "linerate": test_linerate();
-      "workload": test_workload();
-      "latency": test_latency();
-      "mbist": test_mbist();
-      "reset": test_reset();
-      "stall": test_stall();
-      "hotspot": test_hotspot();
-      "classlist": test_classlist();
-      "table": test_table();
-      "table_restart": test_table_restart();
-      "bist_traffic": test_bist_traffic();
-      "protocol": test_protocol();
-      "stall_multicast": test_stall_multicast();
-      "aged_multicast": test_aged_multicast();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas. Each test after the first starts from a fabric reset,
+    // with the links idle, every port ready and the random state seeded again.
+    test_names(test_name, tests);
+    foreach (tests[index]) begin
+      if (index > 0) next_test();
+      case (tests[index])
+        "linerate": test_linerate();
+        "workload": test_workload();
+        "latency": test_latency();
+        "mbist": test_mbist();
+        "reset": test_reset();
+        "stall": test_stall();
+        "hotspot": test_hotspot();
+        "classlist": test_classlist();
+        "table": test_table();
+        "table_restart": test_table_restart();
+        "bist_traffic": test_bist_traffic();
+        "protocol": test_protocol();
+        "stall_multicast": test_stall_multicast();
+        "aged_multicast": test_aged_multicast();
+        default: fail($sformatf("no test named %s", tests[index]));
+      endcase
+    end
     finish_bench();
   end
 
