@@ -2,22 +2,22 @@ name,figure,value
 mcr_partition,bench_latency_readout_cycles,11
 mcr_partition,bench_linerate_beats_per_cycle,1
 mcr_partition,bench_mbist_partition_cycles,2665
-mcr_partition,bench_workload_egress_utilization,0.66
+mcr_partition,bench_workload_egress_utilization,0.7
 mcr_partition,bench_workload_end_ns,5688.3
-mcr_partition,bench_workload_readout_beats_per_cycle,0.142
+mcr_partition,bench_workload_readout_beats_per_cycle,0.13
 mcr_partition,bench_workload_start_ns,984.3
-mcr_partition,cell_area_um2,3299.24
-mcr_partition,core_area_um2,12858.4
-mcr_partition,die_area_um2,13604.9
+mcr_partition,cell_area_um2,3336.87
+mcr_partition,core_area_um2,12919.7
+mcr_partition,die_area_um2,13667.9
 mcr_partition,excepted_endpoints,16
 mcr_partition,exceptions,7
-mcr_partition,hold_slack_ns,0.012584
+mcr_partition,hold_slack_ns,0.013511
 mcr_partition,period_ns,1.176
-mcr_partition,power_mw,37.3783
-mcr_partition,setup_slack_ns,0.06275
-mcr_partition,synth_cells,19280
-mcr_partition,timed_endpoints,40869
-mcr_partition,wire_length_um,163699
+mcr_partition,power_mw,37.3918
+mcr_partition,setup_slack_ns,0.069581
+mcr_partition,synth_cells,19429
+mcr_partition,timed_endpoints,41050
+mcr_partition,wire_length_um,163373
 mcr_top,bench_claim_wait_cycles,85
 mcr_top,bench_hotspot_beats_per_cycle,1
 mcr_top,bench_latency_cycles,14
