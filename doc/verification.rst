@@ -66,8 +66,10 @@ its cycle, ``BENCH FAIL`` and an ``$error``.
 Runs
 ~~~~
 
-The runs are chosen with ``+test=NAME``. The last column names the cases of
-the design review table that each run covers. ``+seed=N`` changes the traffic
+The runs are chosen with ``+test=NAME``, and ``+test=A,B`` runs B after A
+from a fabric reset, with the links idle, every port ready and the seed
+applied again. The last column names the cases of the design review table
+that each run covers. ``+seed=N`` changes the traffic
 (seed 1 by default) and ``+verbose`` prints the protocol errors made and the
 idle cycles of egress port 0 in the line-rate window. Figures are printed as
 ``FIGURE name value``.
@@ -145,6 +147,18 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        outputs 1 to 7 moving at least 3.5 beats per cycle together and 100
        beats each in 2,000 cycles (``stalled_port_others_beats_per_cycle``)
      - R2, R5, S1, S3
+   * - ``stall_multicast``, after ``stall``
+     - ``egress7_ready`` low from the first edge; link 0 sends 20 cells (then,
+       in a second case, one cell) for port 7, link 3 a cell for ports 7 and 1
+       50 edges later, and link 6 50 cells for port 1 100 edges after that;
+       every cell of link 6 must leave within 240 edges of its first
+     - Reservation and progress
+   * - ``aged_multicast``, before ``protocol`` with ``+seed=21``
+     - every link back to back, 70% of cells to every port and the rest to the
+       link's own port, port e ready at random in 30 + 10e percent of edges
+       for 25,000 edges; then every port ready, with some egress beat in every
+       100 edges while a cell is held, and every cell leaving
+     - Reservation and progress
    * - ``classlist``
      - output 0 stalled while a class gets one, two and three more cells
        behind its head, and a further cell 0 to 11 cycles after the output is
@@ -162,6 +176,13 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        and changing nothing, table writes and refused sub-word writes in
        mid-traffic
      - AHB-Lite, group table access, R9
+   * - ``table_restart``, after ``table``
+     - each link in turn drives valid and first high at every edge for 500
+       edges while ``GROUP_TABLE`` reads of its partition take 8 or 9 edges
+       and ``UNIT_STATUS`` reads 2; a cell cut short and then a full cell at
+       12 offsets to a table read, the full cell leaving with its bitmap at
+       most one cycle late
+     - group table access, ingress protocol errors
    * - ``bist_traffic``
      - starts under line-rate and light traffic, refused as held exactly when
        a cell that entered before the start was still held 64 cycles later,
