@@ -151,7 +151,7 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
      - ``egress7_ready`` low from the first edge; link 0 sends 20 cells (then,
        in a second case, one cell) for port 7, link 3 a cell for ports 7 and 1
        50 edges later, and link 6 50 cells for port 1 100 edges after that;
-       every cell of link 6 must leave within 240 edges of its first
+       link 6's 50 cells must all leave within 240 edges of its first beat
      - Reservation and progress
    * - ``aged_multicast``, before ``protocol`` with ``+seed=21``
      - every link back to back, 70% of cells to every port and the rest to the
