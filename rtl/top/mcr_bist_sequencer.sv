@@ -4,8 +4,9 @@ module mcr_bist_sequencer (
 
   input  logic            ahb_start,
   input  logic            tap_request,
-  output logic            tap_acknowledge,
-  output logic            tap_accepted,
+  output logic [7:0]      tap_status,
+  output logic            tap_status_toggle,
+  input  logic            tap_status_taken,
 
   output logic            busy,
   output logic            done,
@@ -52,8 +53,11 @@ module mcr_bist_sequencer (
 
   logic       request_seen;
   logic       armed;
-  logic       answer_set;
+  logic       tap_acknowledge;
+  logic       tap_accepted;
   logic       tap_decide;
+  logic       taken_seen;
+  logic [5:0] settle;
   logic       start;
   logic       tap_taken;
   logic       ahb_taken;
@@ -92,31 +96,24 @@ module mcr_bist_sequencer (
     end
   end
 
-  assign tap_decide = request_seen && !answer_set && !tap_acknowledge;
+  assign tap_decide = request_seen && !tap_acknowledge;
 
   // ahb wins a start in the same cycle
   assign ahb_taken = ahb_start && state == IDLE;
   assign tap_taken = tap_decide && armed && state == IDLE && !ahb_start;
   assign start = ahb_taken || tap_taken;
 
-  // answer first, acknowledge a cycle later, so the answer is settled before the acknowledge crosses
+  // A request that falls before it is acknowledged (a TAP reset) leaves no
+  // answer behind, so the next request gets a decision of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_set <= 1'b0;
-      tap_accepted <= 1'b0;
       tap_acknowledge <= 1'b0;
-    end else begin
-      if (tap_decide) begin
-        answer_set <= 1'b1;
-        tap_accepted <= tap_taken;
-      end
-      if (answer_set && !tap_acknowledge && request_seen) begin
-        tap_acknowledge <= 1'b1;
-      end
-      if (tap_acknowledge && !request_seen) begin
-        tap_acknowledge <= 1'b0;
-        answer_set <= 1'b0;
-      end
+      tap_accepted <= 1'b0;
+    end else if (!request_seen) begin
+      tap_acknowledge <= 1'b0;
+    end else if (tap_decide) begin
+      tap_acknowledge <= 1'b1;
+      tap_accepted <= tap_taken;
     end
   end
 
@@ -280,6 +277,35 @@ module mcr_bist_sequencer (
       bist_addr <= seq_addr;
       bist_data <= seq_data;
       empty_q <= bist_empty;
+    end
+  end
+
+  // status word for the tap
+  mcr_sync u_taken_sync (
+    .clk (clk),
+    .d   (tap_status_taken),
+    .q   (taken_seen)
+  );
+
+  // The word is published again each time the TAP has taken the last one,
+  // and holds until the TAP's copy of the toggle returns. A reset can flip the
+  // toggle outside that loop, so publishing waits 64 cycles after it, longer
+  // than the TAP needs to take the word it already has at tck 50 MHz.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_status_toggle <= 1'b0;
+      settle <= '1;
+    end else if (settle != '0) begin
+      settle <= settle - 6'd1;
+    end else if (taken_seen == tap_status_toggle) begin
+      tap_status_toggle <= ~tap_status_toggle;
+    end
+  end
+
+  // no reset, so that a fabric reset never changes the word while the tap takes it
+  always_ff @(posedge clk) begin
+    if (rst_n && settle == '0 && taken_seen == tap_status_toggle) begin
+      tap_status <= {tap_accepted, tap_acknowledge, source, held, refused, pass, done, busy};
     end
   end
 

@@ -8,14 +8,10 @@ module mcr_tap (
   output logic             tdo_en,
 
   output logic             bist_request,
-  input  logic             bist_acknowledge,
-  input  logic             bist_accepted,
-  input  logic             bist_busy,
+  input  logic [7:0]       bist_status,
+  input  logic             bist_status_toggle,
+  output logic             bist_status_taken,
   input  logic             bist_done,
-  input  logic             bist_pass,
-  input  logic             bist_refused,
-  input  logic             bist_held,
-  input  logic             bist_source,
   input  logic [47:0]      result_fail,
   input  logic [47:0][7:0] result_addr
 );
@@ -57,13 +53,12 @@ module mcr_tap (
   logic [5:0]  macro_index;
   logic        last_accepted;
 
+  logic        toggle_seen;
+  logic        toggle_taken;
+  logic [7:0]  status_held;
   logic        acknowledge_seen;
   logic        accepted_seen;
-  logic        busy_seen;
   logic        done_seen;
-  logic        refused_seen;
-  logic        held_seen;
-  logic        source_seen;
   logic [7:0]  status_word;
   logic [8:0]  result_word;
 
@@ -74,13 +69,35 @@ module mcr_tap (
     .rst_n_out (rst_n)
   );
 
-  // fabric side, one synchronizer each
-  mcr_sync #(
-    .WIDTH (7)
-  ) u_status_sync (
+  // fabric status, taken as a whole word when its toggle changes
+  mcr_sync u_toggle_sync (
     .clk (tck),
-    .d   ({bist_acknowledge, bist_accepted, bist_busy, bist_done, bist_refused, bist_held, bist_source}),
-    .q   ({acknowledge_seen, accepted_seen, busy_seen, done_seen, refused_seen, held_seen, source_seen})
+    .d   (bist_status_toggle),
+    .q   (toggle_seen)
+  );
+
+  // no reset, so that a TAP reset leaves the handshake with the fabric side as it is
+  always_ff @(posedge tck) begin
+    toggle_taken <= toggle_seen;
+  end
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      status_held <= '0;
+    end else if (toggle_seen != toggle_taken) begin
+      status_held <= bist_status;
+    end
+  end
+
+  assign bist_status_taken = toggle_taken;
+  assign acknowledge_seen = status_held[6];
+  assign accepted_seen = status_held[7];
+
+  // done alone for the result words, which it qualifies
+  mcr_sync u_done_sync (
+    .clk (tck),
+    .d   (bist_done),
+    .q   (done_seen)
   );
 
   // controller
@@ -130,8 +147,9 @@ module mcr_tap (
     end
   end
 
+  assign status_word = {last_accepted, bist_request, status_held[5:0]};
+
   // fail and address read as zero until done is seen
-  assign status_word = {last_accepted, bist_request, source_seen, held_seen, refused_seen, bist_pass && done_seen, done_seen, busy_seen};
   // indexed select, so that synthesis builds a tree rather than a chain of 48
   always_comb begin
     result_word = '0;

@@ -159,8 +159,9 @@ module mcr_top (
 
   logic                   ahb_bist_start;
   logic                   tap_bist_request;
-  logic                   tap_bist_acknowledge;
-  logic                   tap_bist_accepted;
+  logic [7:0]             tap_bist_status;
+  logic                   tap_bist_status_toggle;
+  logic                   tap_bist_status_taken;
   logic                   bist_busy;
   logic                   bist_done;
   logic                   bist_pass;
@@ -698,52 +699,49 @@ module mcr_top (
   );
 
   mcr_bist_sequencer u_bist_sequencer (
-    .clk             (clk),
-    .rst_n           (rst_sync_n),
-    .ahb_start       (ahb_bist_start),
-    .tap_request     (tap_bist_request),
-    .tap_acknowledge (tap_bist_acknowledge),
-    .tap_accepted    (tap_bist_accepted),
-    .busy            (bist_busy),
-    .done            (bist_done),
-    .pass            (bist_pass),
-    .refused         (bist_refused),
-    .held            (bist_held),
-    .source          (bist_source),
-    .drop_mode       (drop_mode),
-    .bist_drop       (bist_drop),
-    .bist_mode       (bist_mode),
-    .bist_clear      (bist_clear),
-    .bist_valid      (bist_valid),
-    .bist_write      (bist_write),
-    .bist_addr       (bist_addr),
-    .bist_data       (bist_data),
-    .bist_empty      (bist_empty),
-    .bist_fail       (bist_fail),
-    .bist_fail_addr  (bist_fail_addr),
-    .result_fail     (result_fail),
-    .result_addr     (result_addr)
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .ahb_start         (ahb_bist_start),
+    .tap_request       (tap_bist_request),
+    .tap_status        (tap_bist_status),
+    .tap_status_toggle (tap_bist_status_toggle),
+    .tap_status_taken  (tap_bist_status_taken),
+    .busy              (bist_busy),
+    .done              (bist_done),
+    .pass              (bist_pass),
+    .refused           (bist_refused),
+    .held              (bist_held),
+    .source            (bist_source),
+    .drop_mode         (drop_mode),
+    .bist_drop         (bist_drop),
+    .bist_mode         (bist_mode),
+    .bist_clear        (bist_clear),
+    .bist_valid        (bist_valid),
+    .bist_write        (bist_write),
+    .bist_addr         (bist_addr),
+    .bist_data         (bist_data),
+    .bist_empty        (bist_empty),
+    .bist_fail         (bist_fail),
+    .bist_fail_addr    (bist_fail_addr),
+    .result_fail       (result_fail),
+    .result_addr       (result_addr)
   );
 
   mcr_tap u_tap (
-    .tck              (tck),
-    .trst_n           (trst_n),
-    .test_mode        (test_mode),
-    .tms              (tms),
-    .tdi              (tdi),
-    .tdo              (tdo),
-    .tdo_en           (tdo_en),
-    .bist_request     (tap_bist_request),
-    .bist_acknowledge (tap_bist_acknowledge),
-    .bist_accepted    (tap_bist_accepted),
-    .bist_busy        (bist_busy),
-    .bist_done        (bist_done),
-    .bist_pass        (bist_pass),
-    .bist_refused     (bist_refused),
-    .bist_held        (bist_held),
-    .bist_source      (bist_source),
-    .result_fail      (result_fail),
-    .result_addr      (result_addr)
+    .tck                (tck),
+    .trst_n             (trst_n),
+    .test_mode          (test_mode),
+    .tms                (tms),
+    .tdi                (tdi),
+    .tdo                (tdo),
+    .tdo_en             (tdo_en),
+    .bist_request       (tap_bist_request),
+    .bist_status        (tap_bist_status),
+    .bist_status_toggle (tap_bist_status_toggle),
+    .bist_status_taken  (tap_bist_status_taken),
+    .bist_done          (bist_done),
+    .result_fail        (result_fail),
+    .result_addr        (result_addr)
   );
 
 endmodule
