@@ -26,6 +26,9 @@
       "+test=classlist",
       "+test=table",
       "+test=bist_traffic",
+      "+test=tap_reset_start",
+      "+test=bist_status_start",
+      "+test=bist_status_end +sync_window=1.176",
       "+test=protocol"
     ]
   },

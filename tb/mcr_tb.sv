@@ -2179,6 +2179,190 @@ module mcr_tb;
     final_checks();
   endtask
 
+  // A TAP reset just after the Update-DR that raises a start request, swept
+  // over the clk cycles in which the fabric side takes the request. A second
+  // start while the first run is busy must be refused, and where the first
+  // request was dropped the second must start a run.
+  task automatic test_tap_reset_start();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [7:0] tap_answer;
+    int done_cycle;
+    int dropped;
+    int taken;
+    bit unused;
+    dropped = 0;
+    taken = 0;
+    for (int point = 0; point < 16; point++) begin
+      tap_instruction(IR_BIST_CTRL);
+      drop_state = DROP_MAYBE;
+      tap_step(1'b1, 1'b0, unused, 0);
+      tap_step(1'b0, 1'b0, unused, 0);
+      tap_step(1'b0, 1'b0, unused, 0);
+      tap_step(1'b1, 1'b1, unused, 1);
+      tap_step(1'b1, 1'b0, unused, 0);
+      tap_step(1'b0, 1'b0, unused, 0);
+      #(0.1 + 0.15 * point);
+      trst_n = 1'b0;
+      repeat (1 + point % 3) @(posedge tck);
+      #3.0;
+      trst_n = 1'b1;
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused, 0);
+      bist_status(status);
+      if (status[STATUS_BUSY]) taken++;
+      else dropped++;
+
+      tap_start_request(tap_answer);
+      if (status[STATUS_BUSY] && tap_answer[STATUS_ACCEPTED]) begin
+        fail($sformatf("TAP reset %0.2f ns after Update-DR: second start answered accepted while the first run was busy",
+                       0.1 + 0.15 * point));
+      end
+      if (!status[STATUS_BUSY] && !tap_answer[STATUS_ACCEPTED]) begin
+        fail($sformatf("TAP reset %0.2f ns after Update-DR: first request dropped, second start answered refused",
+                       0.1 + 0.15 * point));
+      end
+      bist_status(data);
+      if (!data[STATUS_BUSY] || !data[STATUS_SOURCE] || data[STATUS_REFUSED] !== status[STATUS_BUSY]) begin
+        fail($sformatf("TAP reset %0.2f ns after Update-DR: BIST_STATUS %b after the second start, %b before it",
+                       0.1 + 0.15 * point, data[5:0], status[5:0]));
+      end
+      bist_follow(1'b1, -1, data, done_cycle);
+      if (data[2:0] !== 3'b110) fail($sformatf("BIST_STATUS %b after the run", data[5:0]));
+    end
+    $display("TAP reset after a start: %0d first requests taken, %0d dropped", taken, dropped);
+    if (taken == 0 || dropped == 0) fail("the sweep did not cover both outcomes");
+  endtask
+
+  // bench cycle numbers to times: clk rises at the middle of its first period,
+  // tck at 17.3 ns and every 20 ns after
+  function automatic realtime clk_edge_time(input int at_cycle);
+    return period_ns / 2.0 + (at_cycle - 1) * period_ns;
+  endfunction
+
+  function automatic realtime next_tck_edge(input realtime after);
+    return 17.3 + 20.0 * $ceil((after - 17.3 + 0.001) / 20.0);
+  endfunction
+
+  // After a passing run the TAP captures BIST_STATUS while a new run starts
+  // over AHB-Lite a few ns before the capture. The capture must never show
+  // done without pass, nor pass without done.
+  task automatic test_bist_status_start();
+    logic [31:0] status;
+    logic [31:0] data;
+    int done_cycle;
+    int start_cycle;
+    realtime capture_time;
+    realtime start_time;
+    realtime lead;
+    realtime write_time;
+    bit unused;
+
+    // a passing run, which also gives the time from a write presented at a falling edge to the end of its data phase
+    @(negedge clk);
+    drop_state = DROP_MAYBE;
+    write_time = $realtime;
+    ahb_write(BIST_CTRL, 32'h1, 1'b1);
+    write_time = clk_edge_time(ahb_done_cycle) - write_time;
+    bist_follow(1'b1, ahb_done_cycle, status, done_cycle);
+    tap_instruction(IR_BIST_STATUS);
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      lead = 3.0 + 4.0 * attempt;
+      capture_time = next_tck_edge($realtime) + 40.0;
+      fork
+        begin
+          // Select-DR, Capture-DR, then the capture edge
+          tap_step(1'b1, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+          for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            tap_step(bit_index == 7, 1'b0, data[bit_index], 1);
+          end
+          tap_step(1'b1, 1'b0, unused, 0);
+          tap_step(1'b0, 1'b0, unused, 0);
+        end
+        begin
+          @(negedge clk);
+          while ($realtime + write_time + period_ns <= capture_time - lead) @(negedge clk);
+          drop_state = DROP_MAYBE;
+          ahb_write(BIST_CTRL, 32'h1, 1'b1);
+          start_cycle = ahb_done_cycle;
+        end
+      join
+      start_time = clk_edge_time(start_cycle);
+      if (data[STATUS_DONE] !== data[STATUS_PASS]) begin
+        fail($sformatf("TAP captured BIST_STATUS %b %0.1f ns after a start that followed a passing run",
+                       data[7:0], capture_time - start_time));
+      end
+      bist_follow(1'b1, start_cycle, status, done_cycle);
+      if (status[2:0] !== 3'b110) fail($sformatf("BIST_STATUS %b after the run", status[5:0]));
+    end
+  endtask
+
+  // Runs end while the TAP polls BIST_STATUS, each timed so that busy falls
+  // and done rises just before a tck edge. Once a run is under way, every
+  // fabric state has busy or done, and so must every capture.
+  task automatic test_bist_status_end();
+    logic [31:0] status;
+    logic [31:0] data;
+    int done_cycle;
+    int start_cycle;
+    int aligned;
+    realtime end_time;
+    realtime first_edge;
+    real window;
+    int run_cycles;
+    int write_edges;
+    run_cycles = 2660;
+    window = 0.0;
+    void'($value$plusargs("sync_window=%f", window));
+    @(negedge clk);
+    drop_state = DROP_MAYBE;
+    write_edges = cycle;
+    ahb_write(BIST_CTRL, 32'h1, 1'b1);
+    write_edges = ahb_done_cycle - write_edges;
+    bist_follow(1'b1, ahb_done_cycle, status, done_cycle);
+    tap_instruction(IR_BIST_STATUS);
+    aligned = 0;
+    for (int attempt = 0; attempt < 40 && aligned < 16; attempt++) begin
+      // start at the cycle that puts the end of the run less than a window before a tck edge
+      @(negedge clk);
+      while (1) begin
+        end_time = clk_edge_time(cycle + write_edges + run_cycles);
+        if (next_tck_edge(end_time) - end_time < (window > 0.0 ? window : period_ns)) break;
+        @(negedge clk);
+      end
+      drop_state = DROP_MAYBE;
+      ahb_write(BIST_CTRL, 32'h1, 1'b1);
+      start_cycle = ahb_done_cycle;
+      end_time = clk_edge_time(start_cycle + run_cycles);
+      first_edge = next_tck_edge(end_time);
+      if (first_edge - end_time < (window > 0.0 ? window : period_ns)) aligned++;
+
+      // poll, then capture at the second edge after the first stage has seen the end
+      while ($realtime < first_edge - 20.0 - 13 * 20.0 - 1.0) begin
+        tap_data(8, 32'h0, data);
+        if (!data[STATUS_BUSY] && !data[STATUS_DONE]) fail($sformatf("TAP captured BIST_STATUS %b in a run", data[7:0]));
+      end
+      while ($realtime < first_edge - 20.0 - 1.0) tap_idle(1);
+      tap_data(8, 32'h0, data);
+      if (!data[STATUS_BUSY] && !data[STATUS_DONE]) begin
+        fail($sformatf("TAP captured BIST_STATUS %b 40 ns after a run ended %0.3f ns before a tck edge", data[7:0],
+                       first_edge - end_time));
+      end
+      for (int poll = 0; poll < 3; poll++) begin
+        tap_data(8, 32'h0, data);
+        if (!data[STATUS_BUSY] && !data[STATUS_DONE]) begin
+          fail($sformatf("TAP captured BIST_STATUS %b after a run", data[7:0]));
+        end
+      end
+      bist_follow(1'b1, -1, status, done_cycle);
+    end
+    $display("runs ending within %0.3f ns before a tck edge: %0d", window, aligned);
+    if (aligned < 16) fail("too few runs ended close to a tck edge");
+  endtask
+
   task automatic test_protocol();
     own_output_tables();
     all_ready(100);
@@ -2313,6 +2497,9 @@ module mcr_tb;
       "classlist": test_classlist();
       "table": test_table();
       "bist_traffic": test_bist_traffic();
+      "tap_reset_start": test_tap_reset_start();
+      "bist_status_start": test_bist_status_start();
+      "bist_status_end": test_bist_status_end();
       "protocol": test_protocol();
       default: fail($sformatf("no test named %s", test_name));
     endcase
