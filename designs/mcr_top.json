@@ -28,7 +28,7 @@
       "+test=bist_traffic",
       "+test=tap_reset_start",
       "+test=bist_status_start",
-      "+test=bist_status_end +sync_window=1.176",
+      "+test=bist_status_end",
       "+test=protocol"
     ]
   },

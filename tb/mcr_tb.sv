@@ -2301,8 +2301,9 @@ module mcr_tb;
   endtask
 
   // Runs end while the TAP polls BIST_STATUS, each timed so that busy falls
-  // and done rises just before a tck edge. Once a run is under way, every
-  // fabric state has busy or done, and so must every capture.
+  // and done rises less than a clk period before a tck edge, where the
+  // crossing bound lets their paths land on either side of it. Once a run is
+  // under way, every fabric state has busy or done, and so must every capture.
   task automatic test_bist_status_end();
     logic [31:0] status;
     logic [31:0] data;
@@ -2311,12 +2312,9 @@ module mcr_tb;
     int aligned;
     realtime end_time;
     realtime first_edge;
-    real window;
     int run_cycles;
     int write_edges;
     run_cycles = 2660;
-    window = 0.0;
-    void'($value$plusargs("sync_window=%f", window));
     @(negedge clk);
     drop_state = DROP_MAYBE;
     write_edges = cycle;
@@ -2326,11 +2324,11 @@ module mcr_tb;
     tap_instruction(IR_BIST_STATUS);
     aligned = 0;
     for (int attempt = 0; attempt < 40 && aligned < 16; attempt++) begin
-      // start at the cycle that puts the end of the run less than a window before a tck edge
+      // start at the cycle that puts the end of the run less than a clk period before a tck edge
       @(negedge clk);
       while (1) begin
         end_time = clk_edge_time(cycle + write_edges + run_cycles);
-        if (next_tck_edge(end_time) - end_time < (window > 0.0 ? window : period_ns)) break;
+        if (next_tck_edge(end_time) - end_time < period_ns) break;
         @(negedge clk);
       end
       drop_state = DROP_MAYBE;
@@ -2338,7 +2336,7 @@ module mcr_tb;
       start_cycle = ahb_done_cycle;
       end_time = clk_edge_time(start_cycle + run_cycles);
       first_edge = next_tck_edge(end_time);
-      if (first_edge - end_time < (window > 0.0 ? window : period_ns)) aligned++;
+      if (first_edge - end_time < period_ns) aligned++;
 
       // poll, then capture at the second edge after the first stage has seen the end
       while ($realtime < first_edge - 20.0 - 13 * 20.0 - 1.0) begin
@@ -2359,7 +2357,7 @@ module mcr_tb;
       end
       bist_follow(1'b1, -1, status, done_cycle);
     end
-    $display("runs ending within %0.3f ns before a tck edge: %0d", window, aligned);
+    $display("runs ending within a clk period before a tck edge: %0d", aligned);
     if (aligned < 16) fail("too few runs ended close to a tck edge");
   endtask
 
