@@ -122,14 +122,17 @@ if {!$scan_mode} {
 }
 
 # tck to clk
-# clk and tck are asynchronous. The start handshake goes through synchronizers and its command fields are held
-# until acknowledged, so each path is bounded to one clk period and has no hold check.
+# clk and tck are asynchronous. The start request and the returned status toggle go through synchronizers, so each
+# path is bounded to one clk period and has no hold check.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # clk to tck
-# acknowledge, busy and done go through synchronizers, and the result words are qualified by the synchronized done
-# and held for 64 clk cycles, so each path is bounded to one clk period and has no hold check
+# The status toggle and done enter synchronizers. The status word is loaded two tck edges after its toggle reaches
+# the first stage and is held until the TAP returns the toggle, and the result words are qualified by the
+# synchronized done and held for 64 clk cycles after it falls at a start. One clk period on every path keeps the
+# word and the result bits within 1.2 ns of their toggle or done, far inside those margins, and there is no hold
+# check.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 

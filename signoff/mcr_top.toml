@@ -97,19 +97,25 @@ reason = "in the scan modes test_mode selects the port past the synchronizer, wh
 # tck and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_request$*"]
-reason = "the TAP's BIST start request, a four-phase handshake in which request and acknowledge rest at 0"
+from = ["u_tap.bist_request$*", "u_tap.toggle_taken$*"]
+reason = "the TAP's BIST start request, a four-phase handshake in which request and acknowledge rest at 0, and the TAP's copy of the status toggle, returned so that the sequencer publishes the next word only after the last was taken"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_sequencer.tap_acknowledge$*", "u_bist_sequencer.tap_accepted$*", "u_bist_sequencer.busy$*", "u_bist_sequencer.done$*", "u_bist_sequencer.refused$*", "u_bist_sequencer.held$*", "u_bist_sequencer.source$*"]
-reason = "the answer to a start, busy and done, returned to the TAP; the answer holds while the acknowledge is high"
+from = ["u_bist_sequencer.tap_status_toggle$*", "u_bist_sequencer.done$*"]
+reason = "the toggle that marks a new status word, and done, which qualifies the result words"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_sequencer.pass$*", "u_partition*.bist_fail", "u_partition*.bist_fail_addr"]
+from = ["u_bist_sequencer.tap_status$*"]
+to = ["u_tap.status_held"]
+reason = "the status word with the start answer, which the TAP loads only when its synchronized toggle changes, and which the sequencer holds until the TAP's toggle has returned"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_partition*.bist_fail", "u_partition*.bist_fail_addr"]
 to = ["u_tap.dr_shift"]
-reason = "result words that the TAP captures only while its synchronized done is high, and that hold for 64 clk cycles after done falls"
+reason = "result words that the TAP captures only while its synchronized done is high; a start leaves them unchanged for 64 clk cycles after done falls, longer than that done takes to fall in the TAP, and a fabric reset clears them with done"
 
 [[crossing]]
 scheme = "static"
