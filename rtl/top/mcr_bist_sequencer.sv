@@ -309,7 +309,7 @@ module mcr_bist_sequencer (
     end
   end
 
-  // results stay in the collars, which change them only after the clear, 64 cycles or more after done falls
+  // results stay in the collars, which a start clears 64 cycles or more after done falls
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int k = 0; k < 6; k++) begin
