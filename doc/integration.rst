@@ -174,9 +174,7 @@ reset, TAP reset). A fabric reset clears the group tables, so they must be
 written again after each fabric reset, not only at power-up.
 
 The TAP may be left unused. With ``trst_n`` held low it stays in
-Test-Logic-Reset, and memory BIST can be run over AHB-Lite alone. A test
-program that resets the TAP must keep the reset clear of a BIST start
-(Riverton-MCR specification, TAP reset alone).
+Test-Logic-Reset, and memory BIST can be run over AHB-Lite alone.
 
 Scan
 ----

@@ -388,8 +388,8 @@ check for held cells is made at s + 64 and done is set at s + 2,660. A start
 refused with held ends at s + 64. Over AHB-Lite, s is the edge that ends the
 data phase of the write to ``BIST_CTRL``.
 
-The results of a run never change within 64 ``clk`` cycles after done falls.
-Over AHB-Lite, ``BIST_FAIL_LO``, ``BIST_FAIL_HI`` and ``BIST_RESULT`` show
+The results of a run never change within 64 ``clk`` cycles after done falls
+at a start. A fabric reset clears done and the results together. Over AHB-Lite, ``BIST_FAIL_LO``, ``BIST_FAIL_HI`` and ``BIST_RESULT`` show
 the collars as they are, so they hold a run's results only while done is set.
 
 Starts that meet other activity
@@ -414,8 +414,8 @@ Starts that meet other activity
      - answered refused once the fabric side leaves reset, with no run
    * - a TAP reset or Test-Logic-Reset while a request waits
      - the request drops, and a run that the fabric side has already accepted goes on
-   * - ``trst_n`` falling within about one ``clk`` period after the Update-DR that raises a request
-     - the fabric side can take the request without acknowledging it. The run starts or is refused as usual, the TAP's next request is answered with that same answer and starts nothing, and the request after it is handled as usual.
+   * - a TAP reset that falls after the fabric side has taken a request and before it has acknowledged it
+     - the run starts or is refused as usual, and the TAP's next request gets an answer of its own
    * - a TAP reset during a run
      - the run goes on, and no other run starts
 
@@ -504,12 +504,17 @@ scan before it and names the macro for the next one.
 A BIST start from the TAP is a four-phase handshake with the fabric side. The
 request rises at Update-DR of ``BIST_CTRL`` with bit 0 set. The fabric side
 answers accepted or refused, the TAP drops the request and keeps the answer
-in bit 7 of its ``BIST_STATUS``, and the answer drops. Bit 6 is high while a
-request waits, which is for three ``tck`` cycles after Update-DR. An
-Update-DR of ``BIST_CTRL`` is ignored while a request waits and until the
-answer has dropped, up to three ``tck`` cycles after bit 6 falls. The fabric
-side's busy, done, refused, held and source reach the TAP through two-flop
-synchronizers, two ``tck`` edges after they change.
+in bit 7 of its ``BIST_STATUS``, and the answer drops. An Update-DR of
+``BIST_CTRL`` is ignored while a request waits and until the answer has
+dropped.
+
+The fabric side's busy, done, pass, refused, held and source reach the TAP
+together with the answer as one word, which the TAP takes whole. A capture of
+``BIST_STATUS`` therefore shows bits 0 to 5 exactly as the fabric side had
+them at one time, never a mix of two states. The word reaches the TAP at most
+eight ``tck`` cycles after a change, so bit 6 stays high for up to eight
+``tck`` cycles after Update-DR. Bits 15 and 14:6 of ``BIST_RESULT`` follow
+done through a synchronizer of their own, within three ``tck`` edges.
 
 BIST test program
 -----------------

@@ -134,8 +134,7 @@ What stays open
     this was written);
   - flat hold at FF is +1.8 ps, little margin (Riverton-MCR run records,
     port-hold);
-  - the TAP-reset limitation (Riverton-MCR specification, TAP reset alone)
-    and the other weaknesses in Riverton-MCR verification, Known gaps;
+  - the weaknesses in Riverton-MCR verification, Known gaps;
   - figures that rest on the SRAMs' typical-only timing views and abstract
     models (slack through a macro, macro power, the IR drop that uses it)
     are estimates.

@@ -340,18 +340,34 @@ boundary-scan register at this level, so EXTEST and SAMPLE/PRELOAD select
 BYPASS. ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``.
 
 A BIST start from the TAP crosses to ``clk`` as a four-phase handshake. The
-request and the acknowledge both rest at 0, and each crosses through a
-two-flop synchronizer. The acknowledge carries the answer, accepted or
-refused, which is held stable while the acknowledge is high. The command
-fields are held stable until they are acknowledged. Busy and done return to
-``tck`` through synchronizers.
+request crosses through a two-flop synchronizer, and the sequencer sets the
+answer and the acknowledge together at its decision. Both clear once the
+request is seen low, whether or not the acknowledge was raised, so a request
+dropped by a TAP reset leaves no answer behind.
 
-Result words read by the TAP are qualified by the synchronized done. They
-never change within the window after done falls that the interface
-specification gives (BIST), which is 75.3 ns at 850 MHz, more than three
-``tck`` periods. The synchronized done can stay high for up to two ``tck``
-periods after done falls, and a Capture-DR in that time still sees stable
-words.
+The acknowledge, the answer, busy, done, pass, refused, held and source return
+to ``tck`` as one 8-bit word. The sequencer registers the word together with a
+toggle, and the TAP synchronizes only the toggle, loads the whole word when the
+synchronized toggle changes, and returns its copy of the toggle to ``clk``
+through a synchronizer. The sequencer publishes the next word only when that
+copy has come back, so the word is stable for two ``tck`` edges before the
+load and two ``clk`` edges after it. A round takes at most about three ``tck``
+and three ``clk`` periods, so a change reaches the TAP within two rounds,
+eight ``tck`` cycles. A fabric reset can flip the toggle outside the
+handshake, so after a fabric reset the sequencer waits 64 cycles (75.3 ns)
+before it publishes, longer than the TAP takes the word it has already been
+sent (three ``tck`` edges, 60 ns plus the crossing bound). The word and the
+TAP's copy of the toggle have no reset, so that neither reset breaks the
+handshake.
+
+Result words read by the TAP are qualified by done, through a synchronizer of
+its own. A start leaves them unchanged within the window after done falls that
+the interface specification gives (BIST), which is 75.3 ns at 850 MHz, more
+than three ``tck`` periods. The synchronized done can stay high for up to
+three ``tck`` edges after done falls, and a Capture-DR in that time still sees
+stable words. A fabric reset clears the collars two ``clk`` edges after done
+falls, so a ``BIST_RESULT`` capture within three ``tck`` edges of a fabric
+reset can show done with cleared fields.
 
 BIST sequencer
 ~~~~~~~~~~~~~~
@@ -579,12 +595,12 @@ Crossings
      - four-phase request and acknowledge, both resting at 0, two-flop synchronizer each way, command fields held until acknowledged
    * - ``clk``
      - ``tck``
-     - acknowledge with its answer, busy, done
-     - two-flop synchronizer, answer held while the acknowledge is high
+     - BIST status word: acknowledge, answer, busy, done, pass, refused, held, source
+     - loaded whole when its toggle, through a two-flop synchronizer, changes; held until the TAP's copy of the toggle returns through a two-flop synchronizer
    * - ``clk``
      - ``tck``
      - BIST result words
-     - qualified by the synchronized done, held stable after done falls
+     - qualified by done through a two-flop synchronizer, held for 64 ``clk`` cycles after done falls at a start
    * - port
      - ``clk``
      - ``rst_n``
@@ -646,17 +662,11 @@ TAP reset alone
 A TAP reset puts the controller into Test-Logic-Reset, selects IDCODE and
 drops a start request that has not been acknowledged. Since request and
 acknowledge both rest at 0, the drop raises no new request on the fabric
-side. If the fabric side had already taken the request, its run goes on and
-the acknowledge falls when the low request is seen. The fabric side is
-otherwise left as it is, a running BIST included.
-
-The one exception is a TAP reset that falls within about one ``clk`` period
-after the Update-DR that raised the request. The fabric side can then take
-the request without acknowledging it. The run starts or is refused as
-usual, but the TAP's next request is answered with that same answer and
-starts nothing, and the request after it is handled as usual. The test
-program must therefore not reset the TAP within 2 ``clk`` periods of a
-start.
+side. If the fabric side had already taken the request, its run goes on, and
+the answer and the acknowledge clear when the low request is seen, so the
+TAP's next request gets an answer of its own. The fabric side is otherwise
+left as it is, a running BIST included, and the status word goes on reaching
+the TAP, which takes it again within a round after the reset.
 
 Floorplan
 ---------

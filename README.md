@@ -49,9 +49,6 @@ Open:
   had not ended when these records were written, and `doc/releases.rst` holds the release's section
   unmarked;
 - flat timing passes r24 with +1.8 ps of hold at FF, little margin (`runs/port-hold.rst`);
-- a TAP reset within about one `clk` period of a start's Update-DR leaves the next TAP request answered with the
-  old answer (Riverton-MCR specification, TAP reset alone); the RTL is frozen, the test program keeps two `clk`
-  periods clear, and no bench run covers it;
 - the weaknesses listed in the verification notes (Known gaps).
 
 Figures marked (est.) rest on the SRAMs' typical-only timing views or their abstract models: slack through a
