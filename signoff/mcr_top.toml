@@ -107,7 +107,7 @@ reason = "the toggle that marks a new status word, and done, which qualifies the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_sequencer.tap_status$*"]
+from = ["u_bist_sequencer.tap_status"]
 to = ["u_tap.status_held"]
 reason = "the status word with the start answer, which the TAP loads only when its synchronized toggle changes, and which the sequencer holds until the TAP's toggle has returned"
 
