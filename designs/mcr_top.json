@@ -20,12 +20,12 @@
       "+test=latency",
       "+test=mbist +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
       "+test=mbist +sram_fault=u_macro,90,3",
-      "+test=reset",
+      "+test=reset,tap_reset_start",
       "+test=stall,stall_multicast",
       "+test=hotspot",
       "+test=classlist",
       "+test=table,table_restart",
-      "+test=bist_traffic",
+      "+test=bist_traffic,bist_status_start,bist_status_end",
       "+test=aged_multicast,protocol +seed=21"
     ]
   },

@@ -67,8 +67,8 @@ Runs
 ~~~~
 
 The runs are chosen with ``+test=NAME``, and ``+test=A,B`` runs B after A
-from a fabric reset, with the links idle, every port ready and the seed
-applied again. The last column names the cases of the design review table
+from a TAP reset and a fabric reset, with the links idle, every port ready
+and the seed applied again. The last column names the cases of the design review table
 that each run covers. ``+seed=N`` changes the traffic
 (seed 1 by default) and ``+verbose`` prints the protocol errors made and the
 idle cycles of egress port 0 in the line-rate window. Figures are printed as
