@@ -89,7 +89,7 @@ proc pad_port_pin {pin} {
   return 1
 }
 if {[info exists ::env(MCR_PORT_HOLD_MARGIN)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   set ports [get_ports -quiet [lsearch -all -inline -not -regexp \
     [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_en|rst_n|trst_n|test_mode)$}]]
   set ::port_buffers 0
@@ -119,7 +119,7 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 file delete $drc_report
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -output_drc $drc_report]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_scenes after
 
 # zero router violations
