@@ -4,10 +4,12 @@ Riverton-MCR releases
 Release 1.0 (not marked)
 ------------------------
 
-Release 1.0 is not marked: the top's sign-off under the release bars has
-not yet run to its end from a clean clone of the candidate. This section
-holds what the candidate's runs have shown so far, and is marked once both
-levels give SIGNOFF PASS in one such run.
+Release 1.0 is not marked. The candidate below was overtaken by the design
+repairs after 1326b78 (Riverton-MCR run records, design repairs), which
+change the RTL of both levels, so release 1.0 will be made from a commit
+that holds them, once both levels are laid out again and give SIGNOFF PASS
+in one run of ``make signoff``. This section keeps what the runs of the
+earlier candidate showed.
 
 Candidate commit
   abbb3f6. Its design and flow are those of 6407dc6 (layouts r19 of the

@@ -312,6 +312,36 @@ table give the failing paths, the cause and the fix.
      - 0
      - 0 (router)
      - 595.1 x 297.5
+   * - r25
+     - partition
+     - a87b3eb
+     - GDS, s15p, s16p
+     - +65.1
+     - 0
+     - +13.7
+     - 0
+     - 0 (router)
+     - 116.9 x 116.9
+   * - r26
+     - top
+     - b62859d
+     - GDS
+     - -51.8
+     - -29.1
+     - +2.2
+     - 0
+     - 0 (router)
+     - 595.6 x 297.8
+   * - r27
+     - top
+     - 2f98a58
+     - GDS, sign-off lanes s17t, own checks
+     - -52.2
+     - -35.0
+     - +1.6
+     - 0
+     - 0 (router)
+     - 595.6 x 297.8
 
 The source column gives the commit whose flow and constraints were run. r12
 to r16 give the flow's final report; ``runs/closure.rst`` holds the record of
@@ -324,7 +354,8 @@ sign-off runs. The partition was rebuilt unchanged with r22 and r24, with
 the figures of r19. ``runs/release-1.0.rst`` records the runs that renewed
 the top's record on r24 (rn-fig, rn-tim) and the release runs rel1 and rel2,
 whose clean rebuilds of both levels gave r19's and r24's routed netlists,
-DEFs and SPEF by checksum. The
+DEFs and SPEF by checksum. ``runs/design-repairs.rst`` records the layouts r25 to
+r27 of the repaired RTL, their sign-off runs and the trial layouts x1 to x3. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
@@ -348,3 +379,4 @@ Records
 - `ir-landing <ir-landing.rst>`_
 - `port-hold <port-hold.rst>`_
 - `release-1.0 <release-1.0.rst>`_
+- `design-repairs <design-repairs.rst>`_
