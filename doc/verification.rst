@@ -608,12 +608,27 @@ the reason that it stands or the run that now covers it.
        specification (Fabric reset) allows.
    * - a TAP reset within about one ``clk`` period after the Update-DR that
        raises a BIST start request
-     - the fabric side can take the request without acknowledging it, and
-       the next TAP request is then answered with the old answer and starts
-       nothing. It was found in the RTL and shown in a simulation outside the
-       testbenches, and no testbench run covers it. The RTL is frozen, so it
-       stands as a limitation, with a rule for the test program
-       (Riverton-MCR specification, TAP reset alone).
+     - repaired; the ``tap_reset_start`` test sweeps the reset over that
+       window and fails on 1326b78
+   * - the BIST status bits crossing to ``tck`` one by one, with a first stage
+       that resolves a cycle late on one bit and not on its neighbour
+     - the status now crosses as one word behind a toggle. The
+       ``bist_status_end`` test, which ends runs within a ``clk`` period of a
+       ``tck`` edge, passes on 1326b78 too, because a zero-delay simulation
+       never resolves a first stage late, and sign-off's design check refuses
+       a model of it in the RTL
+   * - a ``BIST_RESULT`` capture within three ``tck`` edges of a fabric reset
+     - can show done with cleared results (Riverton-MCR specification, TAP).
+       No run covers it
+   * - survivors of the draws of the repaired RTL: the partition's 15, 19 and
+       25 and control 90, 91, 92, 93 and 108 in s16p, the top's 9 and 10 and
+       control 95, 99, 102 and 105 in f26
+     - both draws pass their bars. 15, 19, 25, 90, 92 and 93 are explained
+       in the partition's table, 108 as 107 there, and 9 and 10 as before.
+       Control 91, 99 and 102 change the age count of the class lists, 105
+       forces the late read of class 38 low, and 95 inverts the header's
+       flag of a table access that has waited; none has yet a run that
+       fails on it or a reason that it changes no output
    * - the partition testbench's spine
      - a behavioural model written from the specification and the output
        arbiter's RTL. The other seven partitions appear only at their pins.
