@@ -268,8 +268,8 @@ VSS alternating in a checkerboard. The array's origin is a VDD site at the
 die's lower-left corner, so the site at (50 i, 50 j) is VDD when i + j is
 even and VSS when it is odd, and the block is placed with its origin on a
 VDD bump site. Each rail has a site every 5,000 um2, on a square lattice
-turned by 45 degrees with 70.7 between neighbours. The die of 595.08 x
-297.54 holds 12 x 6 sites, 36 of each rail.
+turned by 45 degrees with 70.7 between neighbours. The die of 595.62 x
+297.81 holds 12 x 6 sites, 36 of each rail.
 
 A bump lands on the block over a square of 20 centred on its site, the via
 field under a bump pad of 25 kept 2.5 inside the pad's edge, and feeds every

@@ -4,7 +4,7 @@ Riverton-MCR integration notes
 Riverton-MCR is delivered as one hard block, ``mcr_top``, with its eight
 replication partitions already placed and routed inside it. The fabric
 element places 24 copies, one for every eight of its 192 links. The block is
-a 595.08 um by 297.54 um rectangle in ASAP7 and uses M1 to M7 for signals
+a 595.62 um by 297.81 um rectangle in ASAP7 and uses M1 to M7 for signals
 and supply. M8, M9 and the bumps above it belong to the chip.
 
 The behaviour at the ports and the registers is specified in the

@@ -778,8 +778,8 @@ the north row.
      - about 86
 
 The table gives the plan's estimate, which follows the partition's side. As
-built, with a partition of 116.64 um and a spine of 50 um (Floorplan and
-power grid, Top), the outline is 595.08 um by 297.54 um. Rows shorter than
+built, with a partition of 116.91 um and a spine of 50 um (Floorplan and
+power grid, Top), the outline is 595.62 um by 297.81 um. Rows shorter than
 14 um get no taps, so the channels and the narrow margins carry hard
 placement blockages and hold no cells. The scan ports sit on the east edge
 at spine height, beside their buffers, so that no scan wire needs a cell in
