@@ -99,7 +99,30 @@ buffers from unwired slack, and put three on the path that failed, and the
 closing report read unwired slack too. With ``-for_timing`` in both places
 (2f98a58) the repair of the same routed top pads 4,320 buffers at 1,136
 endpoints and reports +5.4 ps of setup at SS and +8.7 ps of hold at FF, on
-extracted wires. r27 is the top laid out again with that step.
+extracted wires. r27 is the top laid out again with that step, and it does
+not close either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of r27 at SS, flow's constraints (func and mbist)
+     - Setup
+   * - the routed repair's closing report, both modes at both corners
+     - +5.4 ps
+   * - the flow's final report
+     - -52.2 ps (egress7_ready to u_egress7.read_pointer)
+   * - the constraints read afresh on the final database with the views'
+       SPEF, one corner or both
+     - -36.0 and -35.3 ps (egress2 and egress3 data outputs, egress4 ready)
+   * - the own flat timing check, both levels' netlists and SPEF
+     - -49.6 ps (hold +10.3 ps at FF)
+
+The routed repair therefore aims at slack that the later readings do not
+see, on the same wires and with the same reference register for the port
+budgets (the register that ``at_mean_arrival`` names came out the same with
+one corner or both loaded). The cause was not found before these records
+were written. r27 has no router violation and no overflow, and its
+synthesis gives 28,666 cells.
 
 Trial layouts, which are not kept:
 
