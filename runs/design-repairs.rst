@@ -116,12 +116,18 @@ not close either:
      - -36.0 and -35.3 ps (egress2 and egress3 data outputs, egress4 ready)
    * - the own flat timing check, both levels' netlists and SPEF
      - -49.6 ps (hold +10.3 ps at FF)
+   * - sign-off's timing session of func at SS (lane s17t-tim, its report
+       read while the lane ran on)
+     - -8.9 ps (egress7_ready to u_egress7.read_pointer, egress2_ready);
+       hold at FF +16.8 ps
 
-The routed repair therefore aims at slack that the later readings do not
-see, on the same wires and with the same reference register for the port
-budgets (the register that ``at_mean_arrival`` names came out the same with
-one corner or both loaded). The cause was not found before these records
-were written. r27 has no router violation and no overflow, and its
+Sign-off counts the port budgets from ``u_arbiter.long_low_q[7]``, the
+register that ``at_mean_arrival`` names in its session, and reads the
+egress_ready paths 9 ps short, close to what the routed repair aimed at; the
+flow's final report and the own flat timing check read them some 40 ps
+worse. Why the readings differ was not found before these records were
+written, and the flat check, which the release runs, needs the same
+reading as sign-off or a reason for the gap. r27 has no router violation and no overflow, and its
 synthesis gives 28,666 cells.
 
 Trial layouts, which are not kept:

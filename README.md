@@ -29,11 +29,12 @@ timed at 850 MHz in `func`. The partition is laid out again (r25) and signed off
   hold +13.5 ps, and wrote its 19 figures to `runs/signoff.csv`.
 - Top, function: f26 (`--only lock,design,bench,coverage,mutants` at b62859d, the RTL and bench of 2f98a58)
   passes all five: every bench run, lines 99.4% and branches 96.0%, mutants 28 of 30 and 16 of 20.
-- Top, layout: r27 routes with no overflow and no router violation, but its final report reads -52.2 ps of
-  setup at SS and timing the constraints afresh on its extracted wires reads -36.0 ps, on the egress ports'
-  data outputs and `egress*_ready` inputs, while the routed repair reported +5.4 ps on wires extracted before
-  the metal fill. The cause is not settled (`runs/design-repairs.rst`). The top's record in
-  `runs/signoff.csv` still holds r24's figures.
+- Top, layout: r27 routes with no overflow and no router violation, but misses setup at SS on the
+  `egress*_ready` paths. Sign-off's own timing sessions (lane s17t-tim, `--only
+  slack,corners,parasitics,electrical`) read func at SS -8.9 ps (egress7_ready and egress2_ready to their
+  output registers), and hold at FF +16.8 ps; the routed repair reported +5.4 ps, and the flow's final report
+  and the own flat timing check read -52.2 ps and -49.6 ps. Why the readings differ is not settled
+  (`runs/design-repairs.rst`). The top's record in `runs/signoff.csv` still holds r24's figures.
 - Top, other checks on r27: the sign-off lanes s17t and the own checks were still running when these figures
   were taken; `runs/design-repairs.rst` gives what they reached.
 - The tests of each repair fail on 1326b78 and pass on the repaired RTL, except `bist_status_end`, which
@@ -52,7 +53,7 @@ macro, macro power, and the IR drop that uses that power.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Fabric clock `clk`, func and mbist | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | partition setup +69.6 ps, hold +13.5 ps, with `bist_mode` timed in func; top not met on r27 (final report -52.2 ps at SS on the egress ports); slack through a macro is an estimate | s16p (partition), r27 (top) |
+| Fabric clock `clk`, func and mbist | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | partition setup +69.6 ps, hold +13.5 ps, with `bist_mode` timed in func; top not met on r27: -8.9 ps at SS on the egress_ready paths, hold +16.8 ps at FF, in sign-off's timing sessions; slack through a macro is an estimate | s16p (partition), s17t-tim (top) |
 | `clk` in scan_shift and scan_capture | 100 MHz | partition met in both modes; top not judged on r27 | s16p (partition) |
 | `tck` | 50 MHz, asynchronous to `clk` | partition met in every mode; top not judged on r27 | s16p (partition) |
 | Flat timing across the hierarchy | no negative slack | not met on r27: setup -49.6 ps at SS on the egress ports, hold +10.3 ps at FF, all nets annotated | own check on r27 |
