@@ -154,3 +154,41 @@ they missed setup at SS by about 30 ps: the port's window is used up
 between the hold margin and the 35% input budget, and its flops' clock
 arrives about 80 to 120 ps before the mean at SS and about 65 ps after it at
 FF.
+
+Sign-off lanes on r27 (s17t)
+----------------------------
+
+Four runs of ``signoff run signoff/mcr_top.toml --only ... -j 4`` on r27's
+build at 2f98a58, each with its own ``--out``, started at 23:49 beside the
+own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Checks
+     - Result
+   * - s17t-a
+     - crossings, rtl, equiv, structure, gatesim, size, placement, levels,
+       goals, routing, lvs
+     - size, structure, equiv, rtl, placement, crossings (15 of 15),
+       gatesim, lvs and routing pass (38 minutes). levels fails: "no run of
+       its own has judged this GDS", since r27's rebuild routed the
+       partition again after s16p and wrote its GDS anew. goals errs, since
+       the lane measured no bench figure.
+   * - s17t-b
+     - drc, grid
+     - grid passes; drc had not ended
+   * - s17t-c
+     - clocks, sdc
+     - had not ended
+   * - s17t-tim
+     - slack, corners, parasitics, electrical
+     - had not ended; its reports of func read -8.9 ps of setup at SS and
+       +16.8 ps of hold at FF
+
+The own checks on r27 (``make check-own``): SLVT share (partition 1.0%, top
+9.5%), outline (partition 52.9%, top 67.1%, widest channel 9.666 um) and
+four-state pass, flat timing fails with -49.6 ps at SS in func and mbist,
+and the BIST run on the netlists passes clean. Its stuck-bit runs and the
+scan shift simulation had not ended.

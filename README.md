@@ -35,8 +35,14 @@ timed at 850 MHz in `func`. The partition is laid out again (r25) and signed off
   output registers), and hold at FF +16.8 ps; the routed repair reported +5.4 ps, and the flow's final report
   and the own flat timing check read -52.2 ps and -49.6 ps. Why the readings differ is not settled
   (`runs/design-repairs.rst`). The top's record in `runs/signoff.csv` still holds r24's figures.
-- Top, other checks on r27: the sign-off lanes s17t and the own checks were still running when these figures
-  were taken; `runs/design-repairs.rst` gives what they reached.
+- Top, other checks on r27, in sign-off lanes with their own `--out` (`--only`, so each ends SIGNOFF PARTIAL or
+  FAIL, never PASS): size, structure, equiv, rtl, placement, crossings (15 of 15, the status word's waiver
+  included), gatesim, lvs, routing and grid pass. levels fails because the partition's GDS was written again
+  by r27's rebuild after s16p judged it (same netlist and DEF, new time stamp), and goals errs because that
+  lane ran no bench. drc, clocks, sdc and the timing lane had not ended when these records were written, and
+  IR drop, power, macros and the record were not run on r27.
+- Own checks on r27: SLVT share, outline and four-state pass, the BIST netlist run passes clean, and flat
+  timing fails (above); the stuck-bit BIST runs and the scan shift simulation had not ended.
 - The tests of each repair fail on 1326b78 and pass on the repaired RTL, except `bist_status_end`, which
   passes on both (verification notes, Known gaps).
 
