@@ -184,11 +184,13 @@ own checks:
      - had not ended
    * - s17t-tim
      - slack, corners, parasitics, electrical
-     - had not ended; its reports of func read -8.9 ps of setup at SS and
-       +16.8 ps of hold at FF
+     - had not ended; its reports of func and mbist read -8.9 ps of setup
+       at SS and +16.8 ps of hold at FF, and scan_shift +1.65 ns of setup at
+       SS, by 00:41
 
 The own checks on r27 (``make check-own``): SLVT share (partition 1.0%, top
 9.5%), outline (partition 52.9%, top 67.1%, widest channel 9.666 um) and
 four-state pass, flat timing fails with -49.6 ps at SS in func and mbist,
-and the BIST run on the netlists passes clean. Its stuck-bit runs and the
+and the BIST runs on the netlists pass clean and with the stuck bit in
+partition 3 (address 201). The run with a stuck bit in every macro and the
 scan shift simulation had not ended.

@@ -41,8 +41,9 @@ timed at 850 MHz in `func`. The partition is laid out again (r25) and signed off
   by r27's rebuild after s16p judged it (same netlist and DEF, new time stamp), and goals errs because that
   lane ran no bench. drc, clocks, sdc and the timing lane had not ended when these records were written, and
   IR drop, power, macros and the record were not run on r27.
-- Own checks on r27: SLVT share, outline and four-state pass, the BIST netlist run passes clean, and flat
-  timing fails (above); the stuck-bit BIST runs and the scan shift simulation had not ended.
+- Own checks on r27: SLVT share, outline and four-state pass, the BIST netlist runs pass clean and with a
+  stuck bit in partition 3, and flat timing fails (above); the run with a stuck bit in every macro and the
+  scan shift simulation had not ended.
 - The tests of each repair fail on 1326b78 and pass on the repaired RTL, except `bist_status_end`, which
   passes on both (verification notes, Known gaps).
 
@@ -63,7 +64,7 @@ macro, macro power, and the IR drop that uses that power.
 | `clk` in scan_shift and scan_capture | 100 MHz | partition met in both modes; top not judged on r27 | s16p (partition) |
 | `tck` | 50 MHz, asynchronous to `clk` | partition met in every mode; top not judged on r27 | s16p (partition) |
 | Flat timing across the hierarchy | no negative slack | not met on r27: setup -49.6 ps at SS on the egress ports, hold +10.3 ps at FF, all nets annotated | own check on r27 |
-| Port budgets | egress 65%, ingress 45%, AHB-Lite 50%, TAP 40% of `tck`; `scan_en` 50% in capture | partition as constrained, judged by the sdc check; top's sdc check on r27 (SDCTOP) | s16p (partition), s17t-c (top) |
+| Port budgets | egress 65%, ingress 45%, AHB-Lite 50%, TAP 40% of `tck`; `scan_en` 50% in capture | partition as constrained, judged by the sdc check; top's sdc check had no verdict on r27 (lane s17t-c had not ended) | s16p (partition) |
 | Edges | ingress south, egress north, AHB-Lite and TAP west, in port order | as placed (Riverton-MCR integration notes, Pins) | r25, r27 |
 | Partition outline | square, 53% utilization, 13,300 to 13,900 um2 | 116.91 um square (13,668 um2), 52.9% | s16p, own outline check on r27 |
 | Top outline | 2:1, channels at most 10 um, at most 178,000 um2 | 595.62 x 297.81 um (177,380 um2), aspect 2.0000, widest channel 9.666 um, 67.1% with the partitions as macros | own outline check on r27 |
@@ -75,8 +76,8 @@ macro, macro power, and the IR drop that uses that power.
 | Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | top bench `latency` (f26) |
 | Partition cells (synthesis) | planned 20,000 at 40 classes, limit 40,000 | 19,429 | s16p |
 | Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 28,666 | synthesis of 2f98a58 (r27) |
-| Scan chains | 36, lengths within 2% at each level | (SCAN) | scan shift simulation on r27 |
-| March C- on all 48 macros | at most 50,000 cycles, started and read through the TAP and over AHB-Lite | 2,662 cycles; a stuck bit reported with its first failing address in partition 3 (address 201) and partition 6 (address 90) | top bench `mbist` (f26) (BIST) |
+| Scan chains | 36, lengths within 2% at each level | not simulated on r27 (the own checks had not reached it); last shifted on r19 and r24 in rel2 | scan shift simulation in rel2 |
+| March C- on all 48 macros | at most 50,000 cycles, started and read through the TAP and over AHB-Lite | 2,662 cycles; a stuck bit reported with its first failing address in partition 3 (address 201) and partition 6 (address 90) | top bench `mbist` (f26), own BIST check on r27 (partition 3) |
 | Power at full load | recorded | partition 37.39 mW (est.); top 317.9 mW on r24 (est.), not run on r27 | s16p (partition), p24-ir (top, r24) |
 | Coverage of the RTL | 90% of lines and branches | partition 100% and 99.5%; top 99.4% and 96.0% | s16p, f26 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 and 15 by its own bench; top 28 and 16 | s16p, f26 |
