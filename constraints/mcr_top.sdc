@@ -48,8 +48,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
+# They count from the register nearest the mean clock arrival at the top's own registers, since sign-off reads the
+# top with the partitions as hardened blocks. A flat read of the whole unit would take the partitions' registers
+# into that mean, so the own flat timing check names the top's register in mcr_port_reference, found as sign-off
+# finds it (scripts/flat_timing.tcl). tck reaches no partition register.
 source /opt/signoff/sdc.tcl
-set clk_at [at_mean_arrival clk]
+if {[info exists ::mcr_port_reference]} {
+    set clk_at [list -clock clk -reference_pin [get_pins $::mcr_port_reference]]
+} else {
+    set clk_at [at_mean_arrival clk]
+}
 set tck_at [at_mean_arrival tck]
 
 # egress

@@ -40,16 +40,15 @@ include $(MCR_FLOW)/route/config.mk
 # edges in the spine one track over the share that M2 keeps for pin access, each with free tracks. The top's M2
 # keeps no such share.
 export ROUTE_LAYER_ADJUSTMENTS = M2 0 M3 0.1 M4 0 M5 0 M6 0 M7 0
-# The egress flags and data take egress*_ready from the pin with a budget from the mean clock arrival. Timed flat,
-# with the partitions' registers in that mean, they read 14 ps less hold at FF than the routed repair saw, so the
-# top's repair pads hold to 25 ps.
-export ECO_HOLD_MARGIN = 25
-# The routed repair may buffer on the scan_en tree's nets, and pads the registers behind the input ports to 40 ps of
-# hold first, where their setup allows, so that flat timing, whose port budgets count from a partition register,
-# keeps hold at FF (flow/route/eco.tcl).
+# The routed repair loads both corners in one session, where the port budgets count from the register whose
+# arrival is nearest the mean at both corners at once. Sign-off times one corner a session and takes the register
+# nearest that corner's mean. Judged by the same paths' slack, sign-off's register sat about 14 ps later at SS and
+# 8 ps later at FF in r27: the repair read the egress_ready paths +5.4 ps at SS where sign-off read -8.9 ps, and port hold about 8 ps worse at FF than sign-off.
+# The top's repair therefore aims setup at 20 ps and hold at 15 ps.
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 15
+# The routed repair may buffer on the scan_en tree's nets (flow/route/eco.tcl).
 export MCR_ECO_SCAN_EN_NETS = 1
-export MCR_PORT_HOLD_MARGIN = 40
-export MCR_PORT_SETUP_FLOOR = 20
 # Padding hold to 30 ps already at the tree (r22) was tried and taken back: it spent the egress_ready paths' setup
 # there, and the routed top read -12.0 ps of hold at FF on egress6_ready, against +5.2 ps with the tree's 15 (r21).
 

@@ -64,15 +64,12 @@ if {[info exists ::env(MCR_ECO_SCAN_EN_NETS)] && $::env(MCR_ECO_SCAN_EN_NETS)} {
 remove_fillers
 
 # registers behind the input ports
-# The port budgets count from the mean clock arrival, and flat timing takes that mean over all the registers, the
-# partitions' included: its register nearest the mean sits in a partition, whose clock branch leaves the top's
-# early, so the 5% derates of the two branches no longer cancel, and a path from a top input reads 9 to 19 ps less
-# hold there at FF than in the top's own timing (r23). Where MCR_PORT_HOLD_MARGIN is set, each register data pin
-# that an input port reaches and whose routed hold is under it is padded before the repair: on each input pin of
-# its driver that is under the margin, or else on the data pin itself, one buffer for each 10 ps short and at most
-# three, as far as the setup through that pin keeps MCR_PORT_SETUP_FLOOR at 30 ps a buffer. An egress data
-# register takes both senses of its port's ready on different inputs of its driver, and the one that sets its
-# setup is then left alone. The repair then routes the buffers with its own changes.
+# Where MCR_PORT_HOLD_MARGIN is set (no level sets it now), each register data pin that an input port reaches and
+# whose routed hold is under it is padded before the repair: on each input pin of its driver that is under the
+# margin, or else on the data pin itself, one buffer for each 10 ps short and at most three, as far as the setup
+# through that pin keeps MCR_PORT_SETUP_FLOOR at 30 ps a buffer. An egress data register takes both senses of its
+# port's ready on different inputs of its driver, and the one that sets its setup is then left alone. The repair
+# then routes the buffers with its own changes.
 proc pad_port_pin {pin} {
   set hold [get_property $pin slack_min]
   if {$hold >= $::env(MCR_PORT_HOLD_MARGIN)} { return 0 }
