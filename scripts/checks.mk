@@ -35,7 +35,18 @@ FLAT_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128
 FLAT_GROUPS = AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
 flat_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,$(FLAT_GROUPS),$(wildcard \
 	$(NLDM)/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(group))).lib*))) $(FLAT_MACRO_LIBS)
-flat_session = SIGNOFF_MODE=$(1) MCR_FLAT_CORNER=$(2) MCR_FLAT_RESULT=$(FLAT_WORK)/$(1)_$(2).result \
+# The port budgets' reference register comes from a session of the routed top with the partitions as their
+# timing views of the same corner (scripts/port_reference.tcl), and the flat session of that mode and corner
+# counts the budgets from it.
+FLAT_VIEWS = $(CHECK_BUILD)/mcr_partition/views
+flat_reference = SIGNOFF_MODE=$(1) MCR_FLAT_CORNER=$(2) MCR_REFERENCE_RESULT=$(FLAT_WORK)/$(1)_$(2).reference \
+	MCR_FLAT_LIBS_SS="$(call flat_libs,SS)" MCR_FLAT_LIBS_FF="$(call flat_libs,FF)" \
+	MCR_REFERENCE_VIEW_SS=$(FLAT_VIEWS)/mcr_partition_WC.lib MCR_REFERENCE_VIEW_FF=$(FLAT_VIEWS)/mcr_partition_BC.lib \
+	MCR_REFERENCE_ODB=$(CHECK_TOP)/6_final.odb MCR_FLAT_TOP_SPEF=$(CHECK_TOP)/6_final.spef MCR_FLAT_SDC=$(FLAT_SDC) \
+	$(FLAT_TIMER) $(MCR_ROOT)/scripts/port_reference.tcl > $(FLAT_WORK)/$(1)_$(2).reference.log 2>&1
+flat_session = $(call flat_reference,$(1),$(2)); \
+	SIGNOFF_MODE=$(1) MCR_FLAT_CORNER=$(2) MCR_FLAT_RESULT=$(FLAT_WORK)/$(1)_$(2).result \
+	MCR_FLAT_REFERENCE="$$(cut -d' ' -f3- $(FLAT_WORK)/$(1)_$(2).reference 2>/dev/null)" \
 	MCR_FLAT_LIBS_SS="$(call flat_libs,SS)" MCR_FLAT_LIBS_FF="$(call flat_libs,FF)" \
 	MCR_FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7,u_partition$(index))" \
 	MCR_FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) MCR_FLAT_TOP_SPEF=$(CHECK_TOP)/6_final.spef \

@@ -48,9 +48,21 @@ foreach instance $instances {
     read_spef -path $instance $partition_spef
 }
 
-# constraints
-# The tree is built in both levels, so the port budgets count from the propagated mean arrival.
+# port budget reference
+# The top's port budgets count from the clk register nearest the mean clock arrival at the top's own registers.
+# Read flat, the constraints' helper would take the partitions' registers into that mean as well, so the register
+# comes from a session that reads the top as its own timing does (scripts/port_reference.tcl), and is handed to
+# the constraints in mcr_port_reference.
 set ::clock_tree_built 1
+set ::mcr_port_reference [required MCR_FLAT_REFERENCE]
+if {[get_pins -quiet $::mcr_port_reference] eq "" || [regexp {^u_partition\d+/} $::mcr_port_reference]} {
+    puts "flat timing: FAIL the port budget reference $::mcr_port_reference is no top register pin"
+    exit 1
+}
+puts "flat timing: $mode $corner port budgets count from $::mcr_port_reference"
+
+# constraints
+# The tree is built in both levels, so the port budgets count from the propagated arrival.
 source $top_sdc
 set_propagated_clock [all_clocks]
 
@@ -98,6 +110,9 @@ lassign [slack_ps max] setup_wns setup_tns
 lassign [slack_ps min] hold_wns hold_tns
 
 # worst paths anywhere
+puts "worst setup paths"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -format full_clock_expanded -digits 1
 puts "worst hold paths"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -digits 1
