@@ -59,15 +59,22 @@ flavours at SS or FF, and the macros with their typical views. The derates
 are those of the top's constraints (5% early and late on cells and nets), and
 the macros keep the 10% that the partition's constraints give them, so every
 slack through a macro is an estimate. Clocks are propagated through both
-trees. The port budgets count from the mean clock arrival of every
-register of the flat design, the partitions' included, while the top's
-sign-off takes the top's own registers only (the partitions are timing
-models there). The register nearest the flat mean, which the budgets then
-count from, is a partition flop, whose branch of the tree leaves the top's
-near the root, so the derates of the two branches act in full. A path from
-a top input read about 12 ps less hold at FF here than at sign-off on r19,
-and 9 to 19 ps less on r23 (runs/port-hold.rst); the top's routed repair
-pads those paths for it.
+trees.
+
+The port budgets count from the clk register that the top's own timing
+takes, the one nearest the mean clock arrival at the top's registers. Read
+flat, the constraints' helper would take the partitions' registers into that
+mean as well, and choose a partition flop, which is later by the partition's
+own tree. A session of the routed top with the partitions as their timing
+views of the same corner (``scripts/port_reference.tcl``) therefore names the
+register for each mode and corner, and the flat session hands it to the
+constraints in ``mcr_port_reference``. The budgets then count from that
+register's clock pin, with the credit of the tree that it shares with each
+port's register. Sign-off judges the port budgets against the mean arrival
+by its own rule, and reads some port paths differently. On r28 the egress
+data outputs read -19.1 ps at SS here, as does the top alone with the same
+register and parasitics, where sign-off read +52.6 ps (``egress2_data[52]``,
+lane s18t-tim).
 
 Each session writes setup and hold WNS and TNS for all path groups, and the
 five worst setup and hold paths through a pin of any partition. The check
@@ -75,8 +82,8 @@ fails on a negative slack and on any loaded net without parasitics. Drivers
 whose net has no load are left out of that count, because they need none. A
 session that ends without its result line fails as well.
 
-The check does not judge slew, capacitance, fanout, clock skew or the port
-budgets, which sign-off checks at each level.
+The check does not judge slew, capacitance, fanout or clock skew, which
+sign-off checks at each level.
 
 SLVT share
 ----------
@@ -168,7 +175,7 @@ check to refuse it with the named reason.
      - Required reason
    * - flat timing
      - ``tests/cases/flat_timing_tight.sdc``, the top's constraints with a 20 ps bound through ``u_partition0/request_valid`` (func, SS)
-     - a negative slack
+     - a negative slack, and a setup WNS below -500 ps, which only the bound gives
    * - SLVT share
      - ``tests/cases/slvt_heavy.v``, three SLVT cells among five and eight taps
      - 60.0% SLVT cells

@@ -141,13 +141,15 @@ check-cases:
 	done; \
 	[ -z "$$failed" ] || { echo "cases not refused:$$failed"; exit 1; }
 
-# a bound on the paths through u_partition0/request_valid that no path meets
+# a bound on the paths through u_partition0/request_valid that no path meets, read as a setup miss of over 500 ps
 check-case-flat-timing:
 	@mkdir -p $(CASE_WORK)
 	! $(CHECK_MAKE) FLAT_SDC=$(MCR_ROOT)/tests/cases/flat_timing_tight.sdc FLAT_WORK=$(CASE_WORK)/flat_timing \
 		check-case-flat-timing-run > $(CASE_WORK)/flat_timing.out 2>&1
 	cat $(CASE_WORK)/flat_timing.out
 	grep -q "flat timing: FAIL func SS has a negative slack" $(CASE_WORK)/flat_timing.out
+	@# the miss must be the bound's, some 1 ns, and not one that the design has without it
+	awk '{ exit !($$3 < -500) }' $(CASE_WORK)/flat_timing/func_SS.result
 
 .PHONY: check-case-flat-timing-run
 check-case-flat-timing-run:
