@@ -1780,6 +1780,19 @@ module mcr_partition_tb;
       while (!(request_valid === 1'b1)) @(negedge clk);
       wait_cycles(CLAIM_FROM_HEAD + 20);
       if (claim_valid !== 1'b0) fail($sformatf("claim %02h while its head waits in the request register", claim_mask));
+
+      // The request is withdrawn after more than twice the claim age, so a count that wrapped instead of
+      // holding at 64 would keep the head from claiming.
+      wait_cycles(60);
+      @(posedge clk);
+      free_block = 8'hFF;
+      do @(negedge clk); while (request_valid === 1'b1);
+      claim_watch_mask = 8'(bitmap);
+      claim_watch_edge = since_reset + 2;
+      while (claim_watch_edge >= 0) @(negedge clk);
+      @(posedge clk);
+      free_block = 8'h0;
+      while (!(request_valid === 1'b1)) @(negedge clk);
       @(posedge clk);
       free_block = 8'hFF;
       grant_knob = 1'b1;
@@ -1790,6 +1803,33 @@ module mcr_partition_tb;
       while (claim_watch_edge >= 0) @(negedge clk);
       @(posedge clk);
       manual_grant = 1'b0;
+      free_block = 8'h0;
+      wait_outstanding(200);
+    end
+
+    // a claim that waits behind another for more than twice the claim age
+    for (int first = 0; first < 8; first++) begin
+      int first_id;
+      logic [7:0] first_mask;
+      logic [7:0] second_mask;
+      first_mask = 8'(1 << first);
+      second_mask = 8'(1 << ((first + 3) % 8));
+      @(posedge clk);
+      free_block = 8'hFF;
+      send_cell(first_mask);
+      first_id = cells.size() - 1;
+      send_cell(second_mask);
+      claim_watch_mask = first_mask;
+      claim_watch_edge = cells[first_id].start_edge + CLAIM_FROM_INGRESS;
+      while (claim_watch_edge >= 0) @(negedge clk);
+      wait_cycles(80);
+      @(posedge clk);
+      free_block = ~first_mask;
+      while (!cells[first_id].granted) @(negedge clk);
+      claim_watch_mask = second_mask;
+      claim_watch_edge = cells[first_id].grant_edge + 2;
+      while (claim_watch_edge >= 0) @(negedge clk);
+      @(posedge clk);
       free_block = 8'h0;
       wait_outstanding(200);
     end
