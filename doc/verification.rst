@@ -375,13 +375,22 @@ Runs
        by a free mask of zero claims at edge 70 after its beat 0 and not
        at edge 69, and every 32nd holds its claim for 150 more cycles; a
        cell that waits in the request register for 86 cycles claims
-       nothing, and the cell behind it, which becomes head at its grant,
-       claims at edge 66 after that grant and not at edge 65
+       nothing, claims one edge after its request is first sampled low
+       when a free mask of zero withdraws it 149 edges after it became
+       head, and the cell behind it, which becomes head at the grant,
+       claims at edge 66 after that grant and not at edge 65; eight times,
+       a one-hot cell that ages while another holds the claim for about 150
+       cycles claims two edges after that one's grant
 
 The aged claim is tested on both sides of its edge. With the head's count
 reaching the claim at 63, 48 or 33 cycles instead of 64 (a local copy of
 ``mcr_lists`` with the threshold changed), the ``claim`` run fails at the
 first bitmap, with a claim 65, 50 or 35 edges after the cell became head.
+The count must also hold once it has reached 64. A head that has waited
+more than 128 cycles, in the request register or behind another claim,
+claims as soon as the request or the other claim falls. With a count that
+wraps at 128 instead, neither head claims at its edge and the run fails at
+the first bitmap.
 
 Full load
 ~~~~~~~~~
@@ -544,8 +553,9 @@ partition. All lines are in ``mcr_lists`` and ``mcr_ingress``.
      - ``picked`` is one-hot, as the winner above
    * - 107
      - the head slots loaded during reset (line 295, control)
-     - every class is empty after the reset, and the first arrival writes its
-       head
+     - every class is empty after the reset, a head slot is read only when
+       its class is picked, which needs a valid head, and the arrival that
+       fills an empty class writes its head
 
 The runs that catch the rest reach the class lists in three ways: a
 request that waits, behind a stalled port or a late grant, while cells join
@@ -625,7 +635,11 @@ the reason that it stands or the run that now covers it.
        control 95, 99, 102 and 105 in f26
      - both draws pass their bars. 15, 19, 25, 90, 92 and 93 are explained
        in the partition's table, 108 as 107 there, and 9 and 10 as before.
-       Control 91, 99 and 102 change the age count of the class lists, 105
+       A copy of ``mcr_lists`` with 108 passes every run of the partition
+       testbench. Control 91, a class's age count that wraps at 128 instead
+       of holding at 64, is now caught by the partition testbench's
+       ``claim`` run (Partition testbench, Runs). Control 99 and 102 change
+       the age count of the class lists, 105
        forces the late read of class 38 low, and 95 inverts the header's
        flag of a table access that has waited; none has yet a run that
        fails on it or a reason that it changes no output
