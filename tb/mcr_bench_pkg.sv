@@ -14,6 +14,8 @@ package mcr_bench_pkg;
   localparam int TABLE_ACCESS_LIMIT = 24;
   localparam int CLAIM_WAIT_LIMIT = 1000;
   localparam int CLAIMED_CELL_LIMIT = 100;
+  localparam int CLAIM_EDGE = 70;
+  localparam int PICK_TO_EGRESS_EDGES = 9;
   localparam int BLOCKED_CLAIM_LIMIT = 40;
   localparam logic [31:0] IDCODE_VALUE = 32'h14D43001;
 

@@ -1746,6 +1746,8 @@ module mcr_tb;
     int id;
     int first_cell;
     int worst_wait;
+    int earliest_start;
+    int first_edge;
     int start;
     real rate;
     int port_beats [PORTS];
@@ -1829,9 +1831,11 @@ module mcr_tb;
     // Cells to outputs 1 and 6, against one stream to output 1 and five to
     // output 6, a cycle apart, so that output 6 is free only when the claim
     // withholds it. From its claim the cell waits only for the passes queued
-    // at its outputs.
+    // at its outputs. It cannot be picked before the edge that first samples
+    // the claim, which bounds its first beat from below.
     for (int partition = 0; partition < LINKS; partition++) table_write(partition, 7, {8'h00, 8'h40, 8'h02, 8'h42});
     worst_wait = 0;
+    earliest_start = 1000;
     for (int link = 0; link < LINKS; link++) begin
       links_run((link + 1) % LINKS, (link + 1) % LINKS, 100, 29, 1);
       wait_cycles(2);
@@ -1852,10 +1856,19 @@ module mcr_tb;
       end else if (cells[id].done_cycle - cells[id].start_cycle > worst_wait) begin
         worst_wait = cells[id].done_cycle - cells[id].start_cycle;
       end
+      if (cells[id].complete) begin
+        first_edge = cells[id].first_valid_cycle - cells[id].start_cycle;
+        if (first_edge < earliest_start) earliest_start = first_edge;
+        if (first_edge < CLAIM_EDGE + PICK_TO_EGRESS_EDGES) begin
+          fail($sformatf("cell %0d of link %0d to outputs 1 and 6 valid at egress %0d edges after its beat 0, %s",
+                         id, link, first_edge, $sformatf("before its claim at edge %0d could free output 6", CLAIM_EDGE)));
+        end
+      end
       stop_links();
       wait_outstanding(CLAIM_WAIT_LIMIT);
     end
-    $display("cells to outputs 1 and 6: worst wait %0d cycles", worst_wait);
+    $display("cells to outputs 1 and 6: worst wait %0d cycles, first beat valid %0d edges after beat 0 at the earliest",
+             worst_wait, earliest_start);
     final_checks();
 
     // A cell to outputs 1, 2 and 5 that waits behind two cells of its own
@@ -1989,6 +2002,37 @@ module mcr_tb;
     end
     final_checks();
 
+    // Bitmaps 0x04 and 0x88 share a class list. In each partition a cell to
+    // output 2 waits behind a stalled port, with a 0x88 cell behind it whose
+    // output 7 is stalled, so that the first cell's grant leaves the 0x88
+    // cell alone in the list. A third cell joins 0 to 11 cycles after output
+    // 2 is released, in one attempt three cycles after that grant, when a
+    // successor read made at the grant would return.
+    for (int partition = 0; partition < LINKS; partition++) table_write(partition, 12, {8'h00, 8'h80, 8'h88, 8'h04});
+    all_ready(100);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        @(posedge clk);
+        ready_percent[2] = 0;
+        ready_percent[7] = 0;
+        send_cell((link + 1) % LINKS, 48);
+        send_cell((link + 2) % LINKS, 50);
+        wait_cycles(16);
+        send_cell(link, 48);
+        send_cell(link, 49);
+        wait_cycles(20);
+        @(posedge clk);
+        ready_percent[2] = 100;
+        wait_cycles(offset);
+        send_cell(link, 48);
+        wait_cycles(30);
+        @(posedge clk);
+        ready_percent[7] = 100;
+        wait_outstanding(3000);
+      end
+    end
+    final_checks();
+
     // Bitmaps that share a class list, four to a list, in random order from
     // link 0 alone. Cells for output 7, whose ready is low in most cycles,
     // block the partition, so requests wait and successor reads return
@@ -2088,6 +2132,10 @@ module mcr_tb;
     int fastest;
     int slowest;
     int late_cells;
+    int read_edges;
+    int address_edge;
+    int gave_way;
+    int meeting_offset;
 
     mixed_tables(4);
     all_ready(100);
@@ -2190,6 +2238,58 @@ module mcr_tb;
     if (slowest > fastest + 1) fail($sformatf("a cell whose lookup met a table read took %0d cycles, %0d without one",
                                               slowest, fastest));
     if (late_cells == 0) fail("no lookup met a waiting table read");
+    final_checks();
+
+    // A whole cell at twelve offsets to a table read of its partition. The
+    // read gives way to the lookup that meets its first cycle, so it takes
+    // 9 edges at exactly one offset, and no cell is delayed by a read.
+    for (link = 0; link < LINKS; link++) begin
+      fastest = 1000;
+      slowest = 0;
+      gave_way = 0;
+      meeting_offset = 0;
+      for (int shift = 0; shift < 12; shift++) begin
+        do group = random_below(16); while (shadow_bitmap(link, group) == 8'h0);
+        fork
+          begin
+            table_check(link, random_below(4));
+            read_edges = ahb_done_cycle - ahb_address_cycle;
+            address_edge = ahb_address_cycle;
+          end
+          begin
+            wait_cycles(shift);
+            send_cell(link, group);
+            id = link_cell[link];
+          end
+        join
+        wait_outstanding(500);
+        wait_cycles(8);
+        if (read_edges == 9) begin
+          gave_way++;
+          meeting_offset = cells[id].start_cycle - address_edge;
+        end else if (read_edges != 8) begin
+          fail($sformatf("GROUP_TABLE read of partition %0d ended %0d edges after its address phase, expected 8 or 9",
+                         link, read_edges));
+        end
+        if (!cells[id].complete) begin
+          fail($sformatf("cell %0d of link %0d group %0d did not leave", id, link, group));
+        end else begin
+          latency = cells[id].first_valid_cycle - cells[id].start_cycle;
+          if (latency < fastest) fastest = latency;
+          if (latency > slowest) slowest = latency;
+        end
+      end
+      if (gave_way == 1) begin
+        $display("link %0d: table read gave way to a beat 0 sampled %0d edges after its address phase", link,
+                 meeting_offset);
+      end else begin
+        fail($sformatf("%0d of 12 table reads of partition %0d gave way to a lookup, expected exactly one", gave_way, link));
+      end
+      if (slowest != fastest) begin
+        fail($sformatf("a cell of link %0d whose lookup met a table read took %0d cycles, %0d without one", link, slowest,
+                       fastest));
+      end
+    end
     final_checks();
   endtask
 
