@@ -140,7 +140,8 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        two cycles apart, each leaving within 1,000 cycles
        (``claim_wait_cycles``, the worst); from each link in turn, a bitmap
        0x42 cell against one stream to output 1 and five to output 6, each
-       leaving within 100 cycles; a bitmap 0x26 cell held 140 to 180 cycles
+       leaving within 100 cycles and valid at egress no earlier than edge 79
+       after its beat 0; a bitmap 0x26 cell held 140 to 180 cycles
        behind two cells of its own link for a stalled output 7 while outputs
        1 and 2 are kept busy, leaving within 40 cycles of the release;
        ``egress0_ready`` low while every partition holds a cell for output 0,
@@ -168,7 +169,10 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        cells for a stalled port while a cell for its own output waits as a
        request and two to four cells of its class join behind it; 200 cells
        from link 0 over four bitmaps in each of three class lists, in random
-       order, with cells for output 7 whose ready is high in 25% of cycles
+       order, with cells for output 7 whose ready is high in 25% of cycles;
+       in each partition a bitmap 0x04 cell granted ahead of a bitmap 0x88
+       cell of the same class list whose output 7 is stalled, with a third
+       cell joining 0 to 11 cycles after output 2 is released
      - R4
    * - ``table``
      - register reads and writes, word writes read back with their
@@ -181,7 +185,8 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        edges while ``GROUP_TABLE`` reads of its partition take 8 or 9 edges
        and ``UNIT_STATUS`` reads 2; a cell cut short and then a full cell at
        12 offsets to a table read, the full cell leaving with its bitmap at
-       most one cycle late
+       most one cycle late; a whole cell at 12 offsets to a table read of
+       each partition, exactly one read taking 9 edges and no cell late
      - group table access, ingress protocol errors
    * - ``bist_traffic``
      - starts under line-rate and light traffic, refused as held exactly when
@@ -430,7 +435,12 @@ Two limits hold the claim to its timing. With every port ready, a claim
 withholds all of its outputs, so the claimed cell waits only for the passes
 already queued there, at most three of four beats, and for the 14-edge
 pipeline. The bitmap 0x42 cell that meets five streams on output 6 is
-therefore held to 100 cycles from its arrival, and leaves after 86. A cell
+therefore held to 100 cycles from its arrival, and leaves after 85. Output
+6 is free to it only once its claim withholds it, so it is also held to be
+valid at egress no earlier than edge 79 after its beat 0: the claim is first
+sampled at edge 70 (Riverton-MCR specification, Scheduler), and a pick
+reaches the egress pins nine edges later (Pipeline and latency). It is valid
+at edge 82. A cell
 that has waited longer than 64 cycles in a blocked partition claims in the
 first cycle after the partition is unblocked, and is held to 40 cycles from
 the release (18 measured).
@@ -474,12 +484,43 @@ specification states:
        the successor read returns, with no cell joining in that cycle, which
        the runs reach only a few times in each partition and not for this
        class
-   * - 97, 100
-     - the age count of a class running 1.3 and 2 times too fast
-       (``mcr_lists``, control)
-     - a head then claims before 64 cycles, which the claim pins show but
-       the top's ports do not, because a cell may also leave as soon as its
-       outputs are free (Known gaps)
+
+Control mutants 97 and 100 of s09 also survived. They make the age count of
+a class reach 64 after 48 or 33 cycles, as 99 and 102 below do, and the
+``hotspot`` run now fails on both counts.
+
+The draw of the repaired RTL in run s19t catches 28 of 30 mutants and 16 of
+20 in control logic, two of each by a hang. Its survivors are 9 and 10,
+explained above, and four in control logic, which the runs below now catch.
+Each was applied by hand to a copy of the RTL in all eight partitions, and
+then in the one partition that the draw names. The run fails with the message
+shown, and passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Mutant
+     - Run that fails, and its first message
+   * - 95
+     - the header's flag of a table access that has waited inverted
+       (``mcr_header``, line 90), so that an access never gives way to a
+       lookup
+     - ``table,table_restart``: "0 of 12 table reads of partition 0 gave way
+       to a lookup, expected exactly one", and the cell that met the read
+       leaves a cycle late
+   * - 99, 102
+     - the age count of a class reaching 64 after 48 or 33 cycles
+       (``mcr_lists``, line 345)
+     - ``hotspot``: "cell 4676 of link 3 to outputs 1 and 6 valid at egress
+       66 edges after its beat 0, before its claim at edge 70 could free
+       output 6", and 54 edges for 102
+   * - 105
+     - a successor read of class 38 made at its grant even when the
+       successor is the tail (``mcr_lists``, line 151)
+     - ``classlist``: the read returns in the cycle in which a third cell
+       joins and replaces that cell as the successor, so the cell is lost and
+       a stale slot is sent ("egress0: cell 398 sent twice", for partition 6)
 
 The partition's figures come from the partition testbench alone, in run
 pbench-4. The draw is the one of the whole run s07, in which the top-level
@@ -604,7 +645,8 @@ the reason that it stands or the run that now covers it.
      - now caught by the partition testbench's ``claim`` run, which tests
        both sides of the aged claim's edge at H + 66 (Riverton-MCR
        specification, Scheduler), and fails on a copy of ``mcr_lists`` with
-       either count (Partition testbench, Runs)
+       either count (Partition testbench, Runs). The top-level testbench's
+       ``hotspot`` run now fails on both as well (Mutants).
    * - ``scan_en`` held in every mode of sign-off, so that its fall into the
        scan flops' SE and the clock gates' test enable was never timed
      - now free in ``scan_capture`` with a 5 ns input budget (Riverton-MCR
@@ -638,11 +680,9 @@ the reason that it stands or the run that now covers it.
        A copy of ``mcr_lists`` with 108 passes every run of the partition
        testbench. Control 91, a class's age count that wraps at 128 instead
        of holding at 64, is now caught by the partition testbench's
-       ``claim`` run (Partition testbench, Runs). Control 99 and 102 change
-       the age count of the class lists, 105
-       forces the late read of class 38 low, and 95 inverts the header's
-       flag of a table access that has waited; none has yet a run that
-       fails on it or a reason that it changes no output
+       ``claim`` run (Partition testbench, Runs). The top's control 95, 99,
+       102 and 105, the same mutants as in s19t, are now caught by the
+       ``table_restart``, ``hotspot`` and ``classlist`` runs (Mutants)
    * - the partition testbench's spine
      - a behavioural model written from the specification and the output
        arbiter's RTL. The other seven partitions appear only at their pins.
