@@ -22,7 +22,7 @@
       "+test=mbist +sram_fault=u_macro,90,3",
       "+test=reset,tap_reset_start",
       "+test=stall,stall_multicast",
-      "+test=hotspot",
+      "+test=hotspot,aged_classes",
       "+test=classlist",
       "+test=table,table_restart",
       "+test=bist_traffic,bist_status_start,bist_status_end",

@@ -17,6 +17,7 @@ package mcr_bench_pkg;
   localparam int CLAIM_EDGE = 70;
   localparam int PICK_TO_EGRESS_EDGES = 9;
   localparam int BLOCKED_CLAIM_LIMIT = 40;
+  localparam int CLASSES = 40;
   localparam logic [31:0] IDCODE_VALUE = 32'h14D43001;
 
   // register map
@@ -82,6 +83,18 @@ package mcr_bench_pkg;
     filler = mix(seed ^ 32'h4);
     data[9:0] = (beat == 0) ? group : filler[9:0];
     return data;
+  endfunction
+
+  // fanout class of a bitmap, as the header hashes it
+  localparam logic [7:0] HASH_COLUMN [8] = '{8'ha3, 8'hb1, 8'hf6, 8'h3a, 8'h95, 8'h78, 8'h4a, 8'hc2};
+
+  function automatic int fanout_class(input logic [7:0] bitmap);
+    logic [7:0] mixed;
+    mixed = 8'h0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (bitmap[bit_index]) mixed = mixed ^ HASH_COLUMN[bit_index];
+    end
+    return (int'(mixed) * CLASSES) >> 8;
   endfunction
 
   function automatic int count_ones(input logic [7:0] mask);

@@ -2502,6 +2502,78 @@ module mcr_tb;
   // over the clk cycles in which the fabric side takes the request. A second
   // start while the first run is busy must be refused, and where the first
   // request was dropped the second must start a run.
+  // Every link sends three cells of different classes to output 6 at edges
+  // 0, 4 and 8 while egress6 is stalled behind a cell of link 0. The first
+  // cell claims at edge 70, ahead of the others, and its claim stands until
+  // its grant. Once the port is released at edge 80, each partition must
+  // therefore pick its first cell ahead of the two younger ones. Over twenty
+  // rounds every class is one of the younger cells in every partition.
+  task automatic test_aged_classes();
+    logic [7:0] chosen [CLASSES];
+    int round_class [3];
+    int id [LINKS][3];
+    int start;
+    bit pending;
+
+    // one bitmap with output 6 in every class
+    for (int class_index = 0; class_index < CLASSES; class_index++) chosen[class_index] = 8'h0;
+    for (int bitmap = 255; bitmap > 0; bitmap--) begin
+      if (bitmap[6]) chosen[fanout_class(8'(bitmap))] = 8'(bitmap);
+    end
+    for (int partition = 0; partition < LINKS; partition++) begin
+      for (int word = 0; word < CLASSES / 4; word++) begin
+        table_write(partition, word, {chosen[4 * word + 3], chosen[4 * word + 2], chosen[4 * word + 1], chosen[4 * word]});
+      end
+      table_write(partition, CLASSES / 4, {8'h00, 8'h00, 8'h00, 8'h40});
+    end
+    all_ready(100);
+
+    for (int round = 0; round < CLASSES / 2; round++) begin
+      round_class[0] = (2 * round + 2) % CLASSES;
+      round_class[1] = 2 * round;
+      round_class[2] = 2 * round + 1;
+
+      // a stalled egress6 with a cell waiting at it
+      @(posedge clk);
+      ready_percent[6] = 0;
+      send_cell(0, CLASSES);
+      wait_cycles(20);
+
+      // three cells on every link, one edge apart per beat 0
+      for (int order = 0; order < 3; order++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          link_next_group[link] = round_class[order];
+          link_next_group_valid[link] = 1'b1;
+          link_budget[link] = 1;
+          link_rate[link] = 100;
+          link_enable[link] = 1'b1;
+        end
+        do begin
+          @(negedge clk);
+          pending = 1'b0;
+          for (int link = 0; link < LINKS; link++) pending |= link_next_group_valid[link];
+        end while (pending);
+        for (int link = 0; link < LINKS; link++) id[link][order] = link_cell[link];
+      end
+      while (cycle + 1 - cells[id[0][0]].start_cycle < CLAIM_EDGE + 10) @(negedge clk);
+      @(posedge clk);
+      ready_percent[6] = 100;
+      wait_outstanding(CLAIM_WAIT_LIMIT);
+
+      for (int link = 0; link < LINKS; link++) begin
+        for (int order = 1; order < 3; order++) begin
+          if (!cells[id[link][0]].complete || !cells[id[link][order]].complete) continue;
+          if (cells[id[link][order]].first_valid_cycle < cells[id[link][0]].first_valid_cycle) begin
+            fail($sformatf("cell %0d of link %0d class %0d (bitmap %02h) left ahead of cell %0d of class %0d, %s", id[link][order],
+                           link, round_class[order], chosen[round_class[order]], id[link][0], round_class[0],
+                           $sformatf("which entered %0d edges earlier and claimed first", 4 * order)));
+          end
+        end
+      end
+    end
+    final_checks();
+  endtask
+
   task automatic test_tap_reset_start();
     logic [31:0] status;
     logic [31:0] data;
@@ -2862,6 +2934,7 @@ module mcr_tb;
         "protocol": test_protocol();
         "stall_multicast": test_stall_multicast();
         "aged_multicast": test_aged_multicast();
+        "aged_classes": test_aged_classes();
         default: fail($sformatf("no test named %s", tests[index]));
       endcase
     end
