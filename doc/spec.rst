@@ -53,6 +53,9 @@ Beat 0 carries the group in bits 9:0. The group table holds four 8-bit
 bitmaps a word. It is read with group bits 9:2, and group bits 1:0 select
 the bitmap. A zero bitmap drops the cell, frees its slot at once and counts
 the drop. A hash maps any other bitmap to one of ``NUM_CLASSES`` classes.
+Each set bit of the bitmap, from bit 0 to bit 7, adds its column (A3, B1, F6,
+3A, 95, 78, 4A and C2 hexadecimal) by exclusive OR into one byte, and the
+class is that byte times ``NUM_CLASSES``, divided by 256 and rounded down.
 The eight one-hot bitmaps map to eight different classes, so unicast streams
 to different outputs do not share a list.
 

@@ -148,6 +148,16 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        outputs 1 to 7 moving at least 3.5 beats per cycle together and 100
        beats each in 2,000 cycles (``stalled_port_others_beats_per_cycle``)
      - R2, R5, S1, S3
+   * - ``aged_classes``, after ``hotspot``
+     - in twenty rounds, every link sends three cells to output 6 at edges 0,
+       4 and 8 of its own count while ``egress6_ready`` is held low behind a
+       cell of link 0, and the port is released at edge 80. The bitmaps are
+       chosen by the class hash (Riverton-MCR specification, Header), and
+       over the rounds each of the 40 classes is one of the two younger cells
+       in every partition. The first cell claims at edge 70 and its claim
+       stands until its grant, so it must be valid at egress ahead of the two
+       younger cells of its link
+     - R2, S1
    * - ``stall_multicast``, after ``stall``
      - ``egress7_ready`` low from the first edge; link 0 sends 20 cells (then,
        in a second case, one cell) for port 7, link 3 a cell for ports 7 and 1
@@ -512,15 +522,25 @@ shown, and passes on the RTL.
    * - 99, 102
      - the age count of a class reaching 64 after 48 or 33 cycles
        (``mcr_lists``, line 345)
-     - ``hotspot``: "cell 4676 of link 3 to outputs 1 and 6 valid at egress
-       66 edges after its beat 0, before its claim at edge 70 could free
-       output 6", and 54 edges for 102
+     - ``hotspot,aged_classes``: "cell 70 of link 3 class 5 (bitmap 4d) left
+       ahead of cell 54 of class 6, which entered 8 edges earlier and claimed
+       first", for either count in class 5 of partition 3
    * - 105
      - a successor read of class 38 made at its grant even when the
        successor is the tail (``mcr_lists``, line 151)
      - ``classlist``: the read returns in the cycle in which a third cell
        joins and replaces that cell as the successor, so the cell is lost and
        a stale slot is sent ("egress0: cell 398 sent twice", for partition 6)
+
+Sign-off mutates one cell of the flattened top, so 99 and 102 of the draw in
+f30 change the count of one class in one partition (partition 3 and partition
+4), and the ``hotspot`` check, whose cell has one class, passed them. The
+``aged_classes`` test gives each of the 40 classes of every partition a turn
+as a younger cell behind a claim. It was run on copies of the RTL with either
+faulty count in a single class: every class of partition 3 with the count of
+99, every class of partition 4 with the count of 102, and classes 0, 11, 25
+and 39 of partitions 0 and 7 and classes 11 and 38 of partitions 4 and 3 with
+each. Every copy fails, and the RTL passes.
 
 The partition's figures come from the partition testbench alone, in run
 pbench-4. The draw is the one of the whole run s07, in which the top-level
@@ -683,6 +703,17 @@ the reason that it stands or the run that now covers it.
        ``claim`` run (Partition testbench, Runs). The top's control 95, 99,
        102 and 105, the same mutants as in s19t, are now caught by the
        ``table_restart``, ``hotspot`` and ``classlist`` runs (Mutants)
+   * - control survivors 99 and 102 of the top's draw in f30, a fast age
+       count in one class of partition 3 or 4
+     - now caught by the ``aged_classes`` test in the ``hotspot`` run, which
+       covers every class of every partition (Mutants)
+   * - the lower bound of edge 79 on the bitmap 0x42 cell in the ``hotspot``
+       run
+     - holds for that run's traffic and is not a rule of the specification.
+       The streams do not keep outputs 1 and 6 from being free together in
+       every cycle, and with the same streams and a cell of that bitmap sent
+       after a fresh reset, the cell was valid at edge 77. The claim's timing
+       is checked by ``aged_classes``, whose order does not depend on streams
    * - the partition testbench's spine
      - a behavioural model written from the specification and the output
        arbiter's RTL. The other seven partitions appear only at their pins.
