@@ -701,8 +701,9 @@ the reason that it stands or the run that now covers it.
        testbench. Control 91, a class's age count that wraps at 128 instead
        of holding at 64, is now caught by the partition testbench's
        ``claim`` run (Partition testbench, Runs). The top's control 95, 99,
-       102 and 105, the same mutants as in s19t, are now caught by the
-       ``table_restart``, ``hotspot`` and ``classlist`` runs (Mutants)
+       102 and 105, which s19t drew as well, are now caught: 95 and 105 by
+       the ``table_restart`` and ``classlist`` runs (f30), 99 and 102 by
+       ``aged_classes`` (f31)
    * - control survivors 99 and 102 of the top's draw in f30, a fast age
        count in one class of partition 3 or 4
      - now caught by the ``aged_classes`` test in the ``hotspot`` run, which
@@ -736,14 +737,14 @@ the reason that it stands or the run that now covers it.
        every figure of timing, power or IR drop that rests on them is an
        estimate
    * - flat timing against the top's sign-off
-     - flat timing across the hierarchy counts the port budgets from the
-       mean clock arrival at every register, the partitions' included, where
-       the top's sign-off takes its own registers only. Its reference is a
-       partition flop, and a hold path from a top input reads 9 to 19 ps less
-       at FF flat than in the top's own timing (r23). The top's routed repair
-       pads the registers behind the input ports for it, and r24 passes flat
-       with +1.8 ps of hold at FF, which is little margin
-       (runs/port-hold.rst).
+     - flat timing counts the port budgets from the register that the top's
+       own timing takes (Riverton-MCR project checks, Flat timing). It reads
+       the egress data outputs of r28 at -19.1 ps at SS from that register,
+       as the top read alone does, where sign-off, which judges the budgets
+       against the mean arrival, reads them +52.6 ps, so the check fails on
+       r28. The outputs carry six hold buffers each from the routed repair,
+       which leave +63.9 to +79.7 ps of output hold at FF (run record Design
+       repairs after 1326b78, Top (r28, s18t, s19t)).
    * - run time of the top's sign-off
      - a whole run takes about four hours (s09: 13,304 s to its last check)
        and runs outside CI, since its twelve timing sessions and four audits

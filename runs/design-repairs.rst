@@ -125,9 +125,7 @@ Sign-off counts the port budgets from ``u_arbiter.long_low_q[7]``, the
 register that ``at_mean_arrival`` names in its session, and reads the
 egress_ready paths 9 ps short, close to what the routed repair aimed at; the
 flow's final report and the own flat timing check read them some 40 ps
-worse. Why the readings differ was not found before these records were
-written, and the flat check, which the release runs, needs the same
-reading as sign-off or a reason for the gap. r27 has no router violation and no overflow, and its
+worse. Why the readings differ is given below (Port budget readings). r27 has no router violation and no overflow, and its
 synthesis gives 28,666 cells.
 
 Trial layouts, which are not kept:
@@ -194,3 +192,153 @@ four-state pass, flat timing fails with -49.6 ps at SS in func and mbist,
 and the BIST runs on the netlists pass clean and with the stuck bit in
 partition 3 (address 201). The run with a stuck bit in every macro and the
 scan shift simulation had not ended.
+
+Port budget readings
+--------------------
+
+The port budgets count from a clk register that the constraints' helper
+chooses when the constraints are read: the one nearest the mean clock
+arrival at the registers it sees. Each reading of r27 saw a different set
+of registers or corners, and so counted from a different register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - What the helper saw
+     - Register
+   * - sign-off, one session a corner
+     - the top's registers, the partitions as their timing views, one corner
+     - ``u_arbiter.long_low_q[7]`` (SS), ``u_crossbar.head_data[736]`` (FF)
+   * - the routed repair and the flow's final report, both corners at once
+     - the top's registers, nearest both means at once, with the parasitics
+       that each corner had when the constraints were read
+     - another at each reading
+   * - the own flat timing check
+     - every register of the unit, the partitions' included
+     - a partition flop, later by the partition's own tree
+
+Judged by the same paths, sign-off's register sat about 14 ps later than the
+repair's at SS and 8 ps later at FF. The repair therefore read the
+egress_ready paths 14 ps better than sign-off and port hold 8 ps worse. The
+port padding of r26 and r27 (40 ps of hold, 4,320 buffers) answered the
+flat check's reading alone, and it spent the setup of the same paths.
+
+The top's repair now aims setup at 20 ps and hold at 15 ps and pads no port
+(d279760). The flat check takes its register from a session of the routed
+top with the partitions as their timing views, for each mode and corner
+(4dce47d).
+
+Top (r28, s18t, s19t)
+---------------------
+
+r28 is the top laid out again at d279760. The partition's inputs changed only
+in a comment of the repair's script, and its layout came out the same:
+s18p (``signoff run signoff/mcr_partition.toml -j 10 --record``) gives
+``SIGNOFF PASS mcr_partition: 28 passed`` with s16p's figures (setup
++69.6 ps, hold +13.5 ps, 37.39 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of the top at SS and FF
+     - r27
+     - r28
+   * - routed repair, setup at SS, hold at FF
+     - +5.4 ps, +8.7 ps
+     - +21.1 ps, +4.3 ps
+   * - flow's final report, both corners
+     - -52.2 ps, +1.6 ps
+     - -38.0 ps, +2.8 ps
+   * - sign-off's sessions of func, setup at SS, hold at FF
+     - -8.9 ps, +16.8 ps (s17t-tim)
+     - +8.3 ps, +13.0 ps (s18t-tim)
+   * - own flat timing, func
+     - -49.6 ps, +10.3 ps
+     - -19.1 ps, +13.7 ps
+
+The repair stopped short of its hold aim where more hold would cost the setup
+aim (RCX-0992), and the top has 46,196 cells (SLVT 11.0%). s18t-tim's worst
+setup paths at SS run from ``egress2_ready`` and ``egress5_ready`` into their
+ports' registers.
+
+The flat check and the top read alone with the same register and
+parasitics agree on the worst output path; both read the egress data outputs at -19.1 ps at SS
+(``egress2_data[52]``), where sign-off reads the same output +52.6 ps.
+Sign-off judges port budgets against the mean arrival by its own rule. At
+FF the egress2 data registers' clock comes 58 ps before the reference
+register's (early 312.5 ps against late 370.8 ps), and the repair put six
+hold buffers on each such output. They leave +79.7 ps of output hold at FF
+in the flat reading (+63.9 ps the least in sign-off's) and cost the
+outputs' setup at SS about 70 ps. The flat check fails on r28 for this
+reason, and the gap between the two readings of the outputs is not settled.
+
+The own checks on r28 (``make check-own`` at 4dce47d): SLVT share (partition
+1.0%, top 11.0%), outline (partition 52.9%, top 66.8%, widest channel
+9.666 um), four-state, the BIST runs on the netlists (clean, and the stuck
+bit in partition 3) and the scan shift simulation (36 chains at the top, 4
+in the partition) pass, and flat timing fails as above.
+
+s19t (``signoff run signoff/mcr_top.toml -j 12 --record`` on r28, from
+01:55, 14,390 s to its last check) ends::
+
+    FAIL  electrical   21 of 25 items passed, 6213 s
+            fail slew/func/SS: 2 pins over; worst _44946_/C1 0.3279 ns (at most 0.32), _40003_/B 0.323 ns (at most 0.32)
+    SIGNOFF FAIL mcr_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The same two pins fail in all four modes at SS. Each is the one load of a
+BUFx2 on a long wire (``load_slew28324`` into the OA331 ``_44946_``, and
+``rebuffer17737`` into the OAI21 ``_40003_``), which the routed repair's
+own extraction left under the limit. Every other check passes: slack 84 of
+84 (setup +8.3 ps at SS, hold +13.0 ps at FF), clocks 32 of 32, sdc,
+constrained, exceptions, crossings 15 of 15, drc, lvs, routing, grid, ir
+(1.61% on VDD and 1.66% on VSS against the top's 1.8%), power (317.7 mW),
+levels, goals, macros and the function checks (mutants 28 of 30 and 16 of
+20 on the bench of d279760, survivors 9, 10 and control 95, 99, 102 and 105,
+which f30 and f31 below catch). It wrote its 20 figures to
+``runs/signoff.csv``. The top is therefore not signed off. The next step is
+a larger driver on those two nets in a scripted repair of the routed top,
+and a whole run on it.
+
+Mutant survivors of the repaired RTL
+------------------------------------
+
+The draws of s16p and f26 left control survivors with no failing run. Tests
+were added to existing runs, and each was seen to fail on a copy of the RTL
+with the mutant made by hand and to pass on the RTL as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Bench
+     - Whole draw
+     - Control
+     - Survivors
+   * - f29p (partition, ``--only bench,coverage,mutants`` at 5476b16)
+     - ``claim`` holds the age count at 64 past twice the claim age
+     - 27 of 30
+     - 16 of 20
+     - 15, 19, 25; control 90, 92, 93, 108
+   * - f30 (top, ``--only lock,design,bench,coverage,mutants`` at 6ae92dd)
+     - the table's one-cycle yield (``table_restart``), the class list's
+       late read (``classlist``), the 0x42 cell's claim (``hotspot``)
+     - 28 of 30
+     - 18 of 20
+     - 9, 10; control 99, 102
+   * - f31 (top, the same at 29ae123, the tree of 17b62c6)
+     - ``aged_classes`` in the ``hotspot`` run, a claim that overtakes
+       younger cells in every class of every partition
+     - 28 of 30
+     - 20 of 20
+     - 9, 10
+
+Sign-off's mutants 99 and 102 change the age count of one class in one
+partition, and the first check of the ``hotspot`` run looked at the 0x42
+cell's class alone, so it passed on them in f30, although it had failed on
+copies that changed every class. ``aged_classes`` was then checked on copies
+with either count in each one of the 40 classes of partitions 3 and 4, and in
+a few classes of partitions 0 and 7. 108 of the partition's draw loads head
+slots during a reset and changes no output, since a head slot is read only
+for a picked class, which needs a valid head, and every way a class becomes
+valid writes its head slot.

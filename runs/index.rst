@@ -342,6 +342,16 @@ table give the failing paths, the cause and the fix.
      - 0
      - 0 (router)
      - 595.6 x 297.8
+   * - r28
+     - top
+     - d279760
+     - GDS, s18t-tim, s19t (make check-own beside it)
+     - -38.0
+     - -19.3
+     - +2.8
+     - 0
+     - 0 (router)
+     - 595.6 x 297.8
 
 The source column gives the commit whose flow and constraints were run. r12
 to r16 give the flow's final report; ``runs/closure.rst`` holds the record of
@@ -355,7 +365,7 @@ the figures of r19. ``runs/release-1.0.rst`` records the runs that renewed
 the top's record on r24 (rn-fig, rn-tim) and the release runs rel1 and rel2,
 whose clean rebuilds of both levels gave r19's and r24's routed netlists,
 DEFs and SPEF by checksum. ``runs/design-repairs.rst`` records the layouts r25 to
-r27 of the repaired RTL, their sign-off runs and the trial layouts x1 to x3. The
+r28 of the repaired RTL, their sign-off runs and the trial layouts x1 to x3. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working

@@ -10,49 +10,56 @@ also holds the output arbiter, the egress ports, an AHB-Lite slave, a TAP and a 
 
 ![Floorplan of the top: partition outlines with their six macros, and the top's own cells in the spine and strips](doc/images/mcr_top_floorplan.png)
 
-The picture is drawn from the routed DEFs of r25 and r27 without wiring (`make pictures`, `flow/floorplan_picture.py`).
+The picture is drawn from the routed DEFs of r25 and r28 without wiring (`make pictures`, `flow/floorplan_picture.py`).
 The routed layouts are in `doc/images/mcr_top.png` and `doc/images/mcr_partition.png`.
 
 Status
 ------
 
 **The RTL holds the design repairs made after the freeze at 1326b78: the output arbiter no longer grants a pass
-onto a stalled port, a claim stands until its class is granted, a table access ends within four cycles whatever
-a link sends, each TAP start gets its own answer, the TAP takes the BIST status as one word, and `bist_mode` is
-timed at 850 MHz in `func`. The partition is laid out again (r25) and signed off. The top is laid out again
-(r27) but misses setup on the egress ports, so it is not signed off and release 1.0 is not marked**
-(`doc/releases.rst`). The figures below come from commit 2f98a58 unless a row names another run;
-`runs/design-repairs.rst` records the runs.
+onto a stalled port, a claim stands until its class is granted, a table access ends within four cycles whatever a
+link sends, each TAP start gets its own answer, the TAP takes the BIST status as one word, and `bist_mode` is
+timed at 850 MHz in `func`. Both levels are laid out again (partition r25, top r28). The partition is signed off.
+The top's whole run passes 28 checks and fails electrical on two pins 3 to 8 ps over the 320 ps slew limit, so
+the top is not signed off and release 1.0 is not marked** (`doc/releases.rst`). The figures below come from
+commit d279760 (the RTL, flow and constraints of both layouts) unless a row names another
+run; `runs/design-repairs.rst` records the runs.
 
-- Partition: s16p (`signoff run signoff/mcr_partition.toml -j 8 --record` on r25, at 1418010, whose partition
-  RTL, bench and flow are those of 2f98a58) gives `SIGNOFF PASS mcr_partition: 28 passed`, setup +69.6 ps and
-  hold +13.5 ps, and wrote its 19 figures to `runs/signoff.csv`.
-- Top, function: f26 (`--only lock,design,bench,coverage,mutants` at b62859d, the RTL and bench of 2f98a58)
-  passes all five: every bench run, lines 99.4% and branches 96.0%, mutants 28 of 30 and 16 of 20.
-- Top, layout: r27 routes with no overflow and no router violation, but misses setup at SS on the
-  `egress*_ready` paths. Sign-off's own timing sessions (lane s17t-tim, `--only
-  slack,corners,parasitics,electrical`) read func at SS -8.9 ps (egress7_ready and egress2_ready to their
-  output registers), and hold at FF +16.8 ps; the routed repair reported +5.4 ps, and the flow's final report
-  and the own flat timing check read -52.2 ps and -49.6 ps. Why the readings differ is not settled
-  (`runs/design-repairs.rst`). The top's record in `runs/signoff.csv` still holds r24's figures.
-- Top, other checks on r27, in sign-off lanes with their own `--out` (`--only`, so each ends SIGNOFF PARTIAL or
-  FAIL, never PASS): size, structure, equiv, rtl, placement, crossings (15 of 15, the status word's waiver
-  included), gatesim, lvs, routing and grid pass. levels fails because the partition's GDS was written again
-  by r27's rebuild after s16p judged it (same netlist and DEF, new time stamp), and goals errs because that
-  lane ran no bench. drc, clocks, sdc and the timing lane had not ended when these records were written, and
-  IR drop, power, macros and the record were not run on r27.
-- Own checks on r27: SLVT share, outline and four-state pass, the BIST netlist runs pass clean and with a
-  stuck bit in partition 3, and flat timing fails (above); the run with a stuck bit in every macro and the
-  scan shift simulation had not ended.
+- Partition: s18p (`signoff run signoff/mcr_partition.toml -j 10 --record` on r25 at d279760) gives `SIGNOFF
+  PASS mcr_partition: 28 passed`, setup +69.6 ps and hold +13.5 ps, the figures of s16p. The partition bench
+  has since gained the aged claim's count held at 64 (fe2b867); f29p (`--only bench,coverage,mutants` at
+  5476b16) passes, with mutants 27 of 30 and 16 of 20 in control.
+- Top: s19t (`signoff run signoff/mcr_top.toml -j 12 --record` on r28 at 4dce47d, whose RTL, bench, flow and
+  constraints are those of d279760) gives `SIGNOFF FAIL mcr_top (not signed off): 28 passed; failed:
+  electrical`. `_44946_/C1` reads 0.3279 ns and `_40003_/B` 0.323 ns of slew at SS (at most 0.32), each the one
+  load of a BUFx2 on a long wire. Every other check passes, among them slack (setup +8.3 ps at SS, hold +13.0 ps
+  at FF), clocks, sdc, drc, lvs, routing, ir (1.61% on VDD, 1.66% on VSS) and power (317.7 mW). It wrote its 20
+  figures to `runs/signoff.csv`.
+- Top, function: s19t's draw left control survivors 95, 99, 102 and 105, and the top bench has since gained
+  tests for them. f31 (`--only lock,design,bench,coverage,mutants` at 17b62c6's tree) passes all five: line
+  rate 8.00, latency 14, BIST 2,662 cycles, mutants 28 of 30 and 20 of 20 in control (survivors 9 and 10, whose
+  reasons are in the verification notes).
+- Port budgets: the top's routed repair now aims setup at 20 ps and hold at 15 ps and pads no input port, since
+  it times both corners at once and counts the budgets from another register than sign-off's sessions do
+  (`runs/design-repairs.rst`, Port budget readings). The padding script stays in `flow/route/eco.tcl`, unused;
+  it ran for r26 and r27 at 2f98a58.
+- Own checks on r28 (`make check-own` at 4dce47d): SLVT share, outline, four-state, the BIST runs on the
+  netlists (clean, and a stuck bit in partition 3) and the scan shift simulation of all 36 chains pass. Flat
+  timing fails: -19.1 ps of setup at SS on the egress data outputs, which sign-off reads +52.6 ps, and hold
+  +13.7 ps at FF.
 - The tests of each repair fail on 1326b78 and pass on the repaired RTL, except `bist_status_end`, which
   passes on both (verification notes, Known gaps).
 
 Open:
 
-- the top's setup on the egress ports (above), and with it the top's sign-off and release 1.0;
+- the two slew pins of s19t, to be mended by a larger driver in a scripted repair of the routed top, then a
+  whole run of the top, and with it the top's sign-off;
+- release 1.0 (`make signoff` from a clean clone, then `make handoff`);
+- flat timing on r28 (above): the egress data outputs read from the reference register with the shared
+  tree's credit miss by 19.1 ps, where sign-off, judging against the mean arrival, passes them by 52.6 ps; the
+  repair's six hold buffers on each such output cost that setup;
 - a `BIST_RESULT` capture within three `tck` edges of a fabric reset can show done with cleared results
   (Riverton-MCR specification, TAP);
-- flat timing fails on r27 with -49.6 ps of setup at SS on the egress ports (hold at FF is +10.3 ps);
 - the weaknesses listed in the verification notes (Known gaps).
 
 Figures marked (est.) rest on the SRAMs' typical-only timing views or their abstract models: slack through a
@@ -60,27 +67,28 @@ macro, macro power, and the IR drop that uses that power.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Fabric clock `clk`, func and mbist | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | partition setup +69.6 ps, hold +13.5 ps, with `bist_mode` timed in func; top not met on r27: -8.9 ps at SS on the egress_ready paths, hold +16.8 ps at FF, in sign-off's timing sessions; slack through a macro is an estimate | s16p (partition), s17t-tim (top) |
-| `clk` in scan_shift and scan_capture | 100 MHz | partition met in both modes; top not judged on r27 | s16p (partition) |
-| `tck` | 50 MHz, asynchronous to `clk` | partition met in every mode; top not judged on r27 | s16p (partition) |
-| Flat timing across the hierarchy | no negative slack | not met on r27: setup -49.6 ps at SS on the egress ports, hold +10.3 ps at FF, all nets annotated | own check on r27 |
-| Port budgets | egress 65%, ingress 45%, AHB-Lite 50%, TAP 40% of `tck`; `scan_en` 50% in capture | partition as constrained, judged by the sdc check; top's sdc check had no verdict on r27 (lane s17t-c had not ended) | s16p (partition) |
-| Edges | ingress south, egress north, AHB-Lite and TAP west, in port order | as placed (Riverton-MCR integration notes, Pins) | r25, r27 |
-| Partition outline | square, 53% utilization, 13,300 to 13,900 um2 | 116.91 um square (13,668 um2), 52.9% | s16p, own outline check on r27 |
-| Top outline | 2:1, channels at most 10 um, at most 178,000 um2 | 595.62 x 297.81 um (177,380 um2), aspect 2.0000, widest channel 9.666 um, 67.1% with the partitions as macros | own outline check on r27 |
-| Layers | partition M1 to M5, top M1 to M7 | met; no router violation | s16p (partition), r27 (top, router) |
-| SLVT share | at most 28% of cells | partition 1.0%, top 9.5% | own check on r27 |
-| Static IR drop, partition share | 0.6% at full load | 0.16% (est.) | s16p |
-| Static IR drop, top share, bump feed | 1.8% at full load per rail | 1.66% on VDD and 1.59% on VSS on r24 (est.); not run on r27 | p24-ir (r24) |
-| Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | top bench `linerate` (f26) |
-| Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | top bench `latency` (f26) |
-| Partition cells (synthesis) | planned 20,000 at 40 classes, limit 40,000 | 19,429 | s16p |
-| Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 28,666 | synthesis of 2f98a58 (r27) |
-| Scan chains | 36, lengths within 2% at each level | not simulated on r27 (the own checks had not reached it); last shifted on r19 and r24 in rel2 | scan shift simulation in rel2 |
-| March C- on all 48 macros | at most 50,000 cycles, started and read through the TAP and over AHB-Lite | 2,662 cycles; a stuck bit reported with its first failing address in partition 3 (address 201) and partition 6 (address 90) | top bench `mbist` (f26), own BIST check on r27 (partition 3) |
-| Power at full load | recorded | partition 37.39 mW (est.); top 317.9 mW on r24 (est.), not run on r27 | s16p (partition), p24-ir (top, r24) |
-| Coverage of the RTL | 90% of lines and branches | partition 100% and 99.5%; top 99.4% and 96.0% | s16p, f26 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 15 by its own bench; top 28 and 16 | s16p, f26 |
+| Fabric clock `clk`, func and mbist | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | partition setup +69.6 ps, hold +13.5 ps; top setup +8.3 ps at SS, hold +13.0 ps at FF; `bist_mode` timed in func at both levels; slack through a macro is an estimate | s18p (partition), s19t (top) |
+| `clk` in scan_shift and scan_capture | 100 MHz | met at both levels (top setup +1.65 ns at SS) | s18p, s19t |
+| `tck` | 50 MHz, asynchronous to `clk` | met at both levels in every mode | s18p, s19t |
+| Slew, capacitance and fanout | Liberty's and the constraints' limits, 320 ps of slew | partition met; top not met: two pins at 327.9 and 323.0 ps at SS | s18p, s19t |
+| Flat timing across the hierarchy | no negative slack | not met: setup -19.1 ps at SS on the egress data outputs (sign-off reads them +52.6 ps), hold +13.7 ps at FF, all nets annotated | own check on r28 |
+| Port budgets | egress 65%, ingress 45%, AHB-Lite 50%, TAP 40% of `tck`; `scan_en` 50% in capture | as constrained, judged by the sdc check at both levels | s18p, s19t |
+| Edges | ingress south, egress north, AHB-Lite and TAP west, in port order | as placed (Riverton-MCR integration notes, Pins) | r25, r28 |
+| Partition outline | square, 53% utilization, 13,300 to 13,900 um2 | 116.91 um square (13,668 um2), 52.9% | s18p, own outline check on r28 |
+| Top outline | 2:1, channels at most 10 um, at most 178,000 um2 | 595.62 x 297.81 um (177,382 um2), aspect 2.0000, widest channel 9.666 um, 66.8% with the partitions as macros | s19t, own outline check on r28 |
+| Layers | partition M1 to M5, top M1 to M7 | met; no router violation, drc and lvs pass | s18p, s19t |
+| SLVT share | at most 28% of cells | partition 1.0%, top 11.0% | own check on r28 |
+| Static IR drop, partition share | 0.6% at full load | 0.16% (est.) | s18p |
+| Static IR drop, top share, bump feed | 1.8% at full load per rail | 1.61% on VDD and 1.66% on VSS (est.) | s19t |
+| Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | top bench `linerate` (s19t, f31) |
+| Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | top bench `latency` (s19t, f31) |
+| Partition cells (synthesis) | planned 20,000 at 40 classes, limit 40,000 | 19,429 | s18p |
+| Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 28,658 | s19t |
+| Scan chains | 36, lengths within 2% at each level | 36 chains at the top and 4 in the partition shift clean on the routed netlists | scan shift simulation on r28 |
+| March C- on all 48 macros | at most 50,000 cycles, started and read through the TAP and over AHB-Lite | 2,662 cycles; a stuck bit reported with its first failing address in partition 3 (address 201) and partition 6 (address 90) | top bench `mbist` (s19t), own BIST check on r28 (partition 3) |
+| Power at full load | recorded | partition 37.39 mW (est.); top 317.7 mW (est.) | s18p, s19t |
+| Coverage of the RTL | 90% of lines and branches | partition 100% and 99.5%; top 99.4% and 96.0% | s18p, s19t |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 and 16 by its own bench; top 28 and 20 | f29p, f31 |
 
 Building and testing
 --------------------
