@@ -63,7 +63,7 @@ trees.
 
 The port budgets count from the clk register that the top's own timing
 takes, the one nearest the mean clock arrival at the top's registers. Read
-flat, the constraints' helper would take the partitions' registers into that
+flat, ``at_mean_arrival`` would take the partitions' registers into that
 mean as well, and choose a partition flop, which is later by the partition's
 own tree. A session of the routed top with the partitions as their timing
 views of the same corner (``scripts/port_reference.tcl``) therefore names the

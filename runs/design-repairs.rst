@@ -196,7 +196,7 @@ scan shift simulation had not ended.
 Port budget readings
 --------------------
 
-The port budgets count from a clk register that the constraints' helper
+The port budgets count from a clk register that ``at_mean_arrival``
 chooses when the constraints are read: the one nearest the mean clock
 arrival at the registers it sees. Each reading of r27 saw a different set
 of registers or corners, and so counted from a different register:
@@ -205,7 +205,7 @@ of registers or corners, and so counted from a different register:
    :header-rows: 1
 
    * - Reading
-     - What the helper saw
+     - What ``at_mean_arrival`` saw
      - Register
    * - sign-off, one session a corner
      - the top's registers, the partitions as their timing views, one corner

@@ -50,7 +50,7 @@ foreach instance $instances {
 
 # port budget reference
 # The top's port budgets count from the clk register nearest the mean clock arrival at the top's own registers.
-# Read flat, the constraints' helper would take the partitions' registers into that mean as well, so the register
+# Read flat, at_mean_arrival would take the partitions' registers into that mean as well, so the register
 # comes from a session that reads the top as its own timing does (scripts/port_reference.tcl), and is handed to
 # the constraints in mcr_port_reference.
 set ::clock_tree_built 1

@@ -1,8 +1,5 @@
-# The clk register that the top's port budgets count from, found as the top's own timing finds it: the routed top
-# with the partitions as their timing views, one corner and one mode a session, extracted wires, and the
-# constraints' helper choosing the register nearest the mean clock arrival. The own flat timing check reads the
-# whole unit flat, where that mean would also take in the partitions' registers, and hands this register to the
-# constraints instead.
+# The flat check's port budgets must count from the clk register that the top's own timing takes, so it is found
+# here on the routed top with the partitions as their timing views, one corner and mode a session.
 # result line: mode, corner, register clock pin
 
 proc required {name} {
