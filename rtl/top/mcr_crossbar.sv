@@ -1,6 +1,7 @@
 module mcr_crossbar (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [7:0]            grant_fire,
   input  logic [7:0][7:0]       request_mask,
@@ -13,7 +14,7 @@ module mcr_crossbar (
   output logic [7:0]            out_valid,
   output logic [7:0]            out_first,
   output logic [7:0][127:0]     out_data,
-  input  logic [7:0]            out_room,
+  input  logic [7:0]            out_left,
 
   output logic [7:0]            output_full,
   output logic [7:0]            output_filling,
@@ -28,6 +29,9 @@ module mcr_crossbar (
   // two partitions on one output, because a grant takes six cycles to data.
   localparam int DEPTH = 3;
 
+  // entries of an egress port, the output register and its six spares
+  localparam logic [2:0] PORT_ENTRIES = 3'd7;
+
   // local copies of the synchronized reset, one for each partition's side and one for each output
   logic [7:0] partition_reset_q;
   logic [7:0] output_reset_q;
@@ -35,19 +39,6 @@ module mcr_crossbar (
   always_ff @(posedge clk) begin
     partition_reset_q <= {8{rst_n}};
     output_reset_q <= {8{rst_n}};
-  end
-
-  // room at the egress ports, taken again in the spine
-  logic [7:0] out_ready;
-
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 8; o++) begin
-      if (!output_reset_q[o]) begin
-        out_ready[o] <= 1'b0;
-      end else begin
-        out_ready[o] <= out_room[o];
-      end
-    end
   end
 
   // Read-out landing stage
@@ -67,46 +58,72 @@ module mcr_crossbar (
   assign readout_ready = ~skid_valid;
   assign push = readout_valid & readout_ready;
 
-  logic [7:0][DEPTH-1:0][7:0] owner_queue;
-  logic [7:0][DEPTH-1:0][7:0] owner_queue_after;
   logic [7:0][DEPTH-1:0][7:0] pass_queue;
   logic [7:0][DEPTH-1:0][7:0] pass_queue_after;
   logic [7:0][1:0]            beat_count;
 
-  logic              owner_placed;
   logic              pass_placed;
-  logic [7:0]        can_take;
+  logic [7:0]        started;
+  logic [7:0]        parked;
+  logic [7:0]        servable;
+  logic [7:0]        new_head;
+  logic [7:0]        fresh;
+  logic [7:0][7:0]   ranked;
+  logic [7:0][7:0]   older;
   logic [7:0]        transfer;
   logic [7:0]        last_beat;
-  logic [7:0][7:0]   owned_by;
   logic [7:0][7:0]   active_mask;
+  logic [7:0][7:0]   candidate;
+  logic [7:0]        started_on;
   logic [7:0][7:0]   select;
-  logic [7:0][7:0]   granted_to;
-  logic [7:0]        release_output;
+  logic [7:0][7:0]   selected_by;
+  logic [7:0]        start_on;
   logic [7:0]        load;
   logic [7:0][127:0] selected_data;
+  logic [7:0][2:0]   credit;
+  logic [7:0][2:0]   credit_next;
+  logic [7:0]        room;
 
-  // output register can take a beat
-  assign can_take = ~out_valid | out_ready;
-
-  // the head of each queue owns the output or streams
+  // A pass starts only when every one of its outputs has room for the whole
+  // cell in its egress port, so once started it never waits on a port. A pass
+  // that has not started and lacks that room at one of its outputs is parked,
+  // and its other outputs serve other passes meanwhile.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       active_mask[p] = pass_queue[p][0];
+      started[p] = beat_count[p] != 2'd0;
+      parked[p] = !started[p] && ((active_mask[p] & ~room) != '0);
+      servable[p] = (active_mask[p] != '0) && !parked[p];
     end
+  end
+
+  // Each output serves the pass that has started on it, or else the oldest
+  // servable pass at the head of a partition's queue. The age order is the
+  // order in which passes reached the heads, the same at every output, so
+  // the oldest servable pass is picked by all its outputs.
+  always_comb begin
     for (int o = 0; o < 8; o++) begin
+      started_on[o] = 1'b0;
       for (int p = 0; p < 8; p++) begin
-        owned_by[p][o] = owner_queue[o][0][p];
-        select[o][p] = owner_queue[o][0][p] && active_mask[p][o];
-        granted_to[o][p] = grant_fire[p] && request_mask[p][o];
+        candidate[o][p] = servable[p] && active_mask[p][o];
+        started_on[o] = started_on[o] | (active_mask[p][o] && started[p]);
+      end
+      for (int p = 0; p < 8; p++) begin
+        select[o][p] = candidate[o][p] && (started[p] || !started_on[o]);
+        for (int q = 0; q < 8; q++) begin
+          if (candidate[o][q] && ranked[q][p] && !started[p]) begin
+            select[o][p] = 1'b0;
+          end
+        end
+        selected_by[p][o] = select[o][p];
       end
     end
   end
 
-  // a pass moves only when it owns every output and all of them can take the beat
+  // a pass moves when every one of its outputs serves it
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      move[p] = (active_mask[p] != '0) && ((~active_mask[p] | (owned_by[p] & can_take)) == 8'hff);
+      move[p] = (active_mask[p] != '0) && ((~active_mask[p] | selected_by[p]) == 8'hff);
     end
   end
 
@@ -127,16 +144,33 @@ module mcr_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (head_open[p]) begin
-        head_first[p] <= skid_valid[p] ? skid_first[p] : readout_first[p];
-        head_data[p] <= skid_valid[p] ? skid_data[p] : readout_data[p];
-      end
-      if (push[p]) begin
-        skid_first[p] <= readout_first[p];
-        skid_data[p] <= readout_data[p];
-      end
+  // head and skid registers, each on a gated clock
+  for (genvar p = 0; p < 8; p++) begin : g_landing
+    logic head_clk;
+    logic skid_clk;
+
+    mcr_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_open[p]),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    mcr_clock_gate u_skid_gate (
+      .clk       (clk),
+      .enable    (push[p]),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_first[p] <= skid_valid[p] ? skid_first[p] : readout_first[p];
+      head_data[p] <= skid_valid[p] ? skid_data[p] : readout_data[p];
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_first[p] <= readout_first[p];
+      skid_data[p] <= readout_data[p];
     end
   end
 
@@ -156,36 +190,7 @@ module mcr_crossbar (
     end
   end
 
-  // an output moves to the next pass in its queue when the owner's pass ends
-  always_comb begin
-    for (int o = 0; o < 8; o++) begin
-      release_output[o] = (select[o] & last_beat) != '0;
-    end
-  end
-
-  // queue updates: pop the finished pass, then append the grant
-  always_comb begin
-    owner_placed = 1'b0;
-    for (int o = 0; o < 8; o++) begin
-      owner_queue_after[o] = owner_queue[o];
-      if (release_output[o]) begin
-        for (int entry = 0; entry < DEPTH - 1; entry++) begin
-          owner_queue_after[o][entry] = owner_queue[o][entry + 1];
-        end
-        owner_queue_after[o][DEPTH-1] = '0;
-      end
-      if (granted_to[o] != '0) begin
-        owner_placed = 1'b0;
-        for (int entry = 0; entry < DEPTH; entry++) begin
-          if (!owner_placed && owner_queue_after[o][entry] == '0) begin
-            owner_queue_after[o][entry] = granted_to[o];
-            owner_placed = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
+  // pass queues: pop the finished pass, then append the grant
   always_comb begin
     pass_placed = 1'b0;
     for (int p = 0; p < 8; p++) begin
@@ -205,17 +210,11 @@ module mcr_crossbar (
           end
         end
       end
+      new_head[p] = (grant_fire[p] && pass_queue[p][0] == '0) || (last_beat[p] && (grant_fire[p] || pass_queue[p][1] != '0));
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int o = 0; o < 8; o++) begin
-      if (!output_reset_q[o]) begin
-        owner_queue[o] <= '0;
-      end else begin
-        owner_queue[o] <= owner_queue_after[o];
-      end
-    end
     for (int p = 0; p < 8; p++) begin
       if (!partition_reset_q[p]) begin
         pass_queue[p] <= '0;
@@ -225,12 +224,90 @@ module mcr_crossbar (
     end
   end
 
-  // queue levels for the arbiter
+  // A pass that reaches its head is younger than every other head. Two that
+  // arrive together are ordered by partition. The order is kept one cycle
+  // behind, with the heads that arrived at the last edge marked fresh, to
+  // keep the head updates off the path into it.
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (a == b) begin
+          ranked[a][b] = 1'b0;
+        end else if (fresh[a] && fresh[b]) begin
+          ranked[a][b] = a < b;
+        end else if (fresh[a]) begin
+          ranked[a][b] = 1'b0;
+        end else if (fresh[b]) begin
+          ranked[a][b] = 1'b1;
+        end else begin
+          ranked[a][b] = older[a][b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!partition_reset_q[p]) begin
+        fresh[p] <= 1'b0;
+        for (int b = 0; b < 8; b++) begin
+          older[p][b] <= p < b;
+        end
+      end else begin
+        fresh[p] <= new_head[p];
+        older[p] <= ranked[p];
+      end
+    end
+  end
+
+  // Port credits
+  // A started cell takes room for its four beats, and each beat that leaves
+  // the port gives its entry back.
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      output_full[o] = owner_queue[o][DEPTH-1] != '0;
-      output_filling[o] = owner_queue[o][DEPTH-2] != '0;
-      output_taken[o] = owner_queue[o][0] != '0;
+      start_on[o] = (select[o] & transfer & ~started) != '0;
+      credit_next[o] = credit[o] - (start_on[o] ? 3'd4 : 3'd0) + 3'(out_left[o]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 8; o++) begin
+      if (!output_reset_q[o]) begin
+        credit[o] <= PORT_ENTRIES;
+        room[o] <= 1'b1;
+      end else begin
+        credit[o] <= credit_next[o];
+        room[o] <= credit_next[o] >= 3'd4;
+      end
+    end
+  end
+
+  // Queue levels for the arbiter
+  // A pass counts at an output unless its partition's head is parked for
+  // room at another output. Such passes wait on another port and must not
+  // keep grants from this one.
+  logic [7:0][7:0]   waits_elsewhere;
+  logic [7:0][7:0][1:0] passes_at;
+  logic [7:0][3:0]   level;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int o = 0; o < 8; o++) begin
+        waits_elsewhere[p][o] = parked[p] && ((active_mask[p] & ~room & ~(8'h01 << o)) != '0);
+        passes_at[p][o] = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          passes_at[p][o] = passes_at[p][o] + 2'(pass_queue[p][entry][o]);
+        end
+      end
+    end
+    for (int o = 0; o < 8; o++) begin
+      level[o] = '0;
+      for (int p = 0; p < 8; p++) begin
+        level[o] = level[o] + (waits_elsewhere[p][o] ? 4'd0 : 4'(passes_at[p][o]));
+      end
+      output_full[o] = level[o] >= 4'd3;
+      output_filling[o] = level[o] >= 4'd2;
+      output_taken[o] = level[o] != 4'd0;
     end
     for (int p = 0; p < 8; p++) begin
       partition_full[p] = pass_queue[p][DEPTH-1] != '0;
@@ -242,7 +319,7 @@ module mcr_crossbar (
   end
 
   // An output with a pass or a beat waiting that has moved no beat for 16
-  // cycles counts as stuck. Its head pass waits on a port that is not ready,
+  // cycles counts as stuck. A pass there waits on a port that is not ready,
   // directly or through another pass, so a claim on it must not hold the
   // claim's other outputs idle.
   logic [7:0][4:0] idle_count;
@@ -251,8 +328,8 @@ module mcr_crossbar (
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      output_busy[o] = (owner_queue[o][0] != '0) || out_valid[o];
-      output_moved[o] = load[o] || (out_valid[o] && out_ready[o]);
+      output_busy[o] = output_taken[o] || (credit[o] != PORT_ENTRIES);
+      output_moved[o] = load[o] || out_left[o];
     end
   end
 
@@ -289,15 +366,15 @@ module mcr_crossbar (
         out_valid[o] <= 1'b0;
         out_first[o] <= 1'b0;
       end else begin
-        out_valid[o] <= load[o] || (out_valid[o] && !out_ready[o]);
-        if (can_take[o]) begin
+        out_valid[o] <= load[o];
+        if (load[o]) begin
           out_first[o] <= (select[o] & head_first) != '0;
         end
       end
     end
   end
 
-  // one-hot and-or select of the owner's beat
+  // one-hot and-or select of the served pass's beat
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       selected_data[o] = '0;
@@ -307,11 +384,19 @@ module mcr_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 8; o++) begin
-      if (can_take[o]) begin
-        out_data[o] <= selected_data[o];
-      end
+  // output data registers, each on a gated clock
+  for (genvar o = 0; o < 8; o++) begin : g_output
+    logic output_clk;
+
+    mcr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load[o]),
+      .scan_en   (scan_en),
+      .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      out_data[o] <= selected_data[o];
     end
   end
 

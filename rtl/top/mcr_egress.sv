@@ -1,11 +1,12 @@
 module mcr_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic         beat_first,
   input  logic [127:0] beat_data,
-  output logic         room,
+  output logic         beat_left,
   output logic         ready_low,
   output logic         beat_held,
 
@@ -15,23 +16,19 @@ module mcr_egress (
   input  logic         egress_ready
 );
 
+  // The crossbar starts a cell on this port only with room for all of it here, counted from beat_left, so an
+  // arriving beat always has an entry. Seven entries cover a cell and the four cycles before a beat that
+  // leaves is counted again, which keeps cells back to back.
+  localparam int SPARES = 6;
+
   logic         reset_q;
-  logic         room_q;
-  logic [1:0]   count;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [1:0]   spare_first;
-  logic         arrive;
+  logic [2:0]   count;
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
   logic         take;
   logic         next_valid;
   logic         next_first;
   logic [127:0] next_data;
-  logic [1:0]   count_hold;
-  logic [1:0]   count_take;
-  logic [1:0]   count_next;
-  logic         room_hold;
-  logic         room_take;
-  logic         room_next;
   logic         ready_low_q;
 
   // local copy of the synchronized reset
@@ -39,78 +36,61 @@ module mcr_egress (
     reset_q <= rst_n;
   end
 
-  // The crossbar sends on a copy of room taken one cycle later in the spine,
-  // so room promises space for two more beats: the one in flight and the one
-  // sent on the copy that was taken before this edge. room_q is the same copy
-  // kept here, and a beat arrives exactly when the crossbar sends it.
-  assign arrive = beat_valid && room_q;
-
-  // spare entries
+  // spare entries, each on a gated clock
   // Every arriving beat is written at the write pointer, also one that goes
   // straight to the output register, which the read pointer then skips.
-  logic [1:0][127:0] spare_words;
+  logic [SPARES-1:0][127:0] spare_data;
+  logic [SPARES-1:0]        spare_first;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_spare
-    logic [127:0] spare_data;
+  for (genvar entry = 0; entry < SPARES; entry++) begin : g_spare
+    logic spare_clk;
 
-    always_ff @(posedge clk) begin
-      if (arrive && write_pointer == 1'(entry)) begin
-        spare_data <= beat_data;
-      end
-    end
+    mcr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (beat_valid && write_pointer == 3'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (spare_clk)
+    );
 
-    assign spare_words[entry] = spare_data;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (arrive && write_pointer == 1'(entry)) begin
-        spare_first[entry] <= beat_first;
-      end
+    always_ff @(posedge spare_clk) begin
+      spare_data[entry] <= beat_data;
+      spare_first[entry] <= beat_first;
     end
   end
 
   // next beat, chosen before ready arrives
-  assign next_valid = (count != 2'd0) || arrive;
-  assign next_first = (count != 2'd0) ? spare_first[read_pointer] : beat_first;
-  assign next_data = (count != 2'd0) ? spare_words[read_pointer] : beat_data;
+  assign next_valid = (count != 3'd0) || beat_valid;
+  assign next_first = (count != 3'd0) ? spare_first[read_pointer] : beat_first;
+  assign next_data = (count != 3'd0) ? spare_data[read_pointer] : beat_data;
 
   // egress_ready arrives late, so it only selects between holding and the prepared beat
   assign take = !egress_valid || egress_ready;
-
-  // The count and room are prepared for both outcomes and take selects between them, so that egress_ready
-  // meets only a mux on its way to the flags. Through the sums it had left no setup slack for the hold
-  // buffers that the flags need at the fast corner.
-  assign count_hold = count + 2'(arrive);
-  assign count_take = count + 2'(arrive) - 2'(next_valid);
-  assign room_hold = 3'(egress_valid) + 3'(count_hold) < 3'd2;
-  assign room_take = 3'(next_valid) + 3'(count_take) < 3'd2;
-  assign count_next = take ? count_take : count_hold;
-  assign room_next = take ? room_take : room_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       egress_valid <= 1'b0;
       egress_first <= 1'b0;
       count <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      room <= 1'b0;
-      room_q <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      beat_left <= 1'b0;
     end else begin
       if (take) begin
         egress_valid <= next_valid;
         egress_first <= next_first;
       end
-      count <= count_next;
-      if (arrive) begin
-        write_pointer <= !write_pointer;
+      if (take) begin
+        count <= count + 3'(beat_valid) - 3'(next_valid);
+      end else begin
+        count <= count + 3'(beat_valid);
+      end
+      if (beat_valid) begin
+        write_pointer <= (write_pointer == 3'(SPARES - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
       if (take && next_valid) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= (read_pointer == 3'(SPARES - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
-      room <= room_next;
-      room_q <= room;
+      beat_left <= egress_valid && egress_ready;
     end
   end
 
@@ -136,7 +116,7 @@ module mcr_egress (
     if (!reset_q) begin
       beat_held <= 1'b0;
     end else begin
-      beat_held <= egress_valid || arrive;
+      beat_held <= egress_valid || beat_valid;
     end
   end
 

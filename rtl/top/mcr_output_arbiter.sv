@@ -99,8 +99,8 @@ module mcr_output_arbiter (
   // A request is granted only while the free mask sent with it covers it,
   // because the partition withdraws it otherwise. A partition whose pass
   // queue is full, or has a pass for a port that is not ready, reserves
-  // nothing by request or claim and takes no grant, so it never holds other
-  // outputs idle.
+  // nothing by request or claim and takes no grant, so it never withholds
+  // other outputs.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       covered[p] = (request_mask[p] & ~free_seen[p]) == '0;
@@ -167,14 +167,12 @@ module mcr_output_arbiter (
   end
 
   // A port that is not ready takes two queued passes, not three, which
-  // limits the multicast passes that wait on it at the head of the queues of
-  // their other outputs.
+  // limits the cells that partitions hold for it.
   assign short_full = ready_low_q & output_filling;
 
-  // A stalled port takes no pass while a pass or a beat waits at it. A
-  // multicast pass granted there would own its other outputs and hold them
-  // idle until the port takes its beats. An empty port stays open, because a
-  // whole cell fits in the output register and the port's entries, and so
+  // A stalled port takes no pass while a pass or a beat waits at it, since
+  // the pass would only wait there and fill its partition's queue. An empty
+  // port stays open, because a whole cell fits in the port's entries, and so
   // does a port that drops ready for fewer than four edges.
   assign occupied = output_taken | output_valid | held_q;
   assign stalled = long_low_q & occupied;

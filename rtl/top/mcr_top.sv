@@ -124,7 +124,7 @@ module mcr_top (
   logic [7:0]             output_valid;
   logic [7:0]             output_first;
   logic [7:0][127:0]      output_data;
-  logic [7:0]             output_room;
+  logic [7:0]             output_left;
   logic [7:0]             output_stuck;
   logic [7:0]             output_ready_low;
   logic [7:0]             output_held;
@@ -523,6 +523,7 @@ module mcr_top (
   mcr_crossbar u_crossbar (
     .clk                    (clk),
     .rst_n                  (rst_sync_n),
+    .scan_en                (scan_en),
     .grant_fire             (grant_fire),
     .request_mask           (request_mask),
     .readout_valid          (readout_valid),
@@ -532,7 +533,7 @@ module mcr_top (
     .out_valid              (output_valid),
     .out_first              (output_first),
     .out_data               (output_data),
-    .out_room               (output_room),
+    .out_left               (output_left),
     .output_full            (output_full),
     .output_filling         (output_filling),
     .output_taken           (output_taken),
@@ -544,10 +545,11 @@ module mcr_top (
   mcr_egress u_egress0 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[0]),
     .beat_first   (output_first[0]),
     .beat_data    (output_data[0]),
-    .room         (output_room[0]),
+    .beat_left    (output_left[0]),
     .ready_low    (output_ready_low[0]),
     .beat_held    (output_held[0]),
     .egress_valid (egress0_valid),
@@ -559,10 +561,11 @@ module mcr_top (
   mcr_egress u_egress1 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[1]),
     .beat_first   (output_first[1]),
     .beat_data    (output_data[1]),
-    .room         (output_room[1]),
+    .beat_left    (output_left[1]),
     .ready_low    (output_ready_low[1]),
     .beat_held    (output_held[1]),
     .egress_valid (egress1_valid),
@@ -574,10 +577,11 @@ module mcr_top (
   mcr_egress u_egress2 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[2]),
     .beat_first   (output_first[2]),
     .beat_data    (output_data[2]),
-    .room         (output_room[2]),
+    .beat_left    (output_left[2]),
     .ready_low    (output_ready_low[2]),
     .beat_held    (output_held[2]),
     .egress_valid (egress2_valid),
@@ -589,10 +593,11 @@ module mcr_top (
   mcr_egress u_egress3 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[3]),
     .beat_first   (output_first[3]),
     .beat_data    (output_data[3]),
-    .room         (output_room[3]),
+    .beat_left    (output_left[3]),
     .ready_low    (output_ready_low[3]),
     .beat_held    (output_held[3]),
     .egress_valid (egress3_valid),
@@ -604,10 +609,11 @@ module mcr_top (
   mcr_egress u_egress4 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[4]),
     .beat_first   (output_first[4]),
     .beat_data    (output_data[4]),
-    .room         (output_room[4]),
+    .beat_left    (output_left[4]),
     .ready_low    (output_ready_low[4]),
     .beat_held    (output_held[4]),
     .egress_valid (egress4_valid),
@@ -619,10 +625,11 @@ module mcr_top (
   mcr_egress u_egress5 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[5]),
     .beat_first   (output_first[5]),
     .beat_data    (output_data[5]),
-    .room         (output_room[5]),
+    .beat_left    (output_left[5]),
     .ready_low    (output_ready_low[5]),
     .beat_held    (output_held[5]),
     .egress_valid (egress5_valid),
@@ -634,10 +641,11 @@ module mcr_top (
   mcr_egress u_egress6 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[6]),
     .beat_first   (output_first[6]),
     .beat_data    (output_data[6]),
-    .room         (output_room[6]),
+    .beat_left    (output_left[6]),
     .ready_low    (output_ready_low[6]),
     .beat_held    (output_held[6]),
     .egress_valid (egress6_valid),
@@ -649,10 +657,11 @@ module mcr_top (
   mcr_egress u_egress7 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_valid   (output_valid[7]),
     .beat_first   (output_first[7]),
     .beat_data    (output_data[7]),
-    .room         (output_room[7]),
+    .beat_left    (output_left[7]),
     .ready_low    (output_ready_low[7]),
     .beat_held    (output_held[7]),
     .egress_valid (egress7_valid),
