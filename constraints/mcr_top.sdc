@@ -47,6 +47,12 @@ if {$scan_mode} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The flow repairs slew to 300 ps, 20 ps inside the library's limit that sign-off checks, because sign-off's
+# extraction read two routed nets of r28 up to 8 ps slower than the routed repair's own did.
+if {!($mcr_mode in {func mbist scan_shift scan_capture})} {
+    set_max_transition 300 [current_design]
+}
+
 # port budgets
 # They count from the register nearest the mean clock arrival at the top's own registers, since sign-off reads the
 # top with the partitions as hardened blocks. A flat read of the whole unit would take the partitions' registers

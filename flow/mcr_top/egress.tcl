@@ -1,9 +1,9 @@
 # egress registers by the pins
 # egress_ready enables each port's output register with the 35% of the period that its budget leaves, so the
-# output and spare registers of port e are placed in the north strip under the pins of egress<e> and fixed there,
-# each bit below its own pin. Global placement then draws their selects and the ready buffers up beside them.
-# The registered ready and stall flags and the spare entry's valid feed the arbiter and the crossbar in the
-# spine, so the placer sets them between the two.
+# output register, the count, the pointers and the ready and leave flags of port e are placed in the north strip
+# under the pins of egress<e> and fixed there, each data bit below its own pin. Global placement then draws their
+# selects and the ready buffers up beside them. The six spare entries of a port would need more rows than the
+# strip has, and they reach the output register only through its select, so the placer sets them.
 set block [ord::get_db_block]
 lassign $::env(PARTITION_ROWS) south_y north_y
 set side ""
@@ -62,12 +62,12 @@ for {set port 0} {$port < 8} {incr port} {
     if {![string match u_egress$port.* $name] || ![[$inst getMaster] isSequential]} {
       continue
     }
-    if {[regexp {\.(ready_low|stalled|spare_valid)\M} $name]} {
+    if {[regexp {\.spare_(data|first)\M} $name]} {
       continue
     }
-    if {[regexp {\.(egress|spare)_data\\?\[(\d+)\\?\]} $name -> kind bit]} {
+    if {[regexp {\.egress_data\\?\[(\d+)\\?\]} $name -> bit]} {
       set pin egress${port}_data\[$bit\]
-    } elseif {[regexp {\.(egress|spare)_first\M} $name]} {
+    } elseif {[regexp {\.egress_first\M} $name]} {
       set pin egress${port}_first
     } else {
       set pin egress${port}_valid
