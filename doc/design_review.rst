@@ -32,8 +32,9 @@ the placement and route records in runs/ and by the sign-off checks named.
        registered value halves the rate.
      - serious
      - ``egress*_ready`` enables the egress output register in the cycle in
-       which it arrives. Each port has the output register and two spare
-       entries, and sends a registered promise of room toward the crossbar.
+       which it arrives. Each port has the output register and six spare
+       entries, and the crossbar starts a cell only when they have room for
+       it, counting each beat that leaves the port.
      - ``+test=stall`` (egress ready drawn at random in every cycle, each
        beat checked once and in order) and ``+test=linerate``
    * - R2
@@ -54,10 +55,10 @@ the placement and route records in runs/ and by the sign-off checks named.
        still held by a stalled pass, beat 0 went to output 0 alone and output
        1 later received the cell without its first beat.
      - serious
-     - A pass moves a beat from its head register on the spine only when its
-       partition heads the owner queue of every one of its outputs and all of
-       them can take the beat. A pass therefore starts only once it owns all
-       its outputs.
+     - A pass moves a beat from its head register on the spine only when
+       every one of its outputs serves it, and it starts only when each of
+       them has room for the whole cell in its egress port. Every beat of a
+       started pass therefore reaches all its outputs.
      - ``+test=stall`` (a multicast cell to outputs 0 and 1 meeting output 1
        stalled at random offsets, whole cells checked at every output)
    * - R4

@@ -190,11 +190,12 @@ row and a beat or a granted cell waits for the port. No cell is granted to a
 stalled port. A port that is empty, or that drops ready for fewer than four
 edges at a time, is never stalled. A stalled port therefore stops the cells
 that go to it and every later cell of a partition that has a pass queued for
-it, and traffic from the other partitions to the other ports goes on. The
-arbiter sees ``egress<e>_ready`` two edges late, and a multicast cell
-granted before its port is stalled still leaves on all its ports together.
-Such a cell holds its other ports, and the cells queued behind it there,
-until the stalled port takes its beats.
+it, and traffic from the other partitions to the other ports goes on. A
+cell starts on its ports only when each of them has room for the whole cell
+in the block, so once started it never waits for a port, and a cell that
+waits for room at one port keeps none of its others. The beats of a
+multicast cell leave its ports on one edge while they are ready, and at
+different edges when one of its ports is not ready.
 
 Once every port has been ready for 16 edges, and while every port stays
 ready, some port transfers a beat at least once in every 100 edges for as

@@ -220,25 +220,48 @@ partition sends while the head waits is kept in the skid entry.
 A grant registered at one edge brings the cell's first beat to the head
 register five edges later. A partition sends a cell every four cycles, so it
 needs three passes in flight for line rate: one streaming, one being read
-from the banks and one granted. The crossbar therefore keeps two queues,
-each three passes deep. Each partition has a pass queue of output masks,
-whose head is the pass now streaming. Each output has an owner queue of
-partitions, whose head is the owner of the output. A grant appends the pass
-to the partition's queue and to the owner queue of each of its outputs.
+from the banks and one granted. Each partition therefore has a pass queue of
+three output masks, and a grant appends the pass to it. The head of the
+queue is the pass that the partition's beats belong to.
 
-A pass moves a beat from the head register only when its partition heads
-the owner queue of every one of its outputs and every one of those output
-registers can take the beat. The output register loads the head register of
-its owner through a one-hot AND-OR select. When the last beat moves, the pass
-leaves its partition's queue and each of its owner queues, so passes to one
-output follow back to back. A pass therefore starts only once it owns all its
-outputs and advances only when all of them take the beat, and each beat
-reaches only the outputs of its cell.
+Every output serves one pass at a time. A pass that has moved its first beat
+has started and keeps its outputs until its last beat. Otherwise an output
+serves the oldest servable pass among the heads of the partitions' queues
+that name it. Age is the order in which passes reached the heads, and heads
+that arrive at one edge are ordered by partition number. The order is the
+same at every output, so the oldest servable pass is served by all its
+outputs once their started passes end. A pass moves a beat from the head
+register when every one of its outputs serves it, and the output register
+loads that beat through a one-hot AND-OR select. Each beat therefore reaches
+only the outputs of its cell.
 
-The output registers send to the egress ports on a copy of each port's room
-taken again in the spine. An output counts as stuck when a pass or a beat has
-waited at it for 16 cycles without a beat moving, which the arbiter uses to
-void claims.
+A pass may start only when each of its outputs has room for its four beats
+in the egress port. The crossbar keeps a credit count of seven for each
+port, one for each entry there. A start takes four, and each beat that
+leaves the port gives one back, seen at the crossbar one edge later through
+the port's registered flag. A started pass therefore never waits for a
+port. A pass at a head that has not started and lacks room at one of its
+outputs is parked, which leaves its other outputs free to serve younger
+passes meanwhile. A multicast cell whose port is stalled thus keeps none of
+its other outputs, and cells to those outputs go on at line rate. The beats
+of a multicast cell leave its ports together while every port is ready, and
+apart when one of them is not.
+
+Seven credits cover a cell and the four edges from a beat's load into the
+output register to its credit's return, so each output can start a pass at
+every fourth edge. The output registers load every edge that a beat moves,
+and the egress port takes every beat sent, since its room was counted before
+the start.
+
+The arbiter sees the queues as a count of the passes at each output, taken
+over every partition's pass queue. Passes of a partition whose head is
+parked for room at another output are left out of that output's count,
+since they wait on another port. An output counts as stuck when a pass or a
+beat has waited at it for 16 cycles without a beat moving, which the
+arbiter uses to void claims.
+
+The head, skid and output data registers are clock-gated, each set by the
+enable that loads it, and so are the spare entries of the egress ports.
 
 Output arbiter
 ~~~~~~~~~~~~~~
@@ -259,16 +282,14 @@ is eligible when none of its outputs has three passes queued (two if its
 port is not ready), is stalled or is withheld.
 
 An output is stalled when its port has been seen not ready at four edges in
-a row and a pass or a beat waits at it, in the owner queue, the output
-register or the port's entries. No pass is granted onto a stalled output,
-because a multicast pass there would own its other outputs and hold them
-idle until the port took its beats. An empty output is never stalled, since
-a whole cell fits in the output register and the port's three entries. Nor
+a row and a pass or a beat waits at it, counted at the output, in the output
+register or in the port's entries. No pass is granted onto a stalled output,
+since it would only wait there and fill its partition's pass queue. An empty
+output is never stalled, because the port's entries take a whole cell. Nor
 is the output of a port that drops ready for fewer than four edges at a
 time, so such a port keeps its queue filled. The port's ready and the flag
 that it holds a beat reach the arbiter through the port's register and the
-arbiter's own, two edges late. A multicast pass granted before its output is
-seen stalled waits there with its other outputs.
+arbiter's own, two edges late.
 
 The reserver is the first partition in rotating order that has a request
 waiting or a claim that is live. A claim is live when its partition is not
@@ -294,24 +315,24 @@ partition's pins for its input budget and one beside the grant logic.
 Egress ports
 ~~~~~~~~~~~~
 
-Each port has three entries beside its pins at the north edge: the output
-register and two spares. ``egress*_ready`` enables the output register in
+Each port has seven entries: the output register beside its pins at the
+north edge and six spares. ``egress*_ready`` enables the output register in
 the cycle in which it arrives, through one level of multiplexing, because
 the next beat is chosen from the spares and the arriving beat before ready
-arrives. The port sends a registered promise of room toward the crossbar.
-Because the crossbar sends on a copy of that promise taken one cycle later,
-room promises space for two more beats, the one in flight and the one sent
-on the older copy. ``egress*_valid``, ``egress*_first`` and ``egress*_data``
-come straight from flops. The port also registers its ready and a flag that
-it holds a beat by the pins for the arbiter. The flag is taken from the
-output register's valid and the arriving beat, not from
-``egress*_ready``.
+arrives. Every beat that the crossbar sends is taken, since the crossbar
+counts the port's free entries before it starts a cell. The port returns a
+registered flag for each beat that leaves, which gives the entry back to
+that count. ``egress*_valid``, ``egress*_first`` and ``egress*_data`` come
+straight from flops. The port also registers its ready and a flag that it
+holds a beat by the pins for the arbiter. The flag is taken from the output
+register's valid and the arriving beat, not from ``egress*_ready``.
 
 The input budget of ``egress*_ready`` and the output budget of the egress
 data each leave 35% of the period inside the block (Riverton-MCR integration
 notes, Port budgets). That is 411.6 ps, or 376.6 ps after the 35 ps setup
 uncertainty, for ready to reach about 130 register enables or for a register
-to drive its pin. The spare entries exist to keep ready's path this short.
+to drive its pin. Choosing the next beat ahead of ready keeps ready's path
+this short.
 
 AHB-Lite slave and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
