@@ -79,7 +79,7 @@ model = ["models/fakeregfile_128x64.sv"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "fabric reset, asynchronous at the pin, asserted at once and released after two clk edges by its synchronizer"
+reason = "fabric reset, asynchronous at the pin, asserted at once and released after two edges by each of its two synchronizers, one on clk for the fabric and one on tck in the TAP"
 
 [[crossing]]
 scheme = "reset"
@@ -90,9 +90,10 @@ reason = "TAP reset, asynchronous at the pin, through a synchronizer of its own 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2", "u_tap.u_fabric_reset_sync.stage1", "u_tap.u_fabric_reset_sync.stage2",
+  "u_tap.u_fabric_reset_seen.stage1", "u_tap.dr_shift[15]"]
 modes = ["scan_shift", "scan_capture"]
-reason = "in the scan modes test_mode selects the port past the synchronizer, whose two flops then drive nothing"
+reason = "in the scan modes test_mode selects the port past both synchronizers, whose flops then drive nothing, and the port reaches the TAP's reset flag and the done bit of its capture, which change nothing because trst_n holds the TAP in reset"
 
 # tck and clk
 [[crossing]]
@@ -109,13 +110,13 @@ reason = "the toggle that marks a new status word, and done, which qualifies the
 scheme = "qualified"
 from = ["u_bist_sequencer.tap_status"]
 to = ["u_tap.status_held"]
-reason = "the status word with the start answer, which the TAP loads only when its synchronized toggle changes, and which the sequencer holds until the TAP's toggle has returned"
+reason = "the status word with the start answer, which the TAP loads only when its synchronized toggle changes, and which the sequencer holds until the TAP's toggle has returned; a fabric reset stops the loads through the TAP's synchronized copy of the reset until the toggle that the reset flipped has been taken, and the sequencer publishes again only 64 clk cycles after the reset ends"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_partition*.bist_fail", "u_partition*.bist_fail_addr"]
 to = ["u_tap.dr_shift"]
-reason = "result words that the TAP captures only while its synchronized done is high; a start leaves them unchanged for 64 clk cycles after done falls, longer than that done takes to fall in the TAP, and a fabric reset clears them with done"
+reason = "result words that the TAP captures only while its synchronized done is high; a start leaves them unchanged for 64 clk cycles after done falls, longer than that done takes to fall in the TAP, and a fabric reset closes the capture's done at once through the TAP's reset synchronizer, a clk period before the collars clear, and keeps it closed until the synchronized done has fallen; result bits captured with done low are cleared before they shift out"
 
 [[crossing]]
 scheme = "static"

@@ -1,6 +1,7 @@
 module mcr_tap (
   input  logic             tck,
   input  logic             trst_n,
+  input  logic             fabric_rst_n,
   input  logic             test_mode,
   input  logic             tms,
   input  logic             tdi,
@@ -59,6 +60,11 @@ module mcr_tap (
   logic        acknowledge_seen;
   logic        accepted_seen;
   logic        done_seen;
+  logic        fabric_reset_n;
+  logic        fabric_ready;
+  logic        result_done;
+  logic        result_captured;
+  logic [31:0] dr_held;
   logic [7:0]  status_word;
   logic [8:0]  result_word;
 
@@ -67,6 +73,22 @@ module mcr_tap (
     .rst_n_in  (trst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n)
+  );
+
+  // fabric reset in the tck domain
+  mcr_reset_sync u_fabric_reset_sync (
+    .clk       (tck),
+    .rst_n_in  (fabric_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fabric_reset_n)
+  );
+
+  // The copy above falls at once, between tck edges, so only done takes it. The status word takes the reset
+  // from this synchronizer, which changes at tck edges alone.
+  mcr_sync u_fabric_reset_seen (
+    .clk (tck),
+    .d   (fabric_reset_n),
+    .q   (fabric_ready)
   );
 
   // fabric status, taken as a whole word when its toggle changes
@@ -81,8 +103,12 @@ module mcr_tap (
     toggle_taken <= toggle_seen;
   end
 
+  // A fabric reset clears the word and stops loads until the reset has ended here, by when the toggle that the
+  // reset flipped has been taken, so the word from before the reset is never loaded late.
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
+      status_held <= '0;
+    end else if (!fabric_ready) begin
       status_held <= '0;
     end else if (toggle_seen != toggle_taken) begin
       status_held <= bist_status;
@@ -149,6 +175,10 @@ module mcr_tap (
 
   assign status_word = {last_accepted, bist_request, status_held[5:0]};
 
+  // The fabric reset drops done at once, more than a clk period before the collars clear. It opens again only
+  // once the done synchronizer has seen the fall.
+  assign result_done = done_seen && fabric_reset_n && fabric_ready;
+
   // fail and address read as zero until done is seen
   // indexed select, so that synthesis builds a tree rather than a chain of 48
   always_comb begin
@@ -174,11 +204,29 @@ module mcr_tap (
         dr_length = 6'd8;
       end
       IR_BIST_RESULT: begin
-        dr_capture[15:0] = {done_seen, result_word, macro_index};
+        dr_capture[15:0] = {result_done, result_word, macro_index};
         dr_length = 6'd16;
       end
       default: ;
     endcase
+  end
+
+  // A capture can meet the fall of the fabric reset, and then take done low with the result bits set, or take
+  // the collars as they clear under a done that is still high in the synchronizer. The result bits therefore
+  // follow the captured done, and are cleared at the next edge when it is low, before they can shift out.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      result_captured <= 1'b0;
+    end else begin
+      result_captured <= state == CAPTURE_DR && instruction == IR_BIST_RESULT;
+    end
+  end
+
+  always_comb begin
+    dr_held = dr_shift;
+    if (result_captured && !dr_shift[15]) begin
+      dr_held[14:6] = '0;
+    end
   end
 
   // tdi enters at the top of the selected length, bit 0 leaves first
@@ -187,7 +235,7 @@ module mcr_tap (
       if (i == int'(dr_length) - 1) begin
         dr_shifted[i] = tdi;
       end else if (i < 31) begin
-        dr_shifted[i] = dr_shift[i + 1];
+        dr_shifted[i] = dr_held[i + 1];
       end else begin
         dr_shifted[i] = 1'b0;
       end
@@ -201,7 +249,7 @@ module mcr_tap (
       case (state)
         CAPTURE_DR: dr_shift <= dr_capture;
         SHIFT_DR:   dr_shift <= dr_shifted;
-        default:    ;
+        default:    dr_shift <= dr_held;
       endcase
     end
   end

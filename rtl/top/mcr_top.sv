@@ -750,6 +750,7 @@ module mcr_top (
   mcr_tap u_tap (
     .tck                (tck),
     .trst_n             (trst_n),
+    .fabric_rst_n       (rst_n),
     .test_mode          (test_mode),
     .tms                (tms),
     .tdi                (tdi),
