@@ -21,7 +21,7 @@
       "+test=mbist +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
       "+test=mbist +sram_fault=u_macro,90,3",
       "+test=reset,tap_reset_start",
-      "+test=stall,stall_multicast",
+      "+test=stall,stall_multicast,stall_onset",
       "+test=hotspot,aged_classes",
       "+test=classlist",
       "+test=table,table_restart",

@@ -2449,6 +2449,98 @@ module mcr_tb;
     end
   endtask
 
+  // A port stalls in mid-traffic, while a multicast link streams to it and
+  // to a free port, one link to it alone and one to the free port alone. The
+  // fall comes on eight consecutive edges and at two later onsets, so that
+  // it lands between cells and inside a multicast cell. Once the stalled
+  // port's partitions are blocked, the free port must carry its own link at
+  // line rate.
+  task automatic test_stall_onset();
+    // Two edges for the arbiter to see ready, four more to call the port
+    // stalled, eight from a grant to the egress pins and three passes of four
+    // beats queued at the free port make 26 edges, rounded up to 40. The
+    // free port is then held to 0.99 beats per cycle, its share of the
+    // line-rate goal.
+    localparam int SETTLE_EDGES = 40;
+    localparam int WINDOW_EDGES = 1000;
+    localparam int STALL_EDGES = 1200;
+    int stalled_port [2] = '{4, 2};
+    int free_port [2] = '{7, 5};
+    int multicast_link [2] = '{1, 3};
+    int stalled_link [2] = '{0, 4};
+    int free_link [2] = '{7, 6};
+    int onsets [10] = '{300, 301, 302, 303, 304, 305, 306, 307, 320, 340};
+    int fall_edge;
+    int settle_beats;
+    int beats;
+    int id;
+    int between_cells;
+    int inside_multicast;
+    real rate;
+    real worst_rate;
+    string position;
+    worst_rate = 1.0;
+    foreach (stalled_port[pair]) begin
+      set_group(multicast_link[pair], 60, 8'(1 << stalled_port[pair]) | 8'(1 << free_port[pair]));
+      set_group(stalled_link[pair], 60, 8'(1 << stalled_port[pair]));
+      set_group(free_link[pair], 60, 8'(1 << free_port[pair]));
+    end
+    all_ready(100);
+
+    foreach (stalled_port[pair]) begin
+      between_cells = 0;
+      inside_multicast = 0;
+      foreach (onsets[index]) begin
+        links_run(multicast_link[pair], multicast_link[pair], 100, 60, 1);
+        links_run(stalled_link[pair], stalled_link[pair], 100, 60, 1);
+        links_run(free_link[pair], free_link[pair], 100, 60, 1);
+        wait_cycles(onsets[index]);
+        @(posedge clk);
+        ready_percent[stalled_port[pair]] = 0;
+        @(negedge clk);
+        fall_edge = cycle + 1;
+        beats = port_transfers[free_port[pair]];
+
+        // where the fall lands on the stalled port
+        position = "between cells";
+        if (port_in_cell[stalled_port[pair]]) begin
+          id = port_cell[stalled_port[pair]];
+          position = $sformatf("at beat %0d of cell %0d of link %0d", port_beat[stalled_port[pair]], id,
+                               cells[id].link);
+          if (count_ones(cells[id].expected) > 1) inside_multicast++;
+        end else begin
+          between_cells++;
+        end
+
+        wait_cycles(SETTLE_EDGES - 1);
+        settle_beats = port_transfers[free_port[pair]] - beats;
+        beats = port_transfers[free_port[pair]];
+        wait_cycles(WINDOW_EDGES);
+        beats = port_transfers[free_port[pair]] - beats;
+        rate = real'(beats) / real'(WINDOW_EDGES);
+        if (rate < worst_rate) worst_rate = rate;
+        $display("egress%0d stalled at edge %0d, onset %0d, %s: egress%0d moved %0d beats settling, %0d in %0d edges",
+                 stalled_port[pair], fall_edge, onsets[index], position, free_port[pair], settle_beats, beats,
+                 WINDOW_EDGES);
+        if (rate < 0.99) begin
+          fail($sformatf("egress%0d at %0.3f beats per cycle from %0d edges after egress%0d_ready fell at edge %0d, %s",
+                         free_port[pair], rate, SETTLE_EDGES, stalled_port[pair], fall_edge, "limit 0.99"));
+        end
+        wait_cycles(STALL_EDGES - SETTLE_EDGES - WINDOW_EDGES);
+        @(posedge clk);
+        ready_percent[stalled_port[pair]] = 100;
+        final_checks();
+      end
+
+      // the onsets must still reach both cases if the traffic's phase moves
+      if (between_cells == 0 || inside_multicast == 0) begin
+        fail($sformatf("egress%0d fell %0d times between cells and %0d times inside a multicast cell, both must occur",
+                       stalled_port[pair], between_cells, inside_multicast));
+      end
+    end
+    $display("FIGURE stall_onset_beats_per_cycle %0.2f", worst_rate);
+  endtask
+
   // With every port ready and a cell held, some beat leaves within
   // PROGRESS_LIMIT edges. The watch starts 16 edges after ready rises, when
   // the arbiter sees every port ready.
@@ -2933,6 +3025,7 @@ module mcr_tb;
         "bist_status_end": test_bist_status_end();
         "protocol": test_protocol();
         "stall_multicast": test_stall_multicast();
+        "stall_onset": test_stall_onset();
         "aged_multicast": test_aged_multicast();
         "aged_classes": test_aged_classes();
         default: fail($sformatf("no test named %s", tests[index]));
