@@ -18,14 +18,14 @@
       "+test=linerate",
       "+test=workload",
       "+test=latency",
-      "+test=mbist +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
+      "+test=mbist,bist_result_reset +sram_fault=u_partition3.u_buffer.u_bank_b.u_ram_hi.u_macro,201,37",
       "+test=mbist +sram_fault=u_macro,90,3",
       "+test=reset,tap_reset_start",
       "+test=stall,stall_multicast,stall_onset",
       "+test=hotspot,aged_classes",
       "+test=classlist",
       "+test=table,table_restart",
-      "+test=bist_traffic,bist_status_start,bist_status_end",
+      "+test=bist_traffic,bist_status_start,bist_status_end,bist_status_reset",
       "+test=aged_multicast,protocol +seed=21"
     ]
   },

@@ -216,6 +216,22 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        and tables as they were; TAP and AHB-Lite starts close together, one
        taken and the other refused
      - R8, BIST start rules
+   * - ``bist_status_reset``, after ``bist_status_end``
+     - ``BIST_STATUS`` captured from the TAP every 14 ``tck`` cycles while
+       ``rst_n`` falls for 100 ``tck`` periods, 300 edges into a run started
+       over AHB-Lite and again after a passing run; every capture from eight
+       ``tck`` cycles after the fall reads 0x00 up to a start presented in
+       the first cycle after the reset, every capture from eight ``tck``
+       cycles after that start's edge s reads busy, and the run passes
+     - fabric reset, BIST status bits
+   * - ``bist_result_reset``, after ``mbist`` with one failing macro
+     - after a run with the failing macro of ``+sram_fault``, that macro's
+       ``BIST_RESULT`` captured back to back from the TAP while ``rst_n``
+       falls, at six phases that put a capture on each of the first three
+       ``tck`` edges after the fall; every capture before the fall shows done
+       with the whole result, and every capture after it shows done and bits
+       14:6 low
+     - fabric reset, R7
    * - ``protocol``
      - valid low on beat 2, first on beat 2 and a beat outside a cell, three
        times each on three links; a cell without a credit after 128 cells
@@ -699,9 +715,16 @@ the reason that it stands or the run that now covers it.
        ``tck`` edge, passes on 1326b78 too, because a zero-delay simulation
        never resolves a first stage late, and sign-off's design check refuses
        a model of it in the RTL
-   * - a ``BIST_RESULT`` capture within three ``tck`` edges of a fabric reset
-     - can show done with cleared results (Riverton-MCR specification, TAP).
-       No run covers it
+   * - a ``BIST_RESULT`` capture within three ``tck`` edges of a fabric
+       reset, and ``BIST_STATUS`` captures through a fabric reset
+     - now covered by the ``bist_result_reset`` and ``bist_status_reset``
+       tests, which fail on 42336e7
+   * - a capture at the ``tck`` edge that coincides with the fall of
+       ``rst_n``, and the TAP's fabric reset synchronizers resolving late
+     - a zero-delay simulation never splits a capture or resolves a first
+       stage late, so the clearing of bits 14:6 after a ``BIST_RESULT``
+       capture with done low is exercised only by captures in the ``clk``
+       cycles after the fall, where the collars still hold the result
    * - survivors of the draws of the repaired RTL: the partition's 15, 19 and
        25 and control 90, 91, 92, 93 and 108 in s16p, the top's 9 and 10 and
        control 95, 99, 102 and 105 in f26

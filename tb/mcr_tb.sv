@@ -2844,6 +2844,214 @@ module mcr_tb;
     if (aligned < 16) fail("too few runs ended close to a tck edge");
   endtask
 
+  // one BIST_STATUS scan from Run-Test/Idle, giving the time of its capture edge
+  task automatic tap_status_scan(output logic [7:0] status, output realtime capture_time);
+    bit unused;
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    capture_time = $realtime;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      tap_step(bit_index == 7, 1'b0, status[bit_index], 1);
+    end
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+  endtask
+
+  // The TAP captures BIST_STATUS every 14 tck cycles while rst_n falls for 100 tck periods, first 300 edges
+  // into a run and then after a passing run. From eight tck cycles after the fall every capture must read
+  // 0x00, until a start presented in the first cycle after the reset, whose busy must be captured from eight
+  // tck cycles after its edge s.
+  task automatic test_bist_status_reset();
+    logic [31:0] status;
+    logic [7:0] prior;
+    logic [7:0] captured;
+    realtime capture_time;
+    realtime fall_time;
+    realtime start_time;
+    int start_cycle;
+    int done_cycle;
+    int seen_before;
+    int cleared;
+    int busy_seen;
+    bit started;
+    bit finished;
+    bit error;
+    logic [31:0] unused;
+    tap_instruction(IR_BIST_STATUS);
+    for (int round = 0; round < 2; round++) begin
+      prior = round == 0 ? 8'h01 : 8'h06;
+      // the end of the last run reaches the TAP within eight tck cycles
+      if (round == 1) tap_idle(8);
+      fall_time = 0.0;
+      start_time = 0.0;
+      started = 1'b0;
+      finished = 1'b0;
+      seen_before = 0;
+      cleared = 0;
+      busy_seen = 0;
+      fork
+        begin
+          while (!finished) begin
+            tap_status_scan(captured, capture_time);
+            tap_idle(1);
+            if (started && capture_time >= start_time + 8 * 20.0) begin
+              busy_seen++;
+              if (captured !== 8'h01) begin
+                fail($sformatf("TAP captured BIST_STATUS %h %0.1f ns after a start in the first cycle after a fabric reset",
+                               captured, capture_time - start_time));
+              end
+            end else if (started) begin
+              if (captured !== 8'h00 && captured !== 8'h01) begin
+                fail($sformatf("TAP captured BIST_STATUS %h just after a start that followed a fabric reset", captured));
+              end
+            end else if (fall_time > 0.0 && capture_time >= fall_time + 8 * 20.0) begin
+              cleared++;
+              if (captured !== 8'h00) begin
+                fail($sformatf("TAP captured BIST_STATUS %h %0.1f tck periods after rst_n fell, expected 00", captured,
+                               (capture_time - fall_time) / 20.0));
+              end
+            end else begin
+              if (captured === prior) seen_before++;
+              else if (!(captured === 8'h00 && (fall_time > 0.0 || round == 0))) begin
+                fail($sformatf("TAP captured BIST_STATUS %h before a fabric reset, expected %h", captured, prior));
+              end
+            end
+          end
+        end
+        begin
+          if (round == 0) begin
+            bist_start_ahb();
+            start_cycle = ahb_done_cycle;
+          end else begin
+            start_cycle = cycle;
+          end
+          while (cycle < start_cycle + 300) @(negedge clk);
+          set_reset(1'b1);
+          @(negedge clk);
+          fall_time = $realtime;
+          while ($realtime < fall_time + 100 * 20.0) @(posedge clk);
+          hold_reset = 1'b0;
+          @(negedge clk);
+          drop_state = DROP_MAYBE;
+          ahb_transfer(1'b1, BIST_CTRL, 3'd2, 32'h1, unused, error, 1'b1);
+          if (error) fail("BIST_CTRL write in the first cycle after a fabric reset got ERROR");
+          start_cycle = ahb_done_cycle;
+          start_time = clk_edge_time(start_cycle);
+          started = 1'b1;
+          while ($realtime < start_time + 30 * 20.0) @(negedge clk);
+          finished = 1'b1;
+        end
+      join
+      bist_follow(1'b1, start_cycle, status, done_cycle);
+      if (status[5:0] !== 6'b000110) fail($sformatf("BIST_STATUS %b after a run started just after a fabric reset", status[5:0]));
+      if (seen_before == 0) fail($sformatf("no capture before the fabric reset read %h", prior));
+      if (cleared < 6) fail($sformatf("%0d captures in the fabric reset, expected at least 6", cleared));
+      if (busy_seen == 0) fail("no capture after the start that followed the fabric reset");
+    end
+  endtask
+
+  // one BIST_RESULT scan from Run-Test/Idle that names the macro for the next, giving the time of its capture edge
+  task automatic tap_result_scan(input int macro, output logic [15:0] result, output realtime capture_time);
+    bit unused;
+    logic [15:0] named;
+    named = 16'(macro);
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+    capture_time = $realtime;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      tap_step(bit_index == 15, named[bit_index], result[bit_index], 1);
+    end
+    tap_step(1'b1, 1'b0, unused, 0);
+    tap_step(1'b0, 1'b0, unused, 0);
+  endtask
+
+  // After a run with a failing macro the TAP captures that macro's BIST_RESULT back to back while rst_n falls,
+  // at phases that put a capture on each of the first three tck edges after the fall. Every capture before the
+  // fall must show done with the whole result, and every capture after it done and the result bits low. The
+  // fall is at a falling clk edge, which never meets a tck edge here.
+  task automatic test_bist_result_reset();
+    logic [47:0] failing;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [15:0] expected;
+    logic [15:0] captured;
+    realtime capture_time;
+    realtime next_capture;
+    realtime fall_time;
+    realtime fall_target;
+    realtime phase;
+    int fault_address;
+    int target;
+    int done_cycle;
+    int scans;
+    int after_fall;
+    int landed [3];
+    bit finished;
+    parse_fault(failing, fault_address);
+    if (failing == 48'h0) begin
+      fail("bist_result_reset needs +sram_fault");
+      return;
+    end
+    target = 0;
+    for (int macro = MACROS - 1; macro >= 0; macro--) begin
+      if (failing[macro]) target = macro;
+    end
+    expected = tap_result_expected(target, failing, fault_address);
+    landed = '{0, 0, 0};
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      phase = 0.5 + 9.0 * attempt;
+      bist_start_ahb();
+      bist_follow(1'b1, ahb_done_cycle, status, done_cycle);
+      tap_instruction(IR_BIST_RESULT);
+      tap_data(16, 32'(target), data);
+      fall_time = 0.0;
+      next_capture = 0.0;
+      scans = 0;
+      after_fall = 0;
+      finished = 1'b0;
+      fork
+        begin
+          while (!finished) begin
+            next_capture = next_tck_edge($realtime) + 40.0;
+            tap_result_scan(target, captured, capture_time);
+            scans++;
+            if (captured[5:0] !== 6'(target)) fail($sformatf("TAP BIST_RESULT captured index %0d", captured[5:0]));
+            if (fall_time == 0.0 || capture_time < fall_time) begin
+              if (captured !== expected) begin
+                fail($sformatf("TAP captured BIST_RESULT %h of macro %0d before the fabric reset, expected %h", captured,
+                               target, expected));
+              end
+            end else begin
+              if (captured[15:6] !== 10'h0) begin
+                fail($sformatf("TAP captured BIST_RESULT %h of macro %0d %0.1f ns after rst_n fell, expected done and the result bits low (the run gave %h)",
+                               captured, target, capture_time - fall_time, expected));
+              end
+              if (capture_time < fall_time + 60.0) landed[$rtoi((capture_time - fall_time) / 20.0)]++;
+              after_fall++;
+              if (after_fall == 3) finished = 1'b1;
+            end
+          end
+        end
+        begin
+          // scans repeat every 21 tck cycles, so the capture two scans on is known
+          while (scans < 2) @(negedge clk);
+          fall_target = next_capture + 2 * 21 * 20.0 - phase;
+          while ($realtime + 2 * period_ns <= fall_target) @(negedge clk);
+          set_reset(1'b1);
+          @(negedge clk);
+          fall_time = $realtime;
+          repeat (20) @(posedge clk);
+          hold_reset = 1'b0;
+        end
+      join
+      wait_credits_loaded();
+    end
+    $display("captures on the first three tck edges after rst_n fell: %0d %0d %0d", landed[0], landed[1], landed[2]);
+    if (landed[0] == 0 || landed[1] == 0 || landed[2] == 0) fail("the sweep missed one of the first three tck edges");
+  endtask
+
   task automatic test_protocol();
     own_output_tables();
     all_ready(100);
@@ -3023,6 +3231,8 @@ module mcr_tb;
         "tap_reset_start": test_tap_reset_start();
         "bist_status_start": test_bist_status_start();
         "bist_status_end": test_bist_status_end();
+        "bist_status_reset": test_bist_status_reset();
+        "bist_result_reset": test_bist_result_reset();
         "protocol": test_protocol();
         "stall_multicast": test_stall_multicast();
         "stall_onset": test_stall_onset();
