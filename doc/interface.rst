@@ -211,7 +211,8 @@ fabric reset discards every cell held, the partial beats of cells in transfer
 on both sides, every credit owed, the counters and the BIST state, and clears
 every group table to zero (the clear ends before edge 280). The links are
 reset by the same ``rst_n`` and start with no credit. The TAP keeps its state
-and its selected instruction.
+and its selected instruction, and its view of the BIST state is cleared with
+the fabric side's (TAP).
 
 ``ahb_hreadyout`` is low at edges 0, 1 and 2 and high at edge 3 with the slave
 idle. A transfer whose address phase is presented in the first cycle after
@@ -538,6 +539,14 @@ them at one time, never a mix of two states. The word reaches the TAP at most
 eight ``tck`` cycles after a change, so bit 6 stays high for up to eight
 ``tck`` cycles after Update-DR. Bits 15 and 14:6 of ``BIST_RESULT`` follow
 done through a synchronizer of their own, within three ``tck`` edges.
+
+Both registers follow a fabric reset. From eight ``tck`` cycles after
+``rst_n`` falls, a capture of ``BIST_STATUS`` shows bits 0 to 5 as 0 until a
+change made after the reset reaches the TAP, which it does within the same
+eight ``tck`` cycles. A capture of ``BIST_RESULT`` at any ``tck`` edge after
+``rst_n`` falls shows bits 15 and 14:6 as 0, and one at an edge that
+coincides with the fall shows either that or the whole result of the last
+run.
 
 BIST test program
 -----------------

@@ -54,7 +54,7 @@ What is scanned
    * - every ``DFFHQN`` flop on ``clk``, gated or not
      - yes
      -
-   * - reset synchronizers (``u_reset_sync``, ``u_tap.u_reset_sync``)
+   * - reset synchronizers (``u_reset_sync``, ``u_tap.u_reset_sync``, ``u_tap.u_fabric_reset_sync``)
      - no
      - they have an asynchronous reset, which no ASAP7 scan flop has
    * - TAP (``u_tap``, on ``tck``)

@@ -399,18 +399,37 @@ and three ``clk`` periods, so a change reaches the TAP within two rounds,
 eight ``tck`` cycles. A fabric reset can flip the toggle outside the
 handshake, so after a fabric reset the sequencer waits 64 cycles (75.3 ns)
 before it publishes, longer than the TAP takes the word it has already been
-sent (three ``tck`` edges, 60 ns plus the crossing bound). The word and the
-TAP's copy of the toggle have no reset, so that neither reset breaks the
-handshake.
+sent (three ``tck`` edges, 60 ns plus the crossing bound). The sequencer's
+word and the TAP's copy of the toggle have no reset, so that neither reset
+breaks the handshake.
+
+The TAP has a reset synchronizer of its own for ``rst_n``, on ``tck`` and
+bypassed in ``test_mode`` like the others, followed by a two-flop
+synchronizer. The second gives the fabric reset at ``tck`` edges only. While
+it shows the reset, the TAP's copy of the word is held at zero and takes no
+word, so a capture from the fourth ``tck`` edge after ``rst_n`` falls (the
+fifth if a first stage resolves late) reads bits 0 to 5 as zero. The TAP
+takes words again from the fifth ``tck`` edge after ``rst_n`` rises, 80 to
+100 ns, which is after it has taken the toggle that the reset flipped and
+before the first word that the sequencer publishes after its wait can arrive
+(at least 116 ns). A change that the fabric side makes after the reset
+therefore reaches the TAP within the same eight ``tck`` cycles. The word is
+cleared at a ``tck`` edge, so a capture never sees part of the clear.
 
 Result words read by the TAP are qualified by done, through a synchronizer of
 its own. A start leaves them unchanged within the window after done falls that
 the interface specification gives (BIST), which is 75.3 ns at 850 MHz, more
 than three ``tck`` periods. The synchronized done can stay high for up to
 three ``tck`` edges after done falls, and a Capture-DR in that time still sees
-stable words. A fabric reset clears the collars two ``clk`` edges after done
-falls, so a ``BIST_RESULT`` capture within three ``tck`` edges of a fabric
-reset can show done with cleared fields.
+stable words. A fabric reset clears done at the first ``clk`` edge and the
+collars at the second, sooner than a ``tck`` edge can follow, so the
+qualifier also takes the output of the TAP's reset synchronizer, which falls
+with ``rst_n``. The two-flop copy keeps the qualifier closed after the reset
+until the done synchronizer has seen done fall. A capture that meets the fall
+of ``rst_n`` can take done low with the result bits still set, or take the
+collars as they clear, so at the ``tck`` edge after a ``BIST_RESULT`` capture
+the TAP clears bits 14:6 if the captured done is low. They shift out after
+bits 5:0, so every capture shows the whole result with done or none of it.
 
 BIST sequencer
 ~~~~~~~~~~~~~~
@@ -639,15 +658,19 @@ Crossings
    * - ``clk``
      - ``tck``
      - BIST status word: acknowledge, answer, busy, done, pass, refused, held, source
-     - loaded whole when its toggle, through a two-flop synchronizer, changes; held until the TAP's copy of the toggle returns through a two-flop synchronizer
+     - loaded whole when its toggle, through a two-flop synchronizer, changes; held until the TAP's copy of the toggle returns through a two-flop synchronizer; cleared and not loaded while the TAP's synchronized fabric reset is low
    * - ``clk``
      - ``tck``
      - BIST result words
-     - qualified by done through a two-flop synchronizer, held for 64 ``clk`` cycles after done falls at a start
+     - qualified by done through a two-flop synchronizer, held for 64 ``clk`` cycles after done falls at a start; the qualifier is also closed by the TAP's reset synchronizer for ``rst_n``, which falls a ``clk`` period before the collars clear
    * - port
      - ``clk``
      - ``rst_n``
      - reset synchronizer
+   * - port
+     - ``tck``
+     - ``rst_n``
+     - reset synchronizer in the TAP, then a two-flop synchronizer
    * - port
      - ``tck``
      - ``trst_n``
@@ -667,7 +690,9 @@ the RTL, because a select that synthesis builds may carry a consensus term
 through which the raw reset reaches the reset tree while ``test_mode`` is
 low. All ``clk`` flops other than the synchronizers reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset. ``trst_n`` resets the
-TAP through a separate synchronizer in the ``tck`` domain.
+TAP through a separate synchronizer in the ``tck`` domain. ``rst_n`` also
+enters the TAP through a synchronizer of its own on ``tck``, which resets no
+flop there and only clears the TAP's view of the BIST state (TAP).
 
 The top passes the synchronized reset straight to the partitions, and each
 partition registers it once at its edge. The crossbar, the arbiter and each
@@ -694,9 +719,10 @@ Cells held and partial cells on either side are discarded. A BIST run in
 progress is abandoned, and its results are cleared. The outputs seen during
 and after the reset are those of the interface specification (Fabric reset).
 
-The TAP keeps its state and its instruction. If it holds a start request
-through the reset, the fabric side answers that request as refused once it
-leaves reset. A request does not start a run, because the fabric side acts
+The TAP keeps its state and its instruction, and clears its copies of the
+BIST status word and of done (TAP). If it holds a start request through the
+reset, the fabric side answers that request as refused once it leaves
+reset. A request does not start a run, because the fabric side acts
 only on a request that rises while it is out of reset.
 
 TAP reset alone
