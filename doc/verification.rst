@@ -164,6 +164,15 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        50 edges later, and link 6 50 cells for port 1 100 edges after that;
        link 6's 50 cells must all leave within 240 edges of its first beat
      - Reservation and progress
+   * - ``class_order``, after ``classlist``
+     - for each bit of the bitmap, two bitmaps with no port in common that
+       share a class list by the specification's hash, the second with that
+       bit and the first without it; the first's ports stalled and taken by
+       one cell, then on every other link a cell of each, and no cell of the
+       second may leave within 40 edges, while the first waits at the head
+       of the list; the ports are then released and every cell leaves. Done
+       twice, with the ports taken from link 0 and from link 4
+     - Ordering
    * - ``stall_onset``, after ``stall_multicast``
      - link 1 sends back to back to ports 4 and 7, link 0 to port 4 and link
        7 to port 7, every port ready, and ``egress4_ready`` falls 300 to 303,

@@ -2607,6 +2607,77 @@ module mcr_tb;
   // its grant. Once the port is released at edge 80, each partition must
   // therefore pick its first cell ahead of the two younger ones. Over twenty
   // rounds every class is one of the younger cells in every partition.
+  // A cell waits at the head of its class list, before its stalled ports,
+  // and a cell of another bitmap of the same list with free ports waits
+  // behind it (Riverton-MCR specification, Ordering). For every bit of the
+  // bitmap, a pair of the same list in which the free cell has that bit
+  // and the waiting one has not, on every link but the one whose cell
+  // stalls the ports first, since that partition is blocked for them.
+  task automatic test_class_order();
+    logic [7:0] waiting;
+    logic [7:0] behind;
+    int id [LINKS];
+    int best;
+    bit pending;
+
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      waiting = 8'h00;
+      behind = 8'h00;
+      best = 99;
+      for (int low = 1; low < 256; low++) begin
+        for (int high = 1; high < 256; high++) begin
+          if (high[bit_index] && !low[bit_index] && (8'(low) & 8'(high)) == 8'h00
+              && fanout_class(8'(low)) == fanout_class(8'(high))
+              && count_ones(8'(low)) + count_ones(8'(high)) < best) begin
+            waiting = 8'(low);
+            behind = 8'(high);
+            best = count_ones(8'(low)) + count_ones(8'(high));
+          end
+        end
+      end
+      if (best == 99) begin
+        fail($sformatf("no pair of bitmaps in one class list with bit %0d in the second alone", bit_index));
+        continue;
+      end
+      for (int partition = 0; partition < LINKS; partition++) table_write(partition, 22, {16'h0000, behind, waiting});
+      all_ready(100);
+
+      for (int first_link = 0; first_link < LINKS; first_link += 4) begin
+        @(posedge clk);
+        for (int port = 0; port < PORTS; port++) if (waiting[port]) ready_percent[port] = 0;
+        send_cell(first_link, 88);
+        wait_cycles(16);
+        for (int group = 88; group <= 89; group++) begin
+          for (int link = 0; link < LINKS; link++) begin
+            if (link == first_link) continue;
+            link_next_group[link] = group;
+            link_next_group_valid[link] = 1'b1;
+            link_budget[link] = 1;
+            link_rate[link] = 100;
+            link_enable[link] = 1'b1;
+          end
+          do begin
+            @(negedge clk);
+            pending = 1'b0;
+            for (int link = 0; link < LINKS; link++) pending |= link_next_group_valid[link];
+          end while (pending);
+        end
+        for (int link = 0; link < LINKS; link++) id[link] = link_cell[link];
+        wait_cycles(40);
+        for (int link = 0; link < LINKS; link++) begin
+          if (link != first_link && cells[id[link]].started != 8'h00) begin
+            fail($sformatf("cell %0d of link %0d (bitmap %02h) left ahead of the cell of bitmap %02h before it in its class list",
+                           id[link], link, behind, waiting));
+          end
+        end
+        @(posedge clk);
+        for (int port = 0; port < PORTS; port++) if (waiting[port]) ready_percent[port] = 100;
+        wait_outstanding(3000);
+      end
+    end
+    final_checks();
+  endtask
+
   task automatic test_aged_classes();
     logic [7:0] chosen [CLASSES];
     int round_class [3];
@@ -3245,6 +3316,7 @@ module mcr_tb;
         "stall_onset": test_stall_onset();
         "aged_multicast": test_aged_multicast();
         "aged_classes": test_aged_classes();
+        "class_order": test_class_order();
         default: fail($sformatf("no test named %s", tests[index]));
       endcase
     end
