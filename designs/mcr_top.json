@@ -23,7 +23,7 @@
       "+test=reset,tap_reset_start",
       "+test=stall,stall_multicast,stall_onset",
       "+test=hotspot,aged_classes",
-      "+test=classlist,class_order",
+      "+test=classlist,class_order,class_join",
       "+test=table,table_restart",
       "+test=bist_traffic,bist_status_start,bist_status_end,bist_status_reset",
       "+test=aged_multicast,protocol +seed=21"

@@ -173,6 +173,13 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
        of the list; the ports are then released and every cell leaves. Done
        twice, with the ports taken from link 0 and from link 4
      - Ordering
+   * - ``class_join``, after ``class_order``
+     - the last join of ``classlist`` (a cell behind a stalled port with a
+       cell of another bitmap of its list behind it, whose extra port stays
+       stalled) in the class of each one-hot bitmap, on every link, with the
+       third cell joining 0 to 3 edges after the release; every cell leaves
+       exactly once
+     - Ordering
    * - ``stall_onset``, after ``stall_multicast``
      - link 1 sends back to back to ports 4 and 7, link 0 to port 4 and link
        7 to port 7, every port ready, and ``egress4_ready`` falls 300 to 303,

@@ -2678,6 +2678,60 @@ module mcr_tb;
     final_checks();
   endtask
 
+  // The shared-list join of the classlist run, in the class of each one-hot
+  // bitmap. Its cell waits behind a stalled port with a cell of another
+  // bitmap of the same list behind it, whose extra port stays stalled, and
+  // a third cell joins 0 to 3 edges after the release, around the grant
+  // that leaves the second cell alone or as the head of three.
+  task automatic test_class_join();
+    logic [7:0] single;
+    logic [7:0] shared;
+    int extra;
+
+    for (int port = 0; port < PORTS; port++) begin
+      single = 8'h01 << port;
+      shared = 8'h00;
+      for (int bitmap = 1; bitmap < 256; bitmap++) begin
+        if (fanout_class(8'(bitmap)) == fanout_class(single) && 8'(bitmap) != single
+            && (shared == 8'h00 || count_ones(8'(bitmap)) < count_ones(shared))) begin
+          shared = 8'(bitmap);
+        end
+      end
+      if (shared == 8'h00) begin
+        fail($sformatf("the class of bitmap %02h has no other bitmap", single));
+        continue;
+      end
+      extra = 0;
+      while (!shared[extra] || extra == port) extra++;
+      for (int partition = 0; partition < LINKS; partition++) begin
+        table_write(partition, 24, {8'h00, 8'(8'h01 << extra), shared, single});
+      end
+      all_ready(100);
+      for (int link = 0; link < LINKS; link++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          @(posedge clk);
+          ready_percent[port] = 0;
+          ready_percent[extra] = 0;
+          send_cell((link + 1) % LINKS, 96);
+          send_cell((link + 2) % LINKS, 98);
+          wait_cycles(16);
+          send_cell(link, 96);
+          send_cell(link, 97);
+          wait_cycles(20);
+          @(posedge clk);
+          ready_percent[port] = 100;
+          wait_cycles(offset);
+          send_cell(link, 96);
+          wait_cycles(30);
+          @(posedge clk);
+          ready_percent[extra] = 100;
+          wait_outstanding(3000);
+        end
+      end
+    end
+    final_checks();
+  endtask
+
   task automatic test_aged_classes();
     logic [7:0] chosen [CLASSES];
     int round_class [3];
@@ -3317,6 +3371,7 @@ module mcr_tb;
         "aged_multicast": test_aged_multicast();
         "aged_classes": test_aged_classes();
         "class_order": test_class_order();
+        "class_join": test_class_join();
         default: fail($sformatf("no test named %s", tests[index]));
       endcase
     end
