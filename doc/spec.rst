@@ -962,17 +962,17 @@ repair buffers.
      - Macros
    * - ``mcr_partition``
      - about 20,000 each
-     - 19,280 each
+     - 19,429 each
      - 40,000
      - 6 each
    * - ``mcr_top``
      - about 16,000
-     - 31,464
+     - 31,756
      - 32,000
      - none
    * - Unit
      - about 176,000
-     - 185,704
+     - 187,188
      -
      - 48
 
@@ -995,8 +995,9 @@ four values gave the counts below, and 40 is the value nearest the planned
    * - 48
      - 21,943
 
-The top has about 3,100 more registers than planned, for the head and skid
-registers of the read-out landing stage and the spare entries of the egress
-ports. This leaves it about 540 cells under its limit, so later changes to
-the top's logic have little room. SLVT cells may make up at most 28% of the
+The top has about 7,200 more registers than planned, for the head and skid
+registers of the read-out landing stage and the six spare entries of each
+egress port. Those registers are clock-gated, which spares them an enable
+multiplexer each, and the top stands about 240 cells under its limit, so
+later changes to the top's logic have little room. SLVT cells may make up at most 28% of the
 cells at each level.

@@ -528,8 +528,8 @@ specification states:
    * - 10
      - bit 4 of a bitmap ignored by the class hash of partition 0
        (``mcr_header``)
-     - the eight one-hot bitmaps still get eight classes, and which other
-       bitmaps share a list is free
+     - the specification now gives the class hash, and the ``class_order``
+       test catches this mutant (11 of the draw of f6da345, below)
    * - 27
      - a class tail slot bit inverted after a pick that refills the
        successor at its grant (``mcr_lists``)
@@ -584,6 +584,55 @@ faulty count in a single class: every class of partition 3 with the count of
 99, every class of partition 4 with the count of 102, and classes 0, 11, 25
 and 39 of partitions 0 and 7 and classes 11 and 38 of partitions 4 and 3 with
 each. Every copy fails, and the RTL passes.
+
+The crossbar and TAP repairs changed the RTL and with it the draw. On the RTL
+of f6da345, lane f32 caught 25 of 30 (under the 85% bar) and 20 of 20 in
+control logic, five of them and four in control by a hang, with one more
+mutant proved equivalent. Two survivors now have tests, each seen to fail
+on sign-off's mutated netlist with that mutant selected and to pass on the
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Mutant
+     - Run that fails, and its first message
+   * - 11
+     - bit 4 of the bitmap ignored by the class hash of partition 0
+       (``mcr_header``, line 49), which was 10 in the older draws
+     - ``classlist,class_order,class_join``: "cell 23 of link 0 (bitmap 09)
+       left ahead of the cell of bitmap 10 before it in its class list"
+   * - 25
+     - the late successor read of class 11 in partition 6 inverted
+       (``mcr_lists``, line 151)
+     - ``classlist,class_order,class_join``: cells of link 6 never leave
+       when the third cell joins 0 to 2 edges after the release, and the run
+       ends on the watchdog
+
+The other three survivors change nothing that the interface specification
+states, or need more than the runs reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Mutant
+     - Why no run fails
+   * - 10
+     - bit 31 of a protocol error counter stuck at 0 (``mcr_config``), 9 in
+       the older draws
+     - a run would need 2\ :sup:`31` errors
+   * - 15
+     - the ``test_mode`` input of the TAP's fabric reset synchronizer stuck
+       at 0 (``mcr_reset_sync``)
+     - the bypass acts only with ``test_mode`` high, when the tester holds
+       ``trst_n`` low (Riverton-MCR integration notes, Scan), and the TAP's
+       own reset then holds every register that the synchronizer reaches
+   * - 27
+     - a class tail slot bit inverted (``mcr_lists``), as 27 in the older
+       draws
+     - as above; ``class_join`` does not reach it either
 
 The partition's figures come from the partition testbench alone, in run
 pbench-4. The draw is the one of the whole run s07, in which the top-level

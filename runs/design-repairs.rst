@@ -342,3 +342,99 @@ a few classes of partitions 0 and 7. 108 of the partition's draw loads head
 slots during a reset and changes no output, since a head slot is read only
 for a picked class, which needs a valid head, and every way a class becomes
 valid writes its head slot.
+
+Stalled port in mid-traffic and the TAP across a fabric reset
+-------------------------------------------------------------
+
+Two faults remained at 42336e7. A multicast pass granted while its port was
+still seen ready became owner of its other outputs at the head of their
+queues and waited there for the port, so with link 1's cells to ports 4 and
+7 and ``egress4_ready`` falling in mid-traffic, port 7 moved its last beat 3
+to 8 edges after the fall and nothing more while port 4 was stalled. And the
+fabric reset did not reach the TAP's copies of the BIST status word and of
+done: ``BIST_STATUS`` read busy (0x01) or done and pass (0x06) through a
+2 us reset, and a ``BIST_RESULT`` capture in the first three ``tck`` edges
+after the fall could show done with the results cleared.
+
+The crossbar now starts a pass only when each of its outputs has room for
+its four beats in the egress port, which has six spare entries (seven in
+all) and returns a flag for each beat that leaves. The outputs serve passes
+at the heads of the partitions' queues by the order in which they reached
+the heads, and a pass that lacks room at one output is parked and keeps none
+of the others (specification, Crossbar). The TAP takes ``rst_n`` through a
+reset synchronizer of its own on ``tck`` and a two-flop synchronizer, which
+clear its status word and close done (specification, TAP).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (simulator alone, this bench)
+     - 42336e7
+     - Repaired
+   * - ``stall,stall_multicast,stall_onset``
+     - fails at 6 of 8 onsets on ports 4 and 7 and at 5 of 8 on ports 2
+       and 5: "egress7 at 0.000 beats per cycle from 40 edges after
+       egress4_ready fell at edge 1062, limit 0.99"
+     - passes, 1,000 beats in 1,000 edges at every onset
+   * - ``bist_traffic,...,bist_status_reset``
+     - fails: "TAP captured BIST_STATUS 01 13.0 tck periods after rst_n
+       fell, expected 00"
+     - passes
+   * - ``mbist,bist_result_reset`` with the fault in partition 3
+     - fails: "TAP captured BIST_RESULT 8015 of macro 21 10.3 ns after
+       rst_n fell, expected done and the result bits low"
+     - passes
+   * - the other nine runs
+     - pass
+     - pass; line rate 8.00, latency 14, multicast workload's egress
+       utilization 0.65 (0.61 before)
+
+Seven entries cover a cell and the four edges from a beat's load to its
+credit's return, so every output can start a pass at every fourth edge. With
+an enable multiplexer on each spare bit the top came to 48,028 synthesized
+cells, against the 32,000 planned as its limit and the 48,000 that sign-off
+allows. Clock gates on the spare entries and on the crossbar's head, skid
+and output data registers brought it to 31,758 (31,756 with the TAP's five
+flops), where r28's RTL gave 28,658. The north strip has rows for each
+port's output register and flags under its pins, not for six spares a port,
+so the placer now sets the spares (``flow/mcr_top/egress.tcl``).
+
+For the two slew pins of s19t, the flow's constraints now set 300 ps of
+slew, 20 ps inside the library's limit, in the flow's own modes only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - r28
+     - r29
+     - r30
+   * - source
+     - d279760
+     - 5db452d (crossbar)
+     - f6da345 (crossbar and TAP)
+   * - synthesized cells
+     - 28,658
+     - 31,758
+     - 31,756
+   * - routed repair, setup and hold before it
+     -
+     -
+     - -70.6 ps, +2.5 ps, 3 pins at limits
+   * - routed repair, setup and hold after it
+     - +21.1 ps, +4.3 ps
+     - +10.2 ps, +12.4 ps, 0 pins at limits
+     - +22.4 ps, +15.0 ps, 0 pins at limits
+   * - flow's final report, both corners
+     - -38.0 ps, +2.8 ps
+     -
+     - +24.5 ps, +8.3 ps
+
+r29 was laid out with the crossbar alone and its lane (``--only
+electrical,slack``) stopped unread when r30 replaced its layout. The
+partition's stages after placement ran again in r29, because a fresh
+checkout gives the flow's scripts newer dates than the databases. Its GDS
+file differs from r25's (sha256 061dc0a7 against d772178d), and sign-off
+reads the same figures on it: s20p (``signoff run
+signoff/mcr_partition.toml -j 6 --record``) gives ``SIGNOFF PASS
+mcr_partition: 28 passed``, setup +69.6 ps, hold +13.5 ps and 37.39 mW.

@@ -352,6 +352,26 @@ table give the failing paths, the cause and the fix.
      - 0
      - 0 (router)
      - 595.6 x 297.8
+   * - r29
+     - top
+     - 5db452d
+     - GDS (lane stopped when r30 replaced it)
+     - +10.2 (repair)
+     - 0
+     - +12.4 (repair)
+     - 0
+     - 0 (router)
+     - 595.6 x 297.8
+   * - r30
+     - top
+     - f6da345
+     - GDS, s21t
+     - +24.5
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     - 595.6 x 297.8
 
 The source column gives the commit whose flow and constraints were run. r12
 to r16 give the flow's final report; ``runs/closure.rst`` holds the record of
