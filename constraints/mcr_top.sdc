@@ -124,9 +124,9 @@ if {$scan_mode} {
     set_input_delay {*}$clk_at -max [expr {0.3 * $clk_period}] [get_ports rst_n]
     set_input_delay {*}$clk_at -min 0 [get_ports rst_n]
     # test_mode selects rst_n past both of its synchronizers, on clk and in the TAP on tck, whose flops then drive
-    # nothing, so their recovery and removal against rst_n are not timed in the scan modes
-    set_false_path -from [get_ports rst_n] -to [get_cells {u_reset_sync.stage1* u_reset_sync.stage2*
-        u_tap.u_fabric_reset_sync.stage1* u_tap.u_fabric_reset_sync.stage2*}]
+    # nothing. The clk synchronizer's recovery and removal against rst_n are not timed in the scan modes; the TAP's
+    # is a crossing into tck and keeps the bound of every clk to tck path below.
+    set_false_path -from [get_ports rst_n] -to [get_cells {u_reset_sync.stage1* u_reset_sync.stage2*}]
 } else {
     # rst_n is asynchronous and enters only its reset synchronizers, on clk and in the TAP on tck, so it is bounded to
     # one clk period and has no hold check
