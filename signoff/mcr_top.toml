@@ -136,6 +136,11 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched by placement after global placement"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, the crossbar's and egress ports' gated branches among them, transparent while the clock it leaves is low"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only ahb_htrans[1] decides whether a transfer is taken"
