@@ -203,50 +203,50 @@ definitions give the order of each chain and the inversion of each element.
      - At ``scan_out``
    * - partition ``p``, chain 0
      - ``scan_in[4p]``, ``scan_out[4p]``
-     - 1060
+     - 1065
      - 5
-     - as applied
+     - inverted
    * - partition ``p``, chain 1
      - ``scan_in[4p+1]``, ``scan_out[4p+1]``
-     - 1060
+     - 1065
      - 0
-     - as applied
+     - inverted
    * - partition ``p``, chain 2
      - ``scan_in[4p+2]``, ``scan_out[4p+2]``
-     - 1060
+     - 1065
      - 0
-     - as applied
+     - inverted
    * - partition ``p``, chain 3
      - ``scan_in[4p+3]``, ``scan_out[4p+3]``
-     - 1059
+     - 1064
      - 6
-     - inverted
+     - as applied
    * - top, chain 0
      - ``scan_in[32]``, ``scan_out[32]``
-     - 1795
-     - 0
+     - 2823
+     - 21
      - inverted
    * - top, chain 1
      - ``scan_in[33]``, ``scan_out[33]``
-     - 1795
-     - 0
+     - 2823
+     - 22
      - inverted
    * - top, chain 2
      - ``scan_in[34]``, ``scan_out[34]``
-     - 1794
-     - 0
+     - 2822
+     - 8
      - as applied
    * - top, chain 3
      - ``scan_in[35]``, ``scan_out[35]``
-     - 1794
-     - 0
+     - 2822
+     - 21
      - as applied
 
 The figures are those of the chain definitions handed off with the netlists
-of r19. They change with every netlist, and the chain definitions are the
-reference. The chains of a level differ by one flop at most, inside the
-specification's 2%. The top's chains are the longest, so a pattern takes
-1795 shift cycles.
+of r25 (partition) and r31 (top). They change with every netlist, and the
+chain definitions are the reference. The chains of a level differ by one
+flop at most, inside the specification's 2%. The top's chains are the
+longest, so a pattern takes 2823 shift cycles.
 
 Power grid
 ----------
@@ -374,11 +374,10 @@ refused it::
    hand-off timing: FAIL 1 loaded nets without parasitics at FF
 
 The table gives the worst slack of ``make handoff-timing`` on the views of
-r24, built from a clean clone of 6407dc6 (the partition rebuilt as r19, with
-the same figures), with the parasitics that the router extracted. The release
-run rel2 (clean clone of abbb3f6) rebuilt the same views, and ``make
-handoff-timing`` in its build folder gave every figure of the table again.
-The TT views are handed off but not timed.
+r25 (partition) and r31 (top), built by the sign-off run rel3 in a clean
+clone of 9ee8527, with the parasitics that the router extracted; ``make
+handoff`` and ``make handoff-timing`` ran in rel3's build folder. The TT
+views are handed off but not timed.
 
 .. list-table::
    :header-rows: 1
@@ -391,96 +390,90 @@ The TT views are handed off but not timed.
    * - ``mcr_partition``
      - ``func``
      - SS
-     - 51.2
-     - 43.1
+     - 60.7
+     - 40.9
    * - ``mcr_partition``
      - ``mbist``
      - SS
-     - 51.2
-     - 43.1
+     - 60.7
+     - 40.9
    * - ``mcr_partition``
      - ``scan_shift``
      - SS
-     - 3685.6
-     - 43.1
+     - 3693.7
+     - 40.9
    * - ``mcr_partition``
      - ``scan_capture``
      - SS
-     - 3685.6
-     - 43.1
+     - 3693.7
+     - 40.9
    * - ``mcr_partition``
      - ``func``
      - FF
-     - 300.4
-     - 13.0
+     - 305.1
+     - 13.6
    * - ``mcr_partition``
      - ``mbist``
      - FF
-     - 300.4
-     - 13.0
+     - 305.1
+     - 13.6
    * - ``mcr_partition``
      - ``scan_shift``
      - FF
-     - 3830.0
-     - 14.2
+     - 3834.7
+     - 13.6
    * - ``mcr_partition``
      - ``scan_capture``
      - FF
-     - 3830.0
-     - 13.0
+     - 3834.7
+     - 13.6
    * - ``mcr_top``
      - ``func``
      - SS
-     - 5.5
-     - 57.1
+     - 22.3
+     - 25.1
    * - ``mcr_top``
      - ``mbist``
      - SS
-     - 5.5
-     - 57.1
+     - 22.3
+     - 25.1
    * - ``mcr_top``
      - ``scan_shift``
      - SS
-     - 1679.9
-     - 57.1
+     - 1658.9
+     - 40.4
    * - ``mcr_top``
      - ``scan_capture``
      - SS
-     - 1679.9
-     - 57.1
+     - 1658.9
+     - 25.1
    * - ``mcr_top``
      - ``func``
      - FF
-     - 167.0
-     - 21.7
+     - 169.2
+     - 15.0
    * - ``mcr_top``
      - ``mbist``
      - FF
-     - 167.0
-     - 21.7
+     - 169.2
+     - 15.0
    * - ``mcr_top``
      - ``scan_shift``
      - FF
-     - 1833.3
-     - 21.7
+     - 1820.2
+     - 15.0
    * - ``mcr_top``
      - ``scan_capture``
      - FF
-     - 1833.3
-     - 21.7
+     - 1820.2
+     - 15.0
 
-For comparison, the partition's sign-off s13 (``signoff run
-signoff/mcr_partition.toml --record`` in the clean clone of r24, SIGNOFF
-PASS) gives a worst setup slack of +62.8 ps (``func`` at SS) and a worst
-hold slack of +12.6 ps (FF). The top's whole run s14 on r24 reads +11.9 ps
-of setup (``func`` at SS, ``egress5_ready`` to u_egress5.egress_data[126])
-and +19.5 ps of hold (FF) from its own extraction, against +5.5 ps and
-+21.7 ps here; the hand-off constraints name another reference register
-than sign-off's session picks (u_crossbar.head_data[821] against
-u_egress5.egress_data[66]). The s14 figures were read from its timing
-sessions' tables; rn-tim (``--only slack,constrained,exceptions --record``
-on r24's build) gave the same slack as its figures, and the partition's
-release-bar run rel2 the same as s13.
+For comparison, the partition's sign-off in rel3 gives a worst setup slack
+of +69.6 ps (SS) and a worst hold slack of +13.5 ps (FF) from its own
+extraction, against +60.7 ps and +13.6 ps here. The top's sign-off sessions in rel3 read +14.6 ps of setup (``func`` at SS) and
++11.6 ps of hold (FF), against +22.3 ps and +15.0 ps here; the hand-off
+constraints can name another reference register for the port budgets than
+sign-off's session picks.
 
 The SRAM macros have typical timing views only and carry a 10% derate in
 the partition's constraints. Arcs of the timing models that pass through a

@@ -25,17 +25,17 @@ crosses a partition boundary.
      - Lockup latches
    * - ``mcr_partition`` (each of eight)
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1060, 1060, 1060, 1059
+     - 1065, 1065, 1065, 1064
      - 11
    * - ``mcr_top``
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 1795, 1795, 1794, 1794
-     - 0
+     - 2823, 2823, 2822, 2822
+     - 72
 
-The figures come from the stitch of r19 (partition) and r20 (top), and the
+The figures come from the stitch of r25 (partition) and r31 (top), and the
 chain definitions written by the flow are the reference. The chains of a
 level differ by one flop at most, well inside the specification's 2%. A
-pattern takes 1795 shift cycles, set by the top's longest chain.
+pattern takes 2823 shift cycles, set by the top's longest chain.
 
 Each ``SDFH`` flop has only the inverted output ``QN``, so a bit is inverted
 once at every flop. A bit applied at ``scan_in`` appears at ``scan_out`` after
@@ -100,8 +100,11 @@ which balances the run along a band against the steps across it. The
 branches follow one another by nearest centroid, each entered from the
 corner nearest the end of the last. The resulting order is cut into four
 consecutive runs of equal length. With eleven clock gates in the partition,
-a chain changes branch at most eleven times, and the wire from flop to flop
-comes to about 8.5 mm in the partition and 10.2 mm at the top.
+a chain changes branch at most eleven times. At the top, the clock gates of
+the crossbar and the egress ports make the four chains change branch 72
+times in r31. The wire from flop to flop came to about 8.5 mm in the
+partition and 10.2 mm at the top in r19 and r20, before the top's clock
+gates, and has not been measured since.
 
 The ports are buffered before global placement, when ``scan_in`` has no
 load and ``scan_out`` is still tied, so neither gets a port buffer there.

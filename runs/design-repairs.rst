@@ -438,3 +438,82 @@ file differs from r25's (sha256 061dc0a7 against d772178d), and sign-off
 reads the same figures on it: s20p (``signoff run
 signoff/mcr_partition.toml -j 6 --record``) gives ``SIGNOFF PASS
 mcr_partition: 28 passed``, setup +69.6 ps, hold +13.5 ps and 37.39 mW.
+
+Layout r31 and the sign-off run rel3
+------------------------------------
+
+The whole run s22t on r30 (``signoff run signoff/mcr_top.toml -j 10
+--record`` from a clean clone of 6f5475d) had passed design, bench,
+coverage, rtl and placement when a stop of the machine ended it, with its
+build folder; its other checks were not read. The layouts were then made
+again from the committed files, in three starts of ``make signoff`` in the
+clean clone rel3:
+
+- At befef7c, with ``SIGNOFF_FLAGS="--release --record -j 10"``: both levels
+  were built, and sign-off refused the flags ("CI and releases compare
+  figures with the record; write it in a run of your own"). CI's
+  ``early-top`` on the same commit failed constrained in ``scan_shift`` and
+  ``scan_capture``: the scan modes' false path from ``rst_n`` named the
+  TAP's fabric reset synchronizer, which is on ``tck``, and so took away the
+  bound of that crossing. b710493 keeps the bound, and ``early-top`` then
+  passes constrained (20 of 20).
+- At b710493, with ``SIGNOFF_FLAGS="--record -j 10"``: the top was laid out
+  again from synthesis (r31), the partition gave SIGNOFF PASS, and the
+  top's structure check failed on the 72 lockup latches that the stitch now
+  puts between the top's gated clock branches, which its configuration did
+  not list. 9ee8527 lists them as the partition's configuration does, and
+  the start was stopped.
+- At 9ee8527 (rel3), started at 12:34 with the same flags in the same build
+  folder. The partition's GDS and views and the top's stages after synthesis
+  ran again, since their inputs had newer dates; the top came out as r31
+  again.
+  The partition gave ``SIGNOFF PASS mcr_partition: 27 passed; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults, record`` in
+  about nine minutes, with s16p's figures; its 19 figures were written to
+  the record unchanged. The own checks ran beside the top's sign-off and
+  passed (``own checks: PASS``): SLVT share, outline (top 67.9%, aspect
+  2.0000, widest channel 9.666 um), four-state, flat timing in eight
+  sessions with every net annotated, the BIST runs on the netlists (clean,
+  and the stuck bits of partitions 3 and 6) and the scan shift of all 36
+  chains. ``make handoff`` and ``make handoff-timing`` in rel3's build folder
+  passed (Riverton-MCR integration notes, Timing from the hand-off views).
+  CI (``.ci/run`` in a clean clone of 9ee8527) passed 13 of 13 steps.
+
+r31 is laid out from the RTL of f6da345 and the constraints of b710493. The
+flow's final report reads +24.5 ps of setup and +8.3 ps of hold over both
+corners, the figures of r30; global routing ends with no edge over capacity
+and detailed routing with no violation. The stitch made four chains of
+2,823, 2,823, 2,822 and 2,822 flops with 72 lockup latches.
+
+The top's sign-off in rel3, at the time of this record (``PASS`` lines of
+its log)::
+
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  bench        16 of 16 items passed, 199 s
+    PASS  equiv        6 of 6 items passed, 222 s
+    PASS  coverage     3 of 3 items passed, 238 s
+    PASS  placement    4 of 4 items passed, 250 s
+    PASS  rtl          6 of 6 items passed, 347 s
+    PASS  gatesim      24 of 24 items passed, 778 s
+    PASS  crossings    15 of 15 items passed, 795 s
+    PASS  lvs          7 of 7 items passed, 1014 s
+    PASS  mutants      2 of 2 items passed, 1350 s
+    PASS  grid         7 of 7 items passed, 1967 s
+    PASS  drc          3 of 3 items passed, 2481 s
+    PASS  macros       7 of 7 items passed, 3800 s
+    PASS  parasitics   3 of 3 items passed, 3994 s
+    PASS  electrical   25 of 25 items passed, 3995 s
+    PASS  slack        90 of 90 items passed, 3996 s
+    PASS  corners      17 of 17 items passed, 3996 s
+    PASS  power        4 of 4 items passed, 5614 s
+
+Its timing reports read ``func`` setup +14.6 ps at SS and hold +11.6 ps at
+FF, scan setup +1.66 ns at SS, and a worst slew of 279.9 ps at SS against
+320 ps: the two slew pins of s19t are gone. The bench's figures: line rate
+8.00, latency 14, claim wait 85 cycles, March C- 2,662 cycles, the other
+ports beside a stalled one 5.06 beats per cycle (5.34 in s19t), 1.00 at
+every stall onset, and the multicast workload's egress utilization 0.65.
+The IR check's VDD session reads 1.59% at the bump feed.
+

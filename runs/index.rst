@@ -365,7 +365,17 @@ table give the failing paths, the cause and the fix.
    * - r30
      - top
      - f6da345
-     - GDS, s21t
+     - GDS, s22t (ended by a stop of the machine)
+     - +24.5
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     - 595.6 x 297.8
+   * - r31
+     - top
+     - b710493
+     - GDS, rel3 (make signoff beside the own checks)
      - +24.5
      - 0
      - +8.3
@@ -385,7 +395,7 @@ the figures of r19. ``runs/release-1.0.rst`` records the runs that renewed
 the top's record on r24 (rn-fig, rn-tim) and the release runs rel1 and rel2,
 whose clean rebuilds of both levels gave r19's and r24's routed netlists,
 DEFs and SPEF by checksum. ``runs/design-repairs.rst`` records the layouts r25 to
-r28 of the repaired RTL, their sign-off runs and the trial layouts x1 to x3. The
+r31 of the repaired RTL, their sign-off runs, among them rel3, and the trial layouts x1 to x3. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working
