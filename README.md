@@ -75,7 +75,7 @@ macro, macro power, and the IR drop that uses that power.
 | March C- on all 48 macros | at most 50,000 cycles, started and read through the TAP and over AHB-Lite | 2,662 cycles; a stuck bit reported with its first failing address in partition 3 (address 201) and partition 6 (address 90) | top bench `mbist` (rel3), own BIST check in rel3 |
 | Power at full load | recorded | partition 37.39 mW (est.); top: power check passed, figure in the record once rel3 ends | rel3 |
 | Coverage of the RTL | 90% of lines and branches | partition and top passed | rel3 |
-| Mutants | 26 of 30, 14 of 20 in control | partition passed by its own bench; top passed (survivor 10 among those left) | rel3 |
+| Mutants | 26 of 30, 14 of 20 in control | partition passed by its own bench; top 27 of 30 (survivors 10, 15 and 27) | rel3 |
 
 Building and testing
 --------------------
