@@ -8,7 +8,7 @@ Release 1.0 is not marked. The candidate below was overtaken by the design
 repairs after 1326b78 (Riverton-MCR run records, design repairs), which
 change the RTL of both levels. The repaired design is laid out as r25 and
 r31, and rel3 ran ``make signoff`` on it without the release bars and with
-``--record``, since the repairs moved the top's figures and a release
+``--record`` (SIGNOFF PASS at both levels), since the repairs moved the top's figures and a release
 refuses to write the record. Release 1.0 will be ``make signoff`` with its
 default flags on a commit that holds rel3's record. This section keeps
 what the runs of the earlier candidate showed.

@@ -485,8 +485,7 @@ corners, the figures of r30; global routing ends with no edge over capacity
 and detailed routing with no violation. The stitch made four chains of
 2,823, 2,823, 2,822 and 2,822 flops with 72 lockup latches.
 
-The top's sign-off in rel3, at the time of this record (``PASS`` lines of
-its log)::
+The top's sign-off in rel3 (``PASS`` and verdict lines of its log)::
 
     PASS  size         2 of 2 items passed, 66 s
     PASS  structure    7 of 7 items passed, 72 s
@@ -508,12 +507,26 @@ its log)::
     PASS  slack        90 of 90 items passed, 3996 s
     PASS  corners      17 of 17 items passed, 3996 s
     PASS  power        4 of 4 items passed, 5614 s
+    PASS  exceptions   3 of 3 items passed, 10157 s
+    PASS  constrained  33 of 33 items passed, 10158 s
+    PASS  clocks       32 of 32 items passed, 10158 s
+    PASS  sdc          39 of 39 items passed, 10168 s
+    PASS  ir           2 of 2 items passed, 10984 s
+    PASS  routing      6 of 6 items passed, 11107 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mcr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Its timing reports read ``func`` setup +14.6 ps at SS and hold +11.6 ps at
+The mutants left survivors 10, 15 and 27 (27 of 30), which the verification
+notes explain. Its timing reports read ``func`` setup +14.6 ps at SS and hold +11.6 ps at
 FF, scan setup +1.66 ns at SS, and a worst slew of 279.9 ps at SS against
 320 ps: the two slew pins of s19t are gone. The bench's figures: line rate
 8.00, latency 14, claim wait 85 cycles, March C- 2,662 cycles, the other
 ports beside a stalled one 5.06 beats per cycle (5.34 in s19t), 1.00 at
 every stall onset, and the multicast workload's egress utilization 0.65.
-The IR check's VDD session reads 1.59% at the bump feed.
+The IR check reads 1.59% on VDD and 1.64% on VSS at the bump feed, and
+power is 315.1 mW (est.). The top's 21 figures replaced s19t's in the
+record: 31,756 synthesized cells, 8,645.5 um2 of cell area, 113,506 timed
+endpoints and 368 excepted ones.
 

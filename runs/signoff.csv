@@ -23,18 +23,19 @@ mcr_top,bench_hotspot_beats_per_cycle,1
 mcr_top,bench_latency_cycles,14
 mcr_top,bench_linerate_beats_per_cycle,8
 mcr_top,bench_mbist_cycles,2662
-mcr_top,bench_stalled_port_others_beats_per_cycle,5.34
-mcr_top,bench_workload_egress_utilization,0.61
-mcr_top,cell_area_um2,6771.54
+mcr_top,bench_stall_onset_beats_per_cycle,1
+mcr_top,bench_stalled_port_others_beats_per_cycle,5.06
+mcr_top,bench_workload_egress_utilization,0.65
+mcr_top,cell_area_um2,8645.47
 mcr_top,core_area_um2,172893
 mcr_top,die_area_um2,177382
-mcr_top,excepted_endpoints,340
+mcr_top,excepted_endpoints,368
 mcr_top,exceptions,17
-mcr_top,hold_slack_ns,0.013005
+mcr_top,hold_slack_ns,0.011579
 mcr_top,max_delays_ns,31.176
 mcr_top,period_ns,1.176
-mcr_top,power_mw,317.743
-mcr_top,setup_slack_ns,0.008252
-mcr_top,synth_cells,28658
-mcr_top,timed_endpoints,76326
-mcr_top,wire_length_um,1.23427e+06
+mcr_top,power_mw,315.139
+mcr_top,setup_slack_ns,0.014555
+mcr_top,synth_cells,31756
+mcr_top,timed_endpoints,113506
+mcr_top,wire_length_um,1.24532e+06

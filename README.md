@@ -21,13 +21,15 @@ onto a stalled port, a claim stands until its class is granted, a table access e
 link sends, each TAP start gets its own answer, the TAP takes the BIST status as one word, `bist_mode` is timed at
 850 MHz in `func`, a pass starts only with room for its whole cell at every output so that a port that stalls in
 mid-traffic holds no other port, and a fabric reset clears the TAP's view of the BIST state. The partition is
-laid out as r25 and the top as r31. The partition is signed off in rel3; the top's sign-off in rel3 had passed every check that it had reached, electrical and slack among them, when this was written.** The figures below come from rel3, `make signoff` with
+laid out as r25 and the top as r31. Both levels give SIGNOFF PASS in one run of `make signoff` (rel3), without the release bars.** The figures below come from rel3, `make signoff` with
 `SIGNOFF_FLAGS="--record -j 10"` in a clean clone of 9ee8527 (RTL and flow of b710493), unless a row names
 another run; `runs/design-repairs.rst` records the runs.
 
 - Partition: rel3 gives `SIGNOFF PASS mcr_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
   levels, faults, record`, setup +69.6 ps and hold +13.5 ps (s16p's figures), 37.39 mW.
-- Top: rel3's top sign-off, started at 12:45, had passed size, structure, design, bench, equiv, coverage, placement, rtl, gatesim, crossings, lvs, mutants, grid, drc, macros, parasitics, electrical (worst slew 279.9 ps at SS), slack (90 of 90; `func` setup +14.6 ps at SS, hold +11.6 ps at FF), corners and power, and was in ir (VDD 1.59% at the bump feed) with routing, clocks, sdc, constrained, exceptions, levels, goals and record still to come; the top is not signed off until it ends with SIGNOFF PASS.
+- Top: rel3 gives `SIGNOFF PASS mcr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults,
+  record` (16:00, 11,107 s), `func` setup +14.6 ps at SS and hold +11.6 ps at FF, worst slew 279.9 ps, 315.1 mW
+  (est.); its 21 figures are the record in `runs/signoff.csv`.
 - The record: a release compares every figure with `runs/signoff.csv` and will not write it ("CI and releases
   compare figures with the record; write it in a run of your own"). The repairs moved the top's figures (28,658
   to 31,756 synthesized cells), so rel3 ran without the release bars and with `--record`, and its figures are
@@ -42,7 +44,6 @@ another run; `runs/design-repairs.rst` records the runs.
 
 Open:
 
-- the top's sign-off in rel3 (above) until it ends with SIGNOFF PASS;
 - release 1.0: `make signoff` with its default flags (`--release -j 10`) on the record that rel3 writes has not
   been run (about four and a half hours);
 - the top's mutant survivors 10, 15 and 27 of the draw of f32 are explained in the verification notes (Mutants)
@@ -54,27 +55,27 @@ macro, macro power, and the IR drop that uses that power.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Fabric clock `clk`, func and mbist | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | partition setup +69.6 ps, hold +13.5 ps; top setup +14.6 ps at SS, hold +11.6 ps at FF (slack check passed); `bist_mode` timed in func at both levels; slack through a macro is an estimate | rel3 |
+| Fabric clock `clk`, func and mbist | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup and 8 ps hold uncertainty | partition setup +69.6 ps, hold +13.5 ps; top setup +14.6 ps at SS, hold +11.6 ps at FF ; `bist_mode` timed in func at both levels; slack through a macro is an estimate | rel3 |
 | `clk` in scan_shift and scan_capture | 100 MHz | met at both levels (top setup +1.66 ns at SS) | rel3 |
 | `tck` | 50 MHz, asynchronous to `clk` | met at both levels in every mode | rel3 |
 | Slew, capacitance and fanout | Liberty's and the constraints' limits, 320 ps of slew | met at both levels; top's worst slew 279.9 ps at SS | rel3 |
 | Flat timing across the hierarchy | no negative slack | met in all 8 sessions, every net annotated | own check in rel3 |
-| Port budgets | egress 65%, ingress 45%, AHB-Lite 50%, TAP 40% of `tck`; `scan_en` 50% in capture | as constrained, judged by the sdc check (partition passed; top's in rel3 still to come) | rel3 |
+| Port budgets | egress 65%, ingress 45%, AHB-Lite 50%, TAP 40% of `tck`; `scan_en` 50% in capture | as constrained, judged by the sdc check at both levels | rel3 |
 | Edges | ingress south, egress north, AHB-Lite and TAP west, in port order | as placed (Riverton-MCR integration notes, Pins) | r25, r31 |
 | Partition outline | square, 53% utilization, 13,300 to 13,900 um2 | 116.91 um square (13,668 um2), 52.9% | rel3, own outline check |
 | Top outline | 2:1, channels at most 10 um, at most 178,000 um2 | 595.62 x 297.81 um (177,382 um2), aspect 2.0000, widest channel 9.666 um, 67.9% with the partitions as macros | rel3, own outline check |
 | Layers | partition M1 to M5, top M1 to M7 | met; no router violation, drc and lvs pass | rel3 |
 | SLVT share | at most 28% of cells | partition 1.0%, top 11.2% | own check in rel3 |
 | Static IR drop, partition share | 0.6% at full load | 0.16% (est.) | rel3 |
-| Static IR drop, top share, bump feed | 1.8% at full load per rail | VDD 1.59% (est.); VSS still to come | rel3 |
+| Static IR drop, top share, bump feed | 1.8% at full load per rail | VDD 1.59% and VSS 1.64% (est.) | rel3 |
 | Line rate, every link to its own output | at least 7.92 beats per cycle | 8.00 | top bench `linerate` (rel3) |
 | Latency, first ingress beat to first egress beat | at most 16 cycles | 14 | top bench `latency` (rel3) |
 | Partition cells (synthesis) | planned 20,000 at 40 classes, limit 40,000 | 19,429 | rel3 |
 | Top cells (synthesis, partitions as boxes) | planned 16,000, limit 32,000 | 31,756 | rel3 |
 | Scan chains | 36, lengths within 2% at each level | 32 partition chains of 1,064 and 1,065 flops and 4 top chains of 2,822 and 2,823 shift clean on the routed netlists | own scan shift simulation in rel3 |
 | March C- on all 48 macros | at most 50,000 cycles, started and read through the TAP and over AHB-Lite | 2,662 cycles; a stuck bit reported with its first failing address in partition 3 (address 201) and partition 6 (address 90) | top bench `mbist` (rel3), own BIST check in rel3 |
-| Power at full load | recorded | partition 37.39 mW (est.); top: power check passed, figure in the record once rel3 ends | rel3 |
-| Coverage of the RTL | 90% of lines and branches | partition and top passed | rel3 |
+| Power at full load | recorded | partition 37.39 mW (est.); top 315.1 mW (est.) | rel3 |
+| Coverage of the RTL | 90% of lines and branches | met at both levels (coverage check passed) | rel3 |
 | Mutants | 26 of 30, 14 of 20 in control | partition passed by its own bench; top 27 of 30 (survivors 10, 15 and 27) | rel3 |
 
 Building and testing
