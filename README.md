@@ -44,9 +44,9 @@ another run; `runs/design-repairs.rst` records the runs.
 
 Open:
 
-- release 1.0: `make signoff` with its default flags (`--release -j 10`) on the record that rel3 writes has not
+- release 1.0: `make signoff` with its default flags (`--release -j 10`) on the record that rel3 wrote has not
   been run (about four and a half hours);
-- the top's mutant survivors 10, 15 and 27 of the draw of f32 are explained in the verification notes (Mutants)
+- the top's mutant survivors 10, 15 and 27 of the draw (rel3, as in f32) are explained in the verification notes (Mutants)
   and have no failing test;
 - the weaknesses listed in the verification notes (Known gaps).
 
