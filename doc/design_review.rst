@@ -208,10 +208,9 @@ the placement and route records in runs/ and by the sign-off checks named.
        ``readout_ready``, now following the new mask, lost a beat when
        output 0 stalled.
      - serious
-     - The crossbar keeps a pass queue of output masks per partition and an
-       owner queue per output, each three passes deep. A grant appends to
-       both, and the last beat of a pass pops both. Only the head of the pass
-       queue selects the outputs that take a beat.
+     - The crossbar keeps a pass queue of three output masks per partition.
+       A grant appends to it, and the last beat of a pass pops it. Only the
+       head of the queue selects the outputs that take a beat.
      - ``+test=stall`` (one partition alternating cells to outputs 4 and 5
        with output 4 stalled at random)
    * - S3

@@ -515,11 +515,13 @@ Memories).
 
 Throughput follows from the same pipeline. A partition takes one cell every
 four cycles and an egress port sends one beat a cycle, so a link sending
-back to back to one output fills that port. The three-deep pass and owner
-queues let a pass start on the edge after the previous one ends.
+back to back to one output fills that port. The three-deep pass queues and
+the seven credits of each port let a pass start on the edge after the
+previous one ends (Crossbar).
 
 The testbench measures these figures (Riverton-MCR verification, Runs) on
-seed 1:
+seed 1. Those below are from the bench of the top's sign-off run rel3
+(Riverton-MCR run records):
 
 .. list-table::
    :header-rows: 1
@@ -538,10 +540,10 @@ seed 1:
      - 1.00
    * - ``hotspot``
      - ``stalled_port_others_beats_per_cycle``, outputs 1 to 7 with ``egress0_ready`` low
-     - 5.08
+     - 5.06
    * - ``workload``
      - ``workload_egress_utilization``, every cell to four outputs
-     - 0.59
+     - 0.65
 
 Memories
 --------
@@ -713,8 +715,9 @@ A fabric reset clears the partitions, the crossbar, the arbiter, the egress
 ports, the AHB-Lite slave and the BIST sequencer. In each partition the free
 map returns to all slots free, the class lists and the read-out queue are
 emptied, the counters and collar results are cleared and drop mode ends. The
-table clear then runs and the credits follow. In the top the pass and owner
-queues, the head and skid registers and the egress entries are emptied.
+table clear then runs and the credits follow. In the top the pass queues,
+the head and skid registers and the egress entries are emptied, and the
+credit counts return to seven.
 Cells held and partial cells on either side are discarded. A BIST run in
 progress is abandoned, and its results are cleared. The outputs seen during
 and after the reset are those of the interface specification (Fabric reset).

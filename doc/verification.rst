@@ -292,20 +292,28 @@ synchronizer releases the partitions two edges after ``rst_n`` rises.
 Spine
 ~~~~~
 
-The testbench computes the spine edge by edge as the specification
-describes it. The output arbiter keeps the rotating pointer on the first
-waiting partition until it is granted, reserves the outputs of the first
-partition with a waiting request or a live claim, grants an eligible
+The testbench computes a spine of its own edge by edge. Its output arbiter
+follows the specification (Output arbiter): it keeps the rotating pointer on
+the first waiting partition until it is granted, reserves the outputs of the
+first partition with a waiting request or a live claim, grants an eligible
 request unless an eligible partition ahead wants an overlapping output, and
 sends a registered one-cycle ``grant`` and a registered ``free_mask``. The
 free mask leaves out full queues, outputs withheld by the reservation,
 outputs wanted by waiting requests ahead, and outputs that another waiting
-request may fill. The crossbar keeps the pass and owner queues three deep
-and moves a beat only when the pass owns all its outputs and each port
-takes it. The partition's beats land in a head register with a skid entry
-behind it, and ``readout_ready`` is the inverse of the skid entry's valid
-flag. Each egress port is ready at random in a share of cycles set by the
-run, and the arbiter sees the port flags two edges late, as at the top.
+request may fill. An output's count of queued passes takes in every queued
+pass that names it. The crossbar that it models is not the top's crossbar of
+the specification (Crossbar). It keeps a pass queue per partition and an
+owner queue per output, each three passes deep. A grant appends to both, a
+beat moves only when its pass heads the owner queue of every output that it
+names and each of those ports takes it, and the last beat of a pass pops
+both. It counts no credits and parks no pass, so a pass waits at all its
+outputs while one of their ports is not ready. The partition's beats land
+in a head register with a skid entry behind it, and ``readout_ready`` is the
+inverse of the skid entry's valid flag. Each egress port is ready at random
+in a share of cycles set by the run, and the arbiter sees the port flags two
+edges late, as at the top. The partition's boundary rules (interface
+specification, Partition boundary) are what the partition must meet,
+whichever spine drives it.
 
 The other seven partitions are modelled at their pins. Each receives cells
 at a rate set by the run, holds up to 16 class heads, picks the first head

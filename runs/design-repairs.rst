@@ -530,3 +530,24 @@ power is 315.1 mW (est.). The top's 21 figures replaced s19t's in the
 record: 31,756 synthesized cells, 8,645.5 um2 of cell area, 113,506 timed
 endpoints and 368 excepted ones.
 
+
+The locked limits, lk1 and b1
+-----------------------------
+
+rel3 ran with no locked limits beside its clone, so its lock check was not
+applicable. lk1 is ``signoff run --only lock`` on each level's configuration
+in a checkout of 1f5194d with the locked limits beside it: the lock check
+passes at both levels (``PASS  lock  2 of 2 items passed``), so the limits in
+``signoff/`` are the locked ones. b1 is ``signoff run signoff/mcr_top.toml
+--only lock,design,bench -j 8`` on the same checkout: lock, design and bench
+pass (2, 14 and 16 items), with the bench figures of rel3: line rate 8,
+workload egress utilization 0.65, latency 14, March C- 2,662 cycles, 1 beat
+per cycle at every stall onset, hotspot 1, claim wait 85 cycles, and 5.06
+beats per cycle at the ports beside a stalled one.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 214 s
+    SIGNOFF PARTIAL mcr_top (not signed off): 3 passed; not run: coverage, mutants, ...

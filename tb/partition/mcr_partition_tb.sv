@@ -218,8 +218,11 @@ module mcr_partition_tb;
   logic [7:0]  bist_addr_knob;
   bit          bist_data_knob;
 
-  // The spine as the top builds it: output arbiter, crossbar pass and owner queues, the read-out landing
-  // registers and the egress ports. Partition 0 is the DUT and partitions 1 to 7 stand in for the others.
+  // A spine of the testbench's own: the specification's output arbiter, a crossbar with a pass queue per partition
+  // and an owner queue per output, each three passes deep, the read-out landing registers and the egress ports. This
+  // crossbar counts no credits and parks no pass, so it is not the top's crossbar of the specification; the
+  // partition is held to its boundary rules (interface specification, Partition boundary) whichever spine drives
+  // it. Partition 0 is the DUT and partitions 1 to 7 stand in for the others.
   bit          spine_grant [LINKS];
   logic [7:0]  spine_free [LINKS];
   bit          spine_ready;

@@ -35,6 +35,9 @@ another run; `runs/design-repairs.rst` records the runs.
   to 31,756 synthesized cells), so rel3 ran without the release bars and with `--record`, and its figures are
   the record now. Release 1.0, `make signoff` with its default flags on that record, has not been run.
 - Own checks on r25 and r31, run by rel3 beside the top's sign-off (`build/own-checks.log`): SLVT share, outline (partition 52.9%, top 67.9%, aspect 2.0000, widest channel 9.666 um), four-state, flat timing (8 sessions, every net annotated), the BIST runs on the netlists (clean, and stuck bits found in partitions 3 and 6) and the scan shift simulation of all 36 chains pass: `own checks: PASS`.
+- The lock: rel3 ran with no locked limits beside its clone, so its lock check reads not applicable. In lk1
+  (`signoff run --only lock` at each level on 1f5194d, with the locked limits beside it) the lock check passes
+  2 of 2 at both levels, and in b1 (`--only lock,design,bench` on the top) the bench gives rel3's figures again.
 - CI (`.ci/run` on a clean clone of 9ee8527, empty HOME): 13 passed, 0 failed; `function-top` passes with
   mutants at the bar.
 - The tests of each repair fail on the RTL before it and pass after: `stall_onset`, `bist_status_reset` and
