@@ -98,7 +98,10 @@ idle cycles of egress port 0 in the line-rate window. Figures are printed as
      - March C- started from the TAP, then twice over AHB-Lite; pass, fail
        flags and first failing address against ``+sram_fault``, all 48
        ``BIST_RESULT`` registers over AHB-Lite and, over the TAP, the first
-       failing macro, every index one bit away from it and both ends; the TAP
+       failing macro, every index one bit away from it and both ends; the
+       first ``BIST_RESULT`` capture after a Test-Logic-Reset entered with
+       ``tms`` shows the index named before it, and the first after
+       ``trst_n`` shows index 0; the TAP
        captures ``BIST_RESULT`` just after an AHB-Lite start while
        ``BIST_RESULT`` is read over AHB-Lite for 64 cycles; a group table is
        zero after a run; ``mbist_cycles`` from start to done, at most 3,000.

@@ -1331,6 +1331,7 @@ module mcr_tb;
     int start_cycle;
     int done_cycle;
     int target;
+    int kept_index;
     int worst_cycles;
     int indexes [$];
     logic [7:0] tap_answer;
@@ -1364,6 +1365,27 @@ module mcr_tb;
     indexes.push_back(0);
     indexes.push_back(MACROS - 1);
     tap_check_results(indexes, failing, fault_address);
+
+    // The macro index is 0 after trst_n, and a Test-Logic-Reset entered with tms leaves it unchanged (interface
+    // specification, TAP). Each part names a macro, resets the TAP, and checks the first capture of BIST_RESULT,
+    // which comes before any Update-DR.
+    kept_index = target == 0 ? MACROS / 2 : target;
+    tap_instruction(IR_BIST_RESULT);
+    tap_data(16, 32'(kept_index), data);
+    tap_logic_reset();
+    tap_instruction(IR_BIST_RESULT);
+    tap_data(16, 32'(MACROS - 1), data);
+    if (data[15:0] !== tap_result_expected(kept_index, failing, fault_address)) begin
+      fail($sformatf("TAP BIST_RESULT after a Test-Logic-Reset from tms is %h, expected macro %0d's %h", data[15:0],
+                     kept_index, tap_result_expected(kept_index, failing, fault_address)));
+    end
+    tap_reset_pin();
+    tap_instruction(IR_BIST_RESULT);
+    tap_data(16, 32'h0, data);
+    if (data[15:0] !== tap_result_expected(0, failing, fault_address)) begin
+      fail($sformatf("TAP BIST_RESULT after trst_n is %h, expected macro 0's %h", data[15:0],
+                     tap_result_expected(0, failing, fault_address)));
+    end
     table_check(2, 5);
 
     // Runs started over AHB-Lite while the TAP captures BIST_RESULT. The
