@@ -551,3 +551,21 @@ beats per cycle at the ports beside a stalled one.
     PASS  design       14 of 14 items passed, 12 s
     PASS  bench        16 of 16 items passed, 214 s
     SIGNOFF PARTIAL mcr_top (not signed off): 3 passed; not run: coverage, mutants, ...
+
+The TAP's macro index after a reset, b30
+----------------------------------------
+
+The ``mbist`` test now checks the first ``BIST_RESULT`` capture after a
+Test-Logic-Reset entered with ``tms`` (the index named before it) and after
+``trst_n`` (index 0), as the interface specification's TAP section states.
+Each run is ``signoff run signoff/mcr_top.toml --only design,bench`` on the
+testbench of e14df8b, with its own ``--out``:
+
+- b30-good, the RTL as committed: bench 16 of 16, with rel3's figures.
+- b30-bad, a scratch clone with the ``trst_n`` reset of the index removed
+  (``mcr_tap``, the line ``macro_index <= '0;`` of the reset branch): bench
+  14 of 16. Both ``mbist`` runs fail, the first with "TAP BIST_RESULT after
+  trst_n is 802f, expected macro 0's 8000".
+- b30-tlr, a scratch clone whose TAP clears the index in Test-Logic-Reset:
+  bench 14 of 16. Both ``mbist`` runs fail, the first with "TAP BIST_RESULT
+  after a Test-Logic-Reset from tms is 8000, expected macro 21's f255".

@@ -396,7 +396,7 @@ the top's record on r24 (rn-fig, rn-tim) and the release runs rel1 and rel2,
 whose clean rebuilds of both levels gave r19's and r24's routed netlists,
 DEFs and SPEF by checksum. ``runs/design-repairs.rst`` records the layouts r25 to
 r31 of the repaired RTL, their sign-off runs, among them rel3, the trial layouts x1 to x3, and the
-lock and bench runs lk1 and b1. The
+lock and bench runs lk1 and b1, and the bench runs b30 of the TAP's macro index after a reset. The
 RTL of t01, t02 and t03 carried uncommitted edits of the arbiter and class
 lists that were in progress at the time, so those figures are indicative.
 Runs r03 to r06 ran the flow of this record set on the RTL of the working

@@ -38,12 +38,13 @@ another run; `runs/design-repairs.rst` records the runs.
 - The lock: rel3 ran with no locked limits beside its clone, so its lock check reads not applicable. In lk1
   (`signoff run --only lock` at each level on 1f5194d, with the locked limits beside it) the lock check passes
   2 of 2 at both levels, and in b1 (`--only lock,design,bench` on the top) the bench gives rel3's figures again.
-- CI (`.ci/run` on clean clones of 9ee8527 and of 82be118, empty HOME): 13 passed, 0 failed each time; `function-top` passes with
+- CI (`.ci/run` on clean clones of 9ee8527, 82be118 and e14df8b, empty HOME): 13 passed, 0 failed each time; `function-top` passes with
   mutants at the bar.
 - The tests of each repair fail on the RTL before it and pass after: `stall_onset`, `bist_status_reset` and
   `bist_result_reset` fail on 42336e7, the earlier ones on 1326b78, except `bist_status_end`, which passes on
   both (verification notes, Known gaps). `class_order` and `class_join` catch the top's survivors 11 and 25 of
-  the draw of f32.
+  the draw of f32. The `mbist` test's check of the TAP's macro index after `trst_n` and after a Test-Logic-Reset
+  from `tms` fails on a TAP with either fault and passes on the RTL (b30, bench only, on e14df8b).
 
 Open:
 
